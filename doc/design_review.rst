@@ -1,0 +1,164 @@
+Aldan-APC design review
+=======================
+
+The plan was reviewed before any design work by engineers who had no part in
+it, working from the requirements and the plan alone. They worked concrete
+cases through it and reported only faults that they could show. Every fix
+below is part of the Aldan-APC specification.
+
+A row names the runs that cover its case. A run that does not exist yet is
+marked planned. Testbench runs are named by their ``+test`` argument.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a long limit of 16,384, repeated buys of 600,000 wrap the 20-bit
+       open buy, so the fourth buy passes while the true open quantity is
+       2,400,000.
+     - serious
+     - A new order whose open quantity plus quantity carries out of 20 bits
+       is rejected as open-quantity overflow. The carry settles ahead of the
+       compares.
+     - ``+test=checks``, ``+test=random`` (planned)
+   * - R2
+     - One port streaming into one bank got two events in three cycles,
+       because two response credits faced a three-cycle credit loop. Four
+       venues on four banks gave 2.67 events a cycle.
+     - serious
+     - Credits come straight from the sending register, the bank's boundary
+       register counts as a request slot (depth + 1 credits), and each port
+       has three-entry response FIFOs with three credits per bank.
+     - ``+test=banked`` at depth 2 and 4, ``+test=workload``,
+       ``+test=latency`` (planned)
+   * - R3
+     - A cfg reset during a limit write let the core's late acknowledge
+       complete the next write, which was never performed.
+     - serious
+     - The core side exports busy until its handshake is idle. After a cfg
+       reset every AXI ready stays low until busy and acknowledge are low.
+     - ``+test=cfg_reset`` (planned)
+   * - R4
+     - A reset falling just after an edge left ``ev_ready`` high at the next
+       edge, so the venue counted an event that the reset then cleared. The
+       AXI readies behaved alike.
+     - serious
+     - Every ready output is gated by its domain's ``ready_enable``, which
+       falls with the pin. The path is timed as a reset path.
+     - ``+test=core_reset``, ``+test=cfg_reset``, four-state reset
+       simulation (planned)
+   * - R5
+     - A core reset swept every record to zero, so later fills underflowed
+       and new buys could leave an account far over its limit, with no way
+       to read or restore the positions.
+     - serious
+     - A core reset keeps the SRAM contents and disables checking. Records
+       are read and written over AXI, word 0 through a staging register.
+       Zeroing is a separate clear command.
+     - ``+test=core_reset``, ``+test=clear`` (planned)
+   * - R6
+     - Change 1 put twenty spare AND gates on the 20-bit open bus, which
+       loaded the borrow net with about 20 fF and missed timing by about
+       200 ps, with no resizing allowed.
+     - serious
+     - The open field is booked through an AND-OR mux with one-hot selects,
+       and the clamp drives both selects low in six to eight gates. The base
+       keeps 80 ps at SS on the select path.
+     - select-path timing at placement and routing, change 1 ECO run
+       (planned)
+   * - R7
+     - Two 42 um limit SRAMs stack to 84 um in a bank no taller than 78 um,
+       and side by side one faces the other's blocked M1 to M4.
+     - minor
+     - The limit SRAMs form a second facing pair with its own pin channel.
+       The bank width is derived from four macro columns.
+     - bank placement run (planned)
+   * - R8
+     - The halt net was longer than a spare flop can drive, and two extra
+       buffers took change 2 to its 30-gate limit.
+     - minor
+     - The net is routed on M7 from one high-drive spare buffer, every
+       west-strip spare group holds a BUFx4, and the port logic is kept to
+       two or three gates.
+     - change 2 ECO run (planned)
+   * - R9
+     - A limit of zero still accepted a buy of 100 scaled units, because the
+       compare allowed 127 units above 128 times the limit.
+     - minor
+     - A limit L allows a worst case of at most 128 L.
+     - ``+test=checks`` (planned)
+   * - R10
+     - The locked cell counts of 48,000 and 36,000 are twice the planned
+       sizes, so the size check passes a netlist much larger than planned.
+     - not adopted
+     - None. Every size is an estimate, and synthesis settings alone move an
+       ASAP7 count by half, so the locked count is a ceiling against gross
+       growth. The planned sizes stay in the specification and are corrected
+       from the first synthesis, and the area goal added at RTL freeze bounds
+       the area.
+     - first synthesis run (planned)
+
+Further cases
+-------------
+
+These cases were found afterwards by reading the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An asynchronous reset assertion reaching synchronous-reset flops could
+       reset the SRAM write enable at one edge and the address or data at
+       the next, writing a mixed position record.
+     - serious
+     - ``reset_n`` is synchronized in assertion as well as release, so every
+       register is reset at one edge. Only the readies use the asynchronous
+       ``ready_enable``.
+     - ``+test=core_reset`` with the reset at several phases, four-state
+       reset simulation (planned)
+   * - S2
+     - Synthesis could merge or restructure the two booking selects, leaving
+       no pair of nets that the clamp can drive low.
+     - serious
+     - The booking mux is its own module, ``apc_book_mux``, whose hierarchy
+       is kept through synthesis and repair.
+     - change 1 trial ECO run on the routed base netlist, before base freeze
+       (planned)
+   * - S3
+     - The halt gates of change 2 sit on each port's local-reject, bank-valid
+       and reason paths, for which no slack was reserved.
+     - serious
+     - The base keeps 80 ps at SS on those paths, as on the select path.
+     - reserve check on the placed and routed timing, change 2 ECO run
+       (planned)
+   * - S4
+     - The top's 2% IR budget named no load for the banks, so the drop could
+       be analysed without the 16 mW of SRAMs in each bank.
+     - none (held)
+     - None needed. The top's analysis loads each bank instance with its own
+       measured power from the bank's sign-off run, and a bank without a
+       power figure fails the top's drop check.
+     - top IR-drop check at sign-off (planned)
+   * - S5
+     - Status could not be read during a position clear, because every
+       access that needs the core ended with SLVERR, so software could not
+       see the clear finish.
+     - minor
+     - Control and status accesses complete with OKAY during a clear. Only
+       map, limit, counter and position accesses end with SLVERR.
+     - ``+test=clear`` (planned)

@@ -1,0 +1,875 @@
+Aldan-APC specification
+=======================
+
+Aldan-APC is the aggregate position checker of the broker risk gateway. It
+checks every order event from eight exchange venues against per-account,
+per-underlying position limits and books the event in the same step, so that
+no mix of orders on different venues can take an account past its limit on
+any underlying.
+
+The design is one hardened top level, ``apc_top``, holding four instances of
+one hardened partition, ``apc_bank``. Each bank owns 32 of the 128
+underlyings for all 16 accounts. We close it in ASAP7 at 850 MHz at the SS
+corner, with spare cells, and then make two changes as a metal-only B
+stepping. Synthesis runs in ORFS, and our own OpenROAD Tcl stages take the
+design from floorplan to the metal ECO.
+
+What is seen at the ports and registers is given in the Aldan-APC interface.
+This note covers how we build it, lay it out and check it.
+
+Data flow
+---------
+
+An event passes through four parts of the design:
+
+* The venue port (``apc_port``, eight instances at the top) takes the event,
+  looks up its instrument in the port's 256x32 map SRAM, scales the quantity
+  by the contract multiplier and makes the port checks.
+* The request crossbar is the fan-out of each port's route register to all
+  four banks, with one valid per bank. Underlying [6:5] selects the bank.
+* The bank (``apc_bank``, four instances) queues the event per port,
+  arbitrates among the eight ports, checks the event against the record and
+  limits of its (account, underlying) pair and books it.
+* The response crossbar is each bank's verdict bus, with a port number,
+  fanned out to all eight ports. Each port keeps a response FIFO per bank and
+  merges them with its own rejects into its verdict register.
+
+Configuration takes a separate path. The AXI4-Lite slave (``apc_axi_slave``)
+runs on ``clk_cfg`` and hands each access over a level handshake to the
+configuration bridge (``apc_cfg_bridge``) on ``clk_core``. The bridge holds
+the control and status registers and drives a config bus to the map SRAMs in
+the ports and to the config slave in each bank.
+
+The event, verdict and position record formats are those of the Aldan-APC
+interface.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Logic
+   * - ``clk_core``
+     - 1176 ps (850 MHz)
+     - input port
+     - ports, crossbars, banks, configuration bridge, control and status
+       registers
+   * - ``clk_cfg``
+     - 2352 ps (425 MHz)
+     - input port, ``clk_core`` divided by two in the chip's clock
+       controller
+     - AXI4-Lite slave and the ``clk_cfg`` half of the bridge
+
+Both clocks reach our pins with rising edges aligned. Our constraints create
+each clock on its own port with aligned waveforms, so STA times every path
+between the domains as synchronous. The tightest edge pair is one
+``clk_core`` period apart, which gives a crossing path the same 1141 ps as a
+core path (1176 ps less 35 ps of setup uncertainty).
+
+No signal between the domains has a synchronizer. A one-cycle ``clk_core``
+pulse can fall between two ``clk_cfg`` edges and be lost, so every signal in
+either direction is a level that is held for at least one full ``clk_cfg``
+cycle. The bridge uses a four-phase handshake:
+
+#. The slave holds the address, write data and direction stable and raises
+   the request at a ``clk_cfg`` edge.
+#. The core side captures the request and raises busy.
+#. The core side performs the access and raises the acknowledge, with the
+   response and read data held stable behind it.
+#. The slave gives the AXI response and drops the request.
+#. The core side drops the acknowledge once it sees the request low, and
+   drops busy when its side of the handshake is idle.
+
+Clock gating is used throughout. Every gate is an ICG cell behind the
+``apc_clock_gate`` wrapper, with its test enable tied to ``scan_en`` so that
+every gate is open during shift.
+
+Units
+-----
+
+Venue port
+~~~~~~~~~~
+
+Each port contains:
+
+* the input register with a registered ``ev_ready``,
+* the map lookup in the port's 256x32 SRAM (valid, underlying [6:0],
+  multiplier [11:0]) and the map data register,
+* the 16 x 12 multiply and the port checks into the route register, which
+  also selects the bank by underlying [6:5],
+* a request credit counter per bank,
+* a three-entry response FIFO per bank, merged round-robin with the port's
+  own rejects into the verdict register.
+
+The port rejects an event itself, with the first reason that applies in this
+order: disabled (control bit 0 is 0), malformed (reserved opcode or a nonzero
+bit in [63:47]), unmapped instrument, oversize (a scaled quantity of
+2\ :sup:`20` or more, that is, any of product bits [27:20] set). A port
+reject leaves the route register straight for the merge, with bank field 0.
+No bank sees it and no counter counts it.
+
+Bank
+~~~~
+
+Each bank contains:
+
+* eight ingress queues of ``QUEUE_DEPTH`` entries, one per port, each
+  returning a credit per pop,
+* an 8-way round-robin arbiter that keeps each port's order,
+* the check-and-book pipeline with its forwarding registers,
+* a verdict output queue,
+* 16 reject counters of 32 bits, one per account, saturating, read over AXI
+  and cleared by a write,
+* the config slave, the position staging register and the position clear.
+
+``QUEUE_DEPTH`` is planned at 4, and any depth from 2 to 6 is allowed. The
+depth changes only how large a burst a bank absorbs. The throughput of one
+event per bank and cycle holds at every depth.
+
+.. list-table:: Bank ports (all on the west edge)
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``clk_core``
+     - 1
+     - in
+     - Core clock.
+   * - ``rst_core_n``
+     - 1
+     - in
+     - ``reset_n`` of the top's core synchronizer, synchronous.
+   * - ``rq_valid[7:0]``
+     - 8
+     - in
+     - Request valid, one per port.
+   * - ``rq_data[7:0][47:0]``
+     - 384
+     - in
+     - Request: tag [15:0], scaled quantity [35:16], account [39:36],
+       underlying [44:40] (bank-local), side [45], opcode [47:46].
+   * - ``cr_pop[7:0]``
+     - 8
+     - out
+     - Request credit return, one pulse per pop of that port's queue.
+   * - ``rs_valid``
+     - 1
+     - out
+     - Verdict valid.
+   * - ``rs_data[25:0]``
+     - 26
+     - out
+     - Verdict: tag [15:0], accepted [16], reason [20:17], opcode [22:21],
+       port [25:23].
+   * - ``rs_credit[7:0]``
+     - 8
+     - in
+     - Response credit return, one pulse per pop of that port's FIFO.
+   * - ``cf_*``
+     - 81
+     - in, out
+     - Config request, write, word address [11:0], write data [31:0],
+       acknowledge, read data [31:0], clear start and clear busy.
+   * - ``scan_en``, ``test_mode``
+     - 2
+     - in
+     - Test controls.
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 8
+     - in, out
+     - Scan chains of the bank.
+
+The bank has 528 signal pins. Scan ports are declared in the RTL at both
+levels.
+
+Pipeline
+--------
+
+Every stage boundary is a register. The edges count from the edge at which
+the port takes the event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Unit
+   * - 0
+     - input register (event taken)
+     - port
+   * - 1
+     - map SRAM address latched
+     - port
+   * - 2
+     - map data register
+     - port
+   * - 3
+     - route register, drives all four banks
+     - port
+   * - 4
+     - ingress queue entry
+     - bank
+   * - 5
+     - issue register, position and limit SRAM reads latched
+     - bank
+   * - 6
+     - read data registers
+     - bank
+   * - 7
+     - result register (forward, add, compare, book)
+     - bank
+   * - 8
+     - bank verdict register, SRAM write of the result
+     - bank
+   * - 9
+     - port response FIFO
+     - port
+   * - 10
+     - verdict register, ``vd_valid``
+     - port
+
+The uncontended latency is 10 cycles against the limit of 13. The three
+spare cycles are kept for repeater stages or a split stage if layout needs
+them. A port reject goes from the route register straight to the merge.
+
+No combinational path crosses the bank boundary. Both sides register every
+signal, and flow control uses credits.
+
+Bank loop and forwarding
+------------------------
+
+A bank must check and update a record in one cycle so that back-to-back
+events on one record see each other. The loop runs from the forwarding mux
+over the read data register, through both three-input adds and both limit
+compares and the booking mux, and back into the result register:
+
+* long: position + open buy + buy quantity, against 128 times the long limit,
+* short: open sell + sell quantity - position, against 128 times the short
+  limit.
+
+The new open quantity is computed once, on one 20-bit bus selected by side.
+The same subtraction gives the borrow that flags an open-quantity underflow,
+and the carry of the addition flags an open-quantity overflow. The carry
+settles ahead of the compares, so the overflow check does not lengthen the
+loop. The open field is booked through an AND-OR mux with one-hot selects
+(new value, old value). With both selects low the field is written as zero,
+which is the hook for the B stepping's clamp.
+
+The booking mux sits in its own module, ``apc_book_mux``. Its hierarchy is
+kept through synthesis and repair so that its two select inputs stay two
+separate nets in the routed netlist. A merged select would make the clamp
+impossible without new cells.
+
+A result is written to the SRAM at the edge after it is registered. An event
+issued one, two or three cycles after another on the same record therefore
+reads stale data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Distance
+     - Why the SRAM is stale
+     - Source
+   * - 1
+     - the read came before the older result was computed
+     - d1 (result register)
+   * - 2
+     - the read came before the older result was written
+     - d2
+   * - 3
+     - the read met the older result's write on one address, and the 1R1W
+       macro returns the old word
+     - d3
+   * - 4 or more
+     - none
+     - SRAM
+
+The forwarding priority is d1, then d2, then d3, then the SRAM. The address
+matches are registered a cycle ahead, and the d2 and d3 cases are resolved
+as the read data register loads. Only the d1 path is inside the loop.
+
+Credits
+-------
+
+A credit pulse (``cr_pop``, ``rs_credit``) comes straight from the sending
+side's register, and a credit may be spent in the cycle in which it arrives.
+A credit spent at edge t can then be spent again at edge t + 3, so each
+credit loop is three cycles long, and three credits are enough for one
+event a cycle.
+
+* Request side. The bank's boundary register counts as a slot that the
+  arbiter can issue from, so a port holds ``QUEUE_DEPTH`` + 1 credits for
+  each bank (5 at the planned depth). At the smallest depth of 2 this is
+  still three.
+* Response side. Each port has a three-entry response FIFO per bank, and the
+  bank holds three credits per port for it. The bank keeps a verdict in its
+  output queue until a credit for that port is free, and the arbiter stops
+  issuing when the output queue cannot take the events already in flight.
+
+One port streaming into one bank therefore runs at one event a cycle at
+every depth, and four venues each on a bank of their own give four events a
+cycle. With two response credits, or with a credit used a cycle late, the
+same stream would run at two events in three cycles.
+
+Configuration path
+------------------
+
+Every access to a map, limit, counter or position record goes from the
+bridge over the config bus. The bridge answers control and status itself.
+
+* A map access steals one lookup cycle of its port.
+* A limit access steals one issue slot of its bank.
+* A counter is read in the bank's config slave. A write clears it. When a
+  clearing write and a reject of that account meet in one cycle, the counter
+  is zero afterwards and the reject is not counted.
+* A position record is read and written through a stolen issue slot, so the
+  access passes the forwarding logic and sees every event issued before it.
+  A write to word 0 only loads the bank's staging register. The write to
+  word 1 commits the whole record, with its low half from the staging
+  register. The staging register is zeroed by a core reset.
+* A write with ``s_axi_wstrb`` other than 1111 ends with SLVERR and changes
+  nothing.
+* A write completes after the SRAM write, so an event taken after the write
+  response uses the new value.
+
+During a position clear, control and status accesses complete with OKAY,
+which lets software poll the busy bit. Map, limit, counter and position
+accesses end with SLVERR. During a core reset every access ends with SLVERR,
+because the control and status registers are in reset as well.
+
+Position clear
+~~~~~~~~~~~~~~
+
+Writing 1 to control bit 2 starts the clear. It runs in this order:
+
+#. Status bit 0 reads 1 from the write response on, and the top stops
+   taking events (``ev_ready`` low at every port).
+#. It waits until the front stages of every port (input, map and route
+   registers) are empty.
+#. Each bank drains its queued events through the pipeline and returns their
+   verdicts as usual.
+#. Each bank sweeps its records to zero. The four position SRAMs of a bank
+   are written in parallel, so the sweep takes 128 cycles.
+#. Status bit 0 falls and the ports take events again.
+
+Events taken before the command are thus booked before the sweep. A second
+command during a clear is ignored.
+
+Resets
+------
+
+Each domain has one reset pin (``rst_core_n``, ``rst_cfg_n``) and one
+synchronizer wrapper with two outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Assertion
+     - Release
+     - Used by
+   * - ``reset_n``
+     - synchronous
+     - synchronous
+     - every register of the domain
+   * - ``ready_enable``
+     - asynchronous
+     - synchronous
+     - the ready outputs of the domain only
+
+``reset_n`` comes from two flops that sample the pin, with no asynchronous
+reset. Every register takes it as a synchronous reset. An asynchronous
+assertion therefore never reaches the registers of the bank loop at
+different edges. The SRAM write enable, address and data all come from
+registers that are reset at one edge, so a record is written whole or not at
+all.
+
+``ready_enable`` comes from a two-flop chain with asynchronous assertion and
+synchronous release, ANDed with ``reset_n``. It gates ``ev_ready`` and every
+``s_axi_*ready``, so ready falls as soon as the pin falls and no handshake
+completes at an edge where the reset pin is low. The path from the pin to the
+ready outputs is timed as a reset path. The chain uses the kit's
+asynchronous-reset flop (DFFASRHQNx1), because ASAP7 has no scan flop with
+an asynchronous reset.
+
+The logic enters reset two to three edges after the pin falls. Events in
+flight until then are booked normally or dropped whole. In ``test_mode``
+both outputs are bypassed by the pin, so the tester controls reset.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset alone drops the events in flight without verdicts and clears
+the control register, so checking is disabled until software enables it
+again. The SRAMs keep their contents. A result already in the result
+register is still written at the edge where the reset takes hold. Software
+reads the records back and reconciles them with the venues before it enables
+checking. Zeroing the records is the separate position clear command.
+
+A cfg reset alone drops the AXI access in progress. The core side of the
+bridge exports busy from capture until its handshake is idle. After its
+reset the slave keeps every AXI ready low until busy and acknowledge are
+both low, so a late completion of the dropped access is never taken for a
+new one.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk_core``
+     - ``clk_cfg``
+   * - ``func``
+     - 0
+     - 0
+     - 1176 ps
+     - 2352 ps
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+
+Both modes are signed off at every level. The case analysis sets
+``scan_en`` and ``test_mode`` as listed.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Per level
+     - Size (um)
+     - Address
+     - Shared with configuration
+   * - instrument map, one per port
+     - ``fakeram7_256x32`` (1RW)
+     - 8 in the top
+     - 8.36 x 42.0
+     - instrument
+     - a config access steals a lookup cycle
+   * - position records
+     - ``fakeregfile_128x64`` (1R1W)
+     - 4 per bank
+     - 8.36 x 33.6
+     - {account [1:0], underlying [4:0]}, macro by account [3:2]
+     - a config access steals an issue slot
+   * - long and short limits
+     - ``fakeram7_256x32`` (1RW)
+     - 2 per bank
+     - 8.36 x 42.0
+     - {account, underlying [4:1]}, half word by underlying [0]
+     - a config access steals an issue slot
+
+Every macro is clocked by ``clk_core``, the register file on both ``rclk``
+and ``wclk``.
+
+The kit's register file model has the wrong ports and its SRAM model ORs a
+write into the word, so we use our own simulation models behind the
+``apc_sram_256x32`` and ``apc_regfile_128x64`` wrappers. Every macro pin is
+on the macro's west edge on M4. The macro Liberty files are typical-only,
+so sign-off adds a 10% derate and the 218 ps clock-to-output becomes about
+240 ps. Figures that rest on these models are estimates.
+
+Floorplan
+---------
+
+Utilization at a level is its standard cells and macros over its core area.
+The top counts each bank's outline as a macro, as the ORFS floorplan does.
+The targets are 54% in the bank and 52% at the top, with a 1.6 tall to 1
+wide outline. All figures below are first estimates at 0.125 um\ :sup:`2` a
+cell with scan. We redo them from the first synthesis and the first
+placement.
+
+Bank outline
+~~~~~~~~~~~~
+
+* Standard cells: 24,000 x 0.125 = 3,000 um\ :sup:`2`.
+* Macros: 4 x 280.9 + 2 x 351.1 = 1,826 um\ :sup:`2`.
+* Core at 54%: (3,000 + 1,826) / 0.54 = 8,940 um\ :sup:`2`.
+* Height: the banks stack in one column in the top, below the 30 um
+  keep-out and with three 5 um channels, so a bank may be at most
+  (357 - 30 - 15) / 4 = 78 um tall. Two 42 um limit SRAMs cannot stack in
+  that height.
+* Outline: 118 um wide by 76 um tall (8,968 um\ :sup:`2`, 53.8%).
+
+The four macro columns take 4 x 8.36 = 33.4 um of the width. The remaining
+84.6 um holds the ingress logic in the west half and the two pin channels
+between the facing macro pairs. The split between them is set from the first
+placement.
+
+Top outline
+~~~~~~~~~~~
+
+* Standard cells: 18,000 x 0.125 = 2,250 um\ :sup:`2`.
+* Map SRAMs: 8 x 351.1 = 2,809 um\ :sup:`2`.
+* Banks: 4 x 9,000 um\ :sup:`2` (the bank outline, rounded up).
+* Core at 52%: (2,250 + 2,809 + 36,000) / 0.52 = 79,000 um\ :sup:`2`.
+* At 1.6 to 1 this is 222 x 355 um. We take 223 um wide by 357 um tall, which
+  gives eight port slices of 44.6 um and the 78 um bank height. The
+  utilization is then 51.4%.
+
+The bank height and the top height depend on each other through the bank
+column. They agree at these outlines. The bank column is
+30 + 4 x 76 + 3 x 5 = 349 um tall, which leaves 8 um at
+its south end. West of it, 223 - 118 = 105 um carries the port slices and the
+spine.
+
+Note that the banks dominate the top's figure. The top's own cells and map
+SRAMs fill only about 13% of the area west of the bank column, so the west
+strip is limited by wiring and pins and not by cell area.
+
+Placement
+~~~~~~~~~
+
+We place the macros from the data flow:
+
+* The banks stack in one column against the east edge, bank 0 at the north,
+  starting below the fuse keep-out. Plain channels of 5 um separate them,
+  within the limit of 10 um. Every bank's pin edge faces west, toward the
+  spine.
+* The west strip holds eight port slices of 44.6 um, port 0 at the north.
+  Each slice holds that port's pins, its map SRAM (flipped so that its pins
+  face east, toward the port logic) and its logic.
+* The lanes of the request and response crossbars run north-south in a spine
+  between the slices and the bank column. About 590 event and credit wires
+  run in it: 8 x (48 + 4) request, 4 x 27 response and 2 x 32 credit wires,
+  plus the config bus.
+* The configuration logic sits in the southwest, by the AXI pins.
+* The 30 x 30 um keep-out in the northeast corner holds the chip's fuse
+  bank. It has no rows, no cells and a routing blockage on M1 to M4.
+
+Inside a bank:
+
+* The four position SRAMs form two facing columns at the east end. The west
+  column is flipped so that its pins face east, and the loop datapath, read
+  data registers and result register sit in the channel between the columns.
+* The two limit SRAMs form a second facing pair west of that, with their read
+  data registers between them.
+* The ingress queues and the arbiter fill the west half, by the pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins
+     - Order
+   * - ``apc_top``
+     - west
+     - 792 (venue events and verdicts)
+     - port 0 at the north, each port's event and verdict pins together in
+       its 44.6 um slice
+   * - ``apc_top``
+     - south
+     - 160 (AXI, clocks, resets, test)
+     - AXI by the configuration logic in the southwest
+   * - ``apc_bank``
+     - west
+     - 528
+     - request and credit pins grouped by port, port 0 at the north
+
+The top's west edge needs one pin every 0.45 um. The bank's west edge needs
+one every 0.14 um, so we spread its pins over the horizontal layers M4 and
+M6.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal routing
+     - Power
+   * - ``apc_bank``
+     - M1 to M6
+     - M1 and M2 rails, M5 and M6 straps, pins on M6
+   * - ``apc_top``
+     - M1 to M7, M7 alone over the banks
+     - M1 and M2 rails and M5 and M6 straps in its own rows, M8 and M9 over
+       the whole die
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Constraint
+     - Left for our logic
+   * - venue input to input register
+     - 530 ps input delay
+     - 1176 - 530 - 35 = 611 ps
+   * - verdict and ready register to pin
+     - 470 ps output delay
+     - 1176 - 470 - 35 = 671 ps
+   * - AXI input and output
+     - 1.15 ns each way on ``clk_cfg``
+     - 2352 - 1150 - 35 = 1167 ps
+   * - route register to bank ingress
+     - one ``clk_core`` cycle
+     - 1141 ps, of which the longest lane takes about 250 ps
+   * - SRAM read to read data register
+     - one ``clk_core`` cycle
+     - 1141 ps, of which the derated read takes 240 ps
+   * - bank input and output pins
+     - 400 ps outside the bank
+     - 741 ps inside the bank
+
+The longest lane runs from port 0 at the north to bank 3 at the south, about
+400 um. With repeaters it takes about 250 ps at SS, so it needs no pipeline
+stage. The top's share of a boundary path, a register and its lane, fits
+in 400 ps, and the bank registers every input and output next to its pins.
+This split is a first estimate for the bank's constraints, and flat timing
+checks the boundary paths with both levels' parasitics.
+
+The B stepping needs slack that the base reserves:
+
+* 80 ps at SS on the bank's booking select path, for one gate and 25 um of
+  wire.
+* 80 ps at SS on each port's local-reject, bank-valid and reason paths, for
+  the halt gates.
+
+A script checks both reserves on the placed and on the routed timing.
+
+Power
+-----
+
+The static IR drop limit of 3% per rail is split between the levels, because
+their drops add. The top takes 2%, and the bank takes 1% measured from its
+M6 pins.
+
+* The bank has M1 and M2 rails and M5 and M6 straps. The macros' power pins
+  are M4 stripes, reached from the M5 straps. The bank's power pins are its
+  M6 straps.
+* The top has M1 and M2 rails and M5 and M6 straps in its own rows, and M8
+  and M9 over the whole die. Via stacks through M7 connect M8 to the bank
+  pins.
+* Each 128x64 macro counts 3 mW and each 256x32 macro 2 mW. A bank's macros
+  take 4 x 3 + 2 x 2 = 16 mW, and the top's map SRAMs another 16 mW.
+
+The top's IR-drop analysis loads each bank instance with its own measured
+power from the bank's sign-off run, which is what the sign-off tool does for
+a hardened block. The 16 mW of each bank's SRAMs and its cells are thus
+counted at the top. A bank without a power figure leaves the top's drop
+check failing. The cell power comes from the activity of the sustained
+workload run.
+
+Clock tree
+----------
+
+* The SRAM clock pins join the register tree after CTS.
+* The top tree treats each bank's clock pin as a sink with that bank's
+  insertion delay, so that the registers on both sides of the boundary are
+  balanced.
+* Flat timing across both levels proves the balance, because the top's
+  sign-off sees only its own registers.
+
+Test
+----
+
+The design is full scan. Flops are swapped to SDFH after floorplan and
+stitched by location after global placement. No chain crosses a clock
+domain, and no chain ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Level
+     - Clock
+     - Flops
+   * - 0 to 3
+     - ``apc_bank``
+     - ``clk_core``
+     - the bank's flops
+   * - 0
+     - ``apc_top``
+     - ``clk_cfg``
+     - the top's ``clk_cfg`` flops
+   * - 1 to 3
+     - ``apc_top``
+     - ``clk_core``
+     - the top's ``clk_core`` flops
+   * - 4 to 19
+     - ``apc_top``
+     - ``clk_core``
+     - bank b chain c as top chain 4 + 4b + c
+
+The four flops of the two ``ready_enable`` chains are the only flops
+outside the chains. They are bypassed in ``test_mode``.
+
+Spare cells
+-----------
+
+A spare group holds two scan flops and about 16 gates (NAND2, NOR2, NOR3,
+AOI21, OAI21, AND2, OR2, INV, BUF), with tied inputs, in about
+1.8 um\ :sup:`2`. Spare flops hang on existing clock leaves and scan
+chains.
+
+* Coverage: groups on a grid of at most 35 um put every logic cell within
+  35 / sqrt(2) = 24.7 um of a group, inside the 25 um rule.
+* Area: spares take at least 2% of the standard-cell area at each level.
+* In the bank, 2% of 3,000 um\ :sup:`2` is about 33 groups, while the grid
+  needs only 12. We put the rest in a denser cluster around the bank loop.
+* At the top, the grid over the west strip and the strip above bank 0 needs
+  about 36 groups, about 2.9% of the top's cell area. Every west-strip group
+  also holds a BUFx4 for the halt net.
+
+B stepping
+----------
+
+The B stepping makes two changes after tape-out of the base. Each change is
+at most 30 gates and one flop, built only from spare cells already placed.
+No instance is added, moved, resized or removed, and only metal and via
+layers change.
+
+Change 1, open-quantity clamp (bank loop):
+
+* A cancel or fill whose quantity exceeds the open quantity of its side is
+  accepted. A fill books its position change, and the open quantity is
+  clamped at zero.
+* The change drives both booking selects low and alters the accept and
+  reason terms, in about six to eight gates. The 20-bit open bus and the
+  borrow net are left alone.
+* The change is made once in the bank master and applies to all four
+  instances.
+* A trial of change 1 on the routed base netlist, showing that both selects
+  low write zero, is planned before the base is frozen.
+
+Change 2, new-order halt (top):
+
+* A spare flop becomes control bit 1 (halt, reset 0).
+* Each port's local-reject term gains ``halt`` AND new order, and for such an
+  order the reason gains bit 0. The halt code 13 is the disabled code 12
+  with bit 0 set, so the change reuses the disabled reject path.
+* A halted new order gets code 13 ahead of every other port reason,
+  disabled included. Cancels and fills pass as before.
+* At most three gates a port, with the register's write and read-back, make
+  29 or 30 gates. The base keeps the port logic at two gates where it can.
+* The halt net runs from the control register in the southwest to all eight
+  slices, about 300 um north-south and more than 50 fF with its branches. It
+  is routed on M7 from a BUFx4 spare beside the flop.
+
+Each change is an ECO script on the routed database. The changed RTL and any
+testbench change are a patch that the build applies to a copy. The ECO
+netlist is proved equivalent to the patched RTL and signed off again as
+variant b of its level.
+
+Verification
+------------
+
+The self-checking top-level testbench is written from the Aldan-APC
+interface by an engineer other than the RTL's author. It tests each bank
+where it stands, inside the top. It runs on the RTL and on the netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Checked
+   * - ``+test=checks``
+     - every reason code, limits 0, middle and maximum, repeated large buys
+       and sells up to and past the 20-bit open range
+     - verdicts, counters and records against the model
+   * - ``+test=workload``
+     - all eight ports offering every cycle, uniform over the banks
+     - ``FIGURE events_per_cycle``, activity for power
+   * - ``+test=latency``
+     - single events without contention
+     - ``FIGURE latency_cycles``
+   * - ``+test=banked``
+     - one venue per bank, at ``QUEUE_DEPTH`` 2 and 4
+     - one event a cycle per bank, latency
+   * - ``+test=core_reset``
+     - core reset asserted between edges in mid-traffic, an event in the
+       first cycle after it
+     - no handshake after assertion, records whole, SLVERR during reset
+   * - ``+test=cfg_reset``
+     - cfg reset during a limit write, then a write and a read in the first
+       cycle after it
+     - no late completion, read-back
+   * - ``+test=forwarding``
+     - events on one record at distances 1 to 4, from one and from several
+       ports
+     - each event sees every earlier one
+   * - ``+test=config_race``
+     - map, limit, counter and record accesses under traffic
+     - the rules of the Aldan-APC interface, section "Configuration
+       accesses and events"
+   * - ``+test=clear``
+     - position clear under traffic, status polled during it
+     - events before the command booked, SLVERR and OKAY as specified
+   * - ``+test=axi``
+     - address and data in either order, write and read waiting together,
+       strobes, unmapped addresses
+     - responses and read data
+   * - ``+test=random``
+     - random events and accesses on all ports
+     - everything against the model
+
+The reference model predicts every verdict, counter and record from the
+Aldan-APC interface alone. Where the interface leaves an order free, the
+model accepts any order that it allows and checks that one such order
+explains the verdicts and the records read back.
+
+* Mutants are run from the first landing at which the testbench passes. A
+  mutant that survives gets a better test.
+* Coverage is collected from RTL freeze on.
+* Each counterexample of the protocol models becomes a testbench case.
+* The B stepping's patch also patches the testbench for the halt and the
+  clamp.
+
+.. include:: models.rst
+
+Sign-off
+--------
+
+Sign-off is the ``signoff`` command, run on two levels:
+
+* ``apc_bank``, tested where it stands by the top's testbench, with the power
+  of the workload run on one instance,
+* ``apc_top``, with the bank as a hardened macro.
+
+Each level has a configuration that includes its locked limits file and adds
+modes, files, macros, the related clocks ``clk_core`` and ``clk_cfg``, the
+inserted scan ports and its variant file. Variant b of each level adds a
+frozen table for the B stepping. The outline joins the limits at RTL freeze.
+
+Our own scripts cover what the command does not measure:
+
+* a scan shift simulation through every chain,
+* a short four-state reset simulation in Icarus, in which no control output
+  is unknown after reset,
+* flat timing across both levels,
+* floorplan checks for utilization, keep-out, channels, pin sides and order,
+  macro orientation, chains, SLVT share (at most 32% of cells), spare
+  coverage and layer use,
+* the check of the B stepping's 80 ps reserves.
+
+CI runs the lock, design and bench checks, the early sign-off of every level
+and the floorplan checks on the placed bank. ``make signoff`` rebuilds every
+level from a clean checkout to GDS, the ECOs included, and runs the command
+and our scripts. The design is signed off when one such run gives SIGNOFF
+PASS at every level for both revisions, our scripts pass, and the layer
+comparison shows the base layers untouched. Until then every miss is listed
+with its figure in the pending list.
