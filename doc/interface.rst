@@ -376,7 +376,11 @@ bank ``n[6:5]`` as bank-local underlying ``n[4:0]``.
 A write to word 0 of a position record only loads a staging register of that
 bank. A write to word 1 writes the whole record, with word 0 taken from the
 staging register, which holds zero after a core reset. A read returns the
-current record, with every event checked before it included.
+current record, with every event checked before it included. The two words
+are read by two accesses, so an event checked between them can change the
+record. Software that needs a consistent record reads it while no event of
+that account and underlying is in flight, for example with checking
+disabled.
 
 The SRAMs that hold the maps, limits and records are not initialised at
 power-up. Software must write every map entry and every limit it uses, and
