@@ -5,7 +5,7 @@ package apc_pkg;
 `ifdef APC_QUEUE_DEPTH
   localparam int QUEUE_DEPTH = `APC_QUEUE_DEPTH;
 `else
-  localparam int QUEUE_DEPTH = 4;               // ingress entries per port and bank
+  localparam int QUEUE_DEPTH = 6;               // ingress entries per port and bank
 `endif
   localparam int PORTS = 8;
   localparam int BANKS = 4;
