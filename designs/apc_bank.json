@@ -40,6 +40,7 @@
       "rtl/apc_top.sv",
       "tb/apc_ref_model.sv",
       "tb/apc_scoreboard.sv",
+      "tb/apc_stimulus.sv",
       "tb/apc_tb.sv"
     ],
     "inc": [],

@@ -52,6 +52,7 @@
     "files": [
       "tb/apc_ref_model.sv",
       "tb/apc_scoreboard.sv",
+      "tb/apc_stimulus.sv",
       "tb/apc_tb.sv"
     ],
     "inc": [],

@@ -298,9 +298,12 @@ ignored.
        ``s_axi_rresp[1:0]``
 
 The slave serves one access at a time. A write needs both its address and
-its data, which may come in either order or together. When a complete write
-and a read are both waiting, the write is served first. A response stays
-valid until its handshake, and the next access is taken only after it.
+its data, which may come in either order or together. While the slave is
+idle, a read address and a complete write may be taken at the same edge, and
+the write is then served first. A read address is never taken while a
+complete write waits untaken. A response stays valid until its handshake,
+and no address or data is taken between the start of an access and that
+handshake.
 
 Responses
 ~~~~~~~~~
