@@ -96,11 +96,14 @@ Venue port
 
 Each port contains:
 
-* the input register with a registered ``ev_ready``,
+* the input register with a registered ``ev_ready``, backed by a skid
+  register so that a registered ready still takes one event a cycle,
 * the map lookup in the port's 256x32 SRAM (valid, underlying [6:0],
-  multiplier [11:0]) and the map data register,
-* the 16 x 12 multiply and the port checks into the route register, which
-  also selects the bank by underlying [6:5],
+  multiplier [11:0]) and the map data register, which also holds three
+  partial products of quantity and multiplier (multiplier bits [11:8], [7:4]
+  and [3:0]),
+* the sum of the partial products and the port checks into the route
+  register, which also selects the bank by underlying [6:5],
 * a request credit counter per bank,
 * a three-entry response FIFO per bank, merged round-robin with the port's
   own rejects into the verdict register.
@@ -126,9 +129,19 @@ Each bank contains:
   and cleared by a write,
 * the config slave, the position staging register and the position clear.
 
-``QUEUE_DEPTH`` is planned at 4, and any depth from 2 to 6 is allowed. The
-depth changes only how large a burst a bank absorbs. The throughput of one
-event per bank and cycle holds at every depth.
+``QUEUE_DEPTH`` was planned at 4, and any depth from 2 to 6 is allowed. The
+first synthesis gave 14,043 bank cells at depth 4 and 15,678 at depth 6,
+both well under the planned 24,000, so we take depth 6, the nearest to the
+planned size. The depth changes only how large a burst a bank absorbs. The
+throughput of one event per bank and cycle holds at every depth for traffic
+that is spread evenly over the banks.
+
+Traffic whose bank is drawn at random for each event is bursty per bank. A
+port whose route register waits for a credit of one bank also stops its
+events to the other banks, so banks can run dry. The workload run measures
+3.84 events a cycle at depth 6 with random bank choice, against 4.0 with
+evenly spread traffic. The specification's figure of 3.96 is for evenly
+spread traffic.
 
 .. list-table:: Bank ports (all on the west edge)
    :header-rows: 1
@@ -260,6 +273,11 @@ settles ahead of the compares, so the overflow check does not lengthen the
 loop. The open field is booked through an AND-OR mux with one-hot selects
 (new value, old value). With both selects low the field is written as zero,
 which is the hook for the B stepping's clamp.
+
+To shorten the loop, the limit and the event's quantity are folded into one
+term before the loop. The read data register holds ``qb - 128 * LL - 1`` and
+``qs - 128 * LS``, formed as the limit SRAM data arrives, so the loop adds
+the position, the open quantity and that term and takes the sign of the sum.
 
 The booking mux sits in its own module, ``apc_book_mux``. Its hierarchy is
 kept through synthesis and repair so that its two select inputs stay two
@@ -497,7 +515,9 @@ placement.
 Bank outline
 ~~~~~~~~~~~~
 
-* Standard cells: 24,000 x 0.125 = 3,000 um\ :sup:`2`.
+* Standard cells: 24,000 x 0.125 = 3,000 um\ :sup:`2` (the plan's figure;
+  synthesis gave 15,678 cells and 2,171 um\ :sup:`2` with scan flops, see
+  below).
 * Macros: 4 x 280.9 + 2 x 351.1 = 1,826 um\ :sup:`2`.
 * Core at 54%: (3,000 + 1,826) / 0.54 = 8,940 um\ :sup:`2`.
 * Height: the banks stack in one column in the top, below the 30 um
