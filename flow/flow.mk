@@ -1,0 +1,60 @@
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+FLOW_BUILD := build/flow
+
+# SYNTHESIS
+# The platform overwrites DONT_USE_CELLS, so it is given on make's command line.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+BANK_SOURCES ?= rtl/apc_pkg.sv $(filter-out rtl/apc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BANK_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/apc_bank/config.mk WORK_HOME=$(FLOW_BUILD)/orfs \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" BANK_SOURCES="$(BANK_SOURCES)"
+BANK_SYNTH := $(FLOW_BUILD)/orfs/results/asap7/apc_bank/base
+BANK_VARS := $(FLOW_BUILD)/orfs/objects/asap7/apc_bank/base/vars.tcl
+
+# STAGES
+BANK_DIR := $(FLOW_BUILD)/apc_bank
+BANK_SDC := constraints/apc_bank_func.sdc
+BANK_COMMON := flow/load.tcl $(BANK_SDC) constraints/apc_bank_common.sdc
+export FLOW_HOME NUM_CORES BANK_SYNTH BANK_DIR BANK_VARS BANK_SDC
+BANK_STAGE = mkdir -p $(BANK_DIR)/logs && \
+  openroad -exit -no_init -threads $(NUM_CORES) -metrics $(BANK_DIR)/logs/$(1).json flow/$(1).tcl \
+  2>&1 | tee $(BANK_DIR)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
+
+# TARGETS
+.PHONY: bank-synth bank-floorplan bank-pdn bank-place-global bank-place bank-ci bank-clean
+bank-synth: $(BANK_SYNTH)/1_2_yosys.v
+bank-floorplan: $(BANK_DIR)/2_floorplan.odb
+bank-pdn: $(BANK_DIR)/3_pdn.odb
+bank-place-global: $(BANK_DIR)/3_place_global.odb
+bank-place: $(BANK_DIR)/3_place.odb
+
+# Every stage stops on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an open supply pin, so CI runs up to global
+# placement.
+bank-ci: bank-place-global
+
+bank-clean:
+	rm -rf $(BANK_DIR) $(FLOW_BUILD)/orfs/*/asap7/apc_bank
+
+# RULES
+$(BANK_SYNTH)/1_2_yosys.v: $(BANK_SOURCES) flow/apc_bank/config.mk flow/apc_bank/keep.tcl $(BANK_SDC) \
+  constraints/apc_bank_common.sdc
+	$(BANK_ORFS) $@
+	$(BANK_ORFS) vars
+
+$(BANK_DIR)/2_floorplan.odb: $(BANK_SYNTH)/1_2_yosys.v $(BANK_COMMON) flow/floorplan.tcl flow/apc_bank/pins.tcl \
+  flow/scan_swap.tcl
+	$(call BANK_STAGE,floorplan)
+
+$(BANK_DIR)/3_pdn.odb: $(BANK_DIR)/2_floorplan.odb $(BANK_COMMON) flow/pdn.tcl
+	$(call BANK_STAGE,pdn)
+
+$(BANK_DIR)/3_place_global.odb: $(BANK_DIR)/3_pdn.odb $(BANK_COMMON) flow/place_global.tcl flow/spares.tcl \
+  flow/scan_stitch.tcl flow/report.tcl
+	$(call BANK_STAGE,place_global)
+
+$(BANK_DIR)/3_place.odb: $(BANK_DIR)/3_place_global.odb $(BANK_COMMON) flow/place_detail.tcl flow/report.tcl
+	$(call BANK_STAGE,place_detail)

@@ -1,0 +1,50 @@
+# SETTINGS
+# Library and LEF lists come from the ORFS configuration, so synthesis and the
+# later stages read the same views.
+source $::env(BANK_VARS)
+set design apc_bank
+set stage_dir $::env(BANK_DIR)
+
+# LIBRARIES
+source $::env(PLATFORM_TCL)
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+
+# DESIGN
+if {$input_db eq ""} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(BANK_SYNTH)/1_2_yosys.v
+  link_design $design
+} else {
+  read_db $stage_dir/$input_db
+}
+
+# CONSTRAINTS
+# A constraint that matches nothing only warns in OpenSTA, so the log of the
+# read is searched and such a warning stops the stage.
+with_output_to_variable sdc_log {
+  read_sdc $::env(BANK_SDC)
+}
+puts $sdc_log
+if {[regexp -line {^.*(STA-\d+).*not found.*$} $sdc_log message]} {
+  error "constraint matches nothing: $message"
+}
+
+# Scan controls stay free in the flow, so that repair also sees the shift paths.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# PARASITICS
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5
+
+set_dont_use $::env(DONT_USE_CELLS)

@@ -1,0 +1,166 @@
+# SPARE GROUPS
+# Two scan flops and sixteen gates a group, with inputs on the group's own tie
+# cell. The grid pitch starts at 35 um, so that every logic cell is within 25 um
+# of a group, and shrinks until the spares reach the share below. The loop
+# channel gets a column of its own. Flops stay free for the clock tree builder,
+# and the gates are dont_touch.
+set spare_gates {
+  NAND2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NOR2x1 NOR3x1 AOI21x1
+  AOI21x1 OAI21x1 OAI21x1 AND2x2 OR2x2 INVx1 INVx1 BUFx2
+}
+set spare_vt L
+set spare_flop SDFHx1
+set spare_tie TIELOx1
+
+set db [ord::get_db]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+
+set cell_area 0.0
+set macro_boxes {}
+set regfile_boxes {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set corners [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  if {[$master isBlock]} {
+    lappend macro_boxes $corners
+    if {[$master getName] eq "fakeregfile_128x64"} {
+      lappend regfile_boxes $corners
+    }
+  } elseif {![$master isEndCap] && [$master getType] ne "CORE_WELLTAP"} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+
+set group_area 0.0
+foreach cell [concat $spare_flop $spare_flop $spare_gates $spare_tie] {
+  set master [$db findMaster ${cell}_ASAP7_75t_$spare_vt]
+  set group_area [expr {$group_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# The nearest point outside every macro and its halo, or none after a few moves.
+proc free_point {x y boxes core {depth 0}} {
+  lassign $core core_x0 core_y0 core_x1 core_y1
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - 3 && $x < $x1 + 3 && $y > $y0 - 3 && $y < $y1 + 3} {
+      if {$depth > 4} {
+        return {}
+      }
+      set best {}
+      foreach {px py} [list [expr {$x0 - 3}] $y [expr {$x1 + 3}] $y $x [expr {$y0 - 3}] $x [expr {$y1 + 3}]] {
+        if {$px < $core_x0 + 1 || $px > $core_x1 - 5 || $py < $core_y0 + 1 || $py > $core_y1 - 1} {
+          continue
+        }
+        set distance [expr {hypot($px - $x, $py - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance $px $py]
+        }
+      }
+      if {$best eq {}} {
+        return {}
+      }
+      return [free_point [lindex $best 1] [lindex $best 2] $boxes $core [expr {$depth + 1}]]
+    }
+  }
+  return [list $x $y]
+}
+
+# GRID
+# The share is set above 2% because repair and the clock tree add cells later.
+set spare_share 0.023
+set width [expr {$core_x1 - $core_x0}]
+set height [expr {$core_y1 - $core_y0}]
+set columns [expr {int(ceil($width / 35.0))}]
+set rows [expr {int(ceil($height / 35.0))}]
+set east_x0 [tcl::mathfunc::max {*}[lmap box $regfile_boxes {lindex $box 0}]]
+set loop_x0 [tcl::mathfunc::max {*}[lmap box $regfile_boxes {
+  expr {[lindex $box 0] < $east_x0 ? [lindex $box 2] : 0}
+}]]
+set loop_x [expr {($loop_x0 + $east_x0) / 2}]
+set loop_groups 4
+while 1 {
+  set points {}
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      lappend points [list [expr {$core_x0 + ($column + 0.5) * $width / $columns}] \
+        [expr {$core_y0 + ($row + 0.5) * $height / $rows}]]
+    }
+  }
+  for {set index 0} {$index < $loop_groups} {incr index} {
+    lappend points [list $loop_x [expr {$core_y0 + ($index + 0.5) * $height / $loop_groups}]]
+  }
+  set points [lmap point $points {
+    set free [free_point {*}$point $macro_boxes [list $core_x0 $core_y0 $core_x1 $core_y1]]
+    if {$free eq {}} continue
+    set free
+  }]
+  if {[llength $points] * $group_area >= $spare_share * $cell_area} {
+    break
+  }
+  if {$width / $columns >= $height / $rows} {
+    incr columns
+  } else {
+    incr rows
+  }
+}
+
+# GROUPS
+set scan_enable [[$block findBTerm scan_en] getNet]
+set clock [[$block findBTerm clk_core] getNet]
+set group 0
+foreach point $points {
+  lassign $point x y
+  set prefix [format "spare_%02d" $group]
+  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set cells [list tie $spare_tie flop_0 $spare_flop flop_1 $spare_flop]
+  set index 0
+  foreach gate $spare_gates {
+    lappend cells [string tolower [regsub {x\d+$} $gate ""]]_$index $gate
+    incr index
+  }
+  set offset 0.0
+  set line 0
+  foreach {suffix cell} $cells {
+    set master [$db findMaster ${cell}_ASAP7_75t_$spare_vt]
+    set inst [odb::dbInst_create $block $master ${prefix}_$suffix]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {$cell eq $spare_tie} {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $tie_net
+        }
+      } elseif {$cell eq $spare_flop} {
+        switch $pin {
+          CLK { $iterm connect $clock }
+          SE { $iterm connect $scan_enable }
+          D { $iterm connect $tie_net }
+        }
+      } elseif {[$iterm isInputSignal]} {
+        $iterm connect $tie_net
+      }
+    }
+    if {$cell ne $spare_flop} {
+      $inst setDoNotTouch 1
+    }
+    $inst setLocation [expr {round(($x + $offset) * $dbu)}] [expr {round(($y + 0.27 * $line) * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set offset [expr {$offset + double([$master getWidth]) / $dbu}]
+    if {$offset > 4.0} {
+      set offset 0.0
+      incr line
+    }
+  }
+  $tie_net setDoNotTouch 1
+  incr group
+}
+puts [format "spares: %d groups of %.2f um2, %.1f%% of %.0f um2 of cells, grid %d x %d plus %d in the loop channel" \
+  $group $group_area [expr {100.0 * $group * $group_area / $cell_area}] $cell_area $columns $rows $loop_groups]
