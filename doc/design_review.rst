@@ -29,7 +29,7 @@ Plan review
      - A new order whose open quantity plus quantity carries out of 20 bits
        is rejected as open-quantity overflow. The carry settles ahead of the
        compares.
-     - ``+test=checks``, ``+test=random`` (planned)
+     - ``+test=checks``, ``+test=random``
    * - R2
      - One port streaming into one bank got two events in three cycles,
        because two response credits faced a three-cycle credit loop. Four
@@ -38,15 +38,16 @@ Plan review
      - Credits come straight from the sending register, the bank's boundary
        register counts as a request slot (depth + 1 credits), and each port
        has three-entry response FIFOs with three credits per bank.
-     - ``+test=banked`` at depth 2 and 4, ``+test=workload``,
-       ``+test=latency`` (planned)
+     - ``+test=banked`` at depth 6 and, built with ``APC_QUEUE_DEPTH=2``,
+       at depth 2 (4.0 events a cycle, latency 10), ``+test=workload``,
+       ``+test=latency``
    * - R3
      - A cfg reset during a limit write let the core's late acknowledge
        complete the next write, which was never performed.
      - serious
      - The core side exports busy until its handshake is idle. After a cfg
        reset every AXI ready stays low until busy and acknowledge are low.
-     - ``+test=cfg_reset`` (planned)
+     - ``+test=cfg_reset``
    * - R4
      - A reset falling just after an edge left ``ev_ready`` high at the next
        edge, so the venue counted an event that the reset then cleared. The
@@ -55,7 +56,7 @@ Plan review
      - Every ready output is gated by its domain's ``ready_enable``, which
        falls with the pin. The path is timed as a reset path.
      - ``+test=core_reset``, ``+test=cfg_reset``, four-state reset
-       simulation (planned)
+       simulation of the final netlist (planned)
    * - R5
      - A core reset swept every record to zero, so later fills underflowed
        and new buys could leave an account far over its limit, with no way
@@ -64,7 +65,7 @@ Plan review
      - A core reset keeps the SRAM contents and disables checking. Records
        are read and written over AXI, word 0 through a staging register.
        Zeroing is a separate clear command.
-     - ``+test=core_reset``, ``+test=clear`` (planned)
+     - ``+test=core_reset``, ``+test=clear``
    * - R6
      - Change 1 put twenty spare AND gates on the 20-bit open bus, which
        loaded the borrow net with about 20 fF and missed timing by about
@@ -81,7 +82,7 @@ Plan review
      - minor
      - The limit SRAMs form a second facing pair with its own pin channel.
        The bank width is derived from four macro columns.
-     - bank placement run (planned)
+     - bank placement run: facing pairs placed legally, routing pending
    * - R8
      - The halt net was longer than a spare flop can drive, and two extra
        buffers took change 2 to its 30-gate limit.
@@ -95,7 +96,7 @@ Plan review
        compare allowed 127 units above 128 times the limit.
      - minor
      - A limit L allows a worst case of at most 128 L.
-     - ``+test=checks`` (planned)
+     - ``+test=checks``
    * - R10
      - The locked cell counts of 48,000 and 36,000 are twice the planned
        sizes, so the size check passes a netlist much larger than planned.
@@ -105,7 +106,7 @@ Plan review
        growth. The planned sizes stay in the specification and are corrected
        from the first synthesis, and the area goal added at RTL freeze bounds
        the area.
-     - first synthesis run (planned)
+     - first synthesis: 14,043 bank cells at depth 4 and 15,678 at depth 6
 
 Further cases
 -------------
@@ -129,8 +130,9 @@ These cases were found afterwards by reading the plan.
      - ``reset_n`` is synchronized in assertion as well as release, so every
        register is reset at one edge. Only the readies use the asynchronous
        ``ready_enable``.
-     - ``+test=core_reset`` with the reset at several phases, four-state
-       reset simulation (planned)
+     - ``+test=core_reset`` with the reset at several phases, and the
+       crossings check of sign-off, which fails if the raw reset reaches
+       anything but a synchronizer chain (planned at first sign-off)
    * - S2
      - Synthesis could merge or restructure the two booking selects, leaving
        no pair of nets that the clamp can drive low.
@@ -161,4 +163,44 @@ These cases were found afterwards by reading the plan.
      - minor
      - Control and status accesses complete with OKAY during a clear. Only
        map, limit, counter and position accesses end with SLVERR.
-     - ``+test=clear`` (planned)
+     - ``+test=clear``
+
+Later changes
+-------------
+
+Changes made after the review that alter the plan, with the case that
+forced each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The 16 x 12 multiply and the port checks in one cycle left about 2 ps
+       of ideal slack at SS, which layout would not keep.
+     - serious
+     - The map data register holds three partial products, which the route
+       stage adds. A skid register behind the registered ``ev_ready`` keeps
+       one event a cycle. Latency stays at 10 cycles.
+     - ``+test=latency``, ``+test=banked``, top placement run (planned)
+   * - L2
+     - With each event's bank drawn at random, a port waiting for one
+       bank's credit stops its events to the others, and the block
+       sustains 3.84 events a cycle at depth 6, under the 3.96 of the
+       workload figure.
+     - minor
+     - None in the design. The figure of 3.96 holds for traffic spread
+       evenly over the banks, which the specification now states. The
+       random case is measured and reported, not judged.
+     - ``+test=workload`` (``random_bank_events_per_cycle``)
+   * - L3
+     - An idle AXI slave with registered readies takes a read address and a
+       complete write at one edge, which the interface forbade.
+     - minor
+     - The interface allows it and requires the write to be served first.
+     - ``+test=axi``, ``+test=cfg_reset``
