@@ -63,7 +63,8 @@ verdict stream.
        venue must take every verdict.
    * - ``vd_data[p][31:0]``
      - out
-     - Verdict, see the table below.
+     - Verdict, see the table below. Keeps the last verdict while
+       ``vd_valid[p]`` is low, and is undefined before the first verdict.
 
 The event stream follows the usual valid/ready rules. Once ``ev_valid[p]`` is
 high, the venue keeps it and ``ev_data[p]`` unchanged until the handshake.
@@ -265,6 +266,10 @@ Throughput and latency
 * Each bank checks one event per cycle. One venue streaming to one bank
   runs at one event per cycle, and four venues each streaming to a bank of
   its own give four events per cycle.
+* A bank serves the venues that have events waiting for it in turn (round
+  robin). With ``n`` venues streaming into one bank, each venue gets one
+  event checked every ``n`` cycles on average, and no venue waits for more
+  than seven events of other venues between two of its own.
 * With every venue offering an event in every cycle and the events spread
   evenly over the banks, the block sustains at least 3.96 events per cycle.
 * Latency counts from the clock edge at which the event is taken (edge 0)
