@@ -65,6 +65,8 @@ verdict stream.
      - out
      - Verdict, see the table below. Keeps the last verdict while
        ``vd_valid[p]`` is low, and is undefined before the first verdict.
+       It may change once while the core enters reset, and then holds
+       until the next verdict.
 
 The event stream follows the usual valid/ready rules. Once ``ev_valid[p]`` is
 high, the venue keeps it and ``ev_data[p]`` unchanged until the handshake.
@@ -257,6 +259,9 @@ Ordering
   checked before it. Their verdicts may come back in any order.
 * Verdicts of one venue for different banks, and port rejects, may overtake
   each other. The tag identifies the event.
+* Events of one venue leave its port's front stages in order. An event that
+  waits for room in its bank holds back the later events of its venue, port
+  rejects included, until it moves on.
 
 Throughput and latency
 ----------------------
@@ -273,9 +278,11 @@ Throughput and latency
 * With every venue offering an event in every cycle and the events spread
   evenly over the banks, the block sustains at least 3.96 events per cycle.
 * Latency counts from the clock edge at which the event is taken (edge 0)
-  to the edge that drives ``vd_valid`` high. It is 10 cycles for an event
-  checked by a bank without contention, and at most 13. A port reject takes
-  at most 10 cycles.
+  to the edge that drives ``vd_valid`` high. Without contention it is 10
+  cycles for an event checked by a bank, against the specification's limit
+  of 13. A port reject takes at most 10 cycles unless an earlier event of its
+  venue is held back by its bank. Under contention, queueing adds to these
+  figures.
 
 AXI4-Lite slave
 ---------------

@@ -7,6 +7,8 @@ package apc_stimulus;
   localparam int PROFILE_MIXED = 1;
   localparam int CHECK_LOCAL = 7;
   localparam int SHARED_LOCAL = 9;
+  localparam int COUNTER_LOCAL = 12;
+  localparam int COUNTER_INSTRUMENT = 210;
 
   // BUS REQUESTS
   typedef struct {
@@ -719,6 +721,74 @@ package apc_stimulus;
       for (int b = 0; b < BANKS; b++) begin
         for (int a = 2; a < 14; a++) begin
           step_record_read(record_index(b, a, CHECK_LOCAL));
+        end
+      end
+      step_settle();
+    endfunction
+
+    // COUNTER ISOLATION
+    function automatic void step_counter_reads(int expected[BANKS * ACCOUNTS], string label);
+      for (int b = 0; b < BANKS; b++) begin
+        for (int a = 0; a < ACCOUNTS; a++) begin
+          step_read_expect(counter_address(b, a), 32'(expected[b * ACCOUNTS + a]), RESP_OKAY,
+                           $sformatf("%s: reject counter of bank %0d account %0d", label, b, a));
+        end
+      end
+    endfunction
+
+    // Ports b and b + 4 map the counter instrument onto underlying 12 of bank b. With both
+    // limits at zero every event there is a bank reject, and account a gets a + 1 of them, so
+    // that every counter holds its own value. Each bank then clears two accounts that differ in
+    // every index bit, and all counters are read after each clear. A bank takes one event every
+    // two cycles, so nothing races and every count is exact.
+    function automatic void build_counter_isolation();
+      int cleared[BANKS][2] = '{'{5, 10}, '{3, 12}, '{0, 15}, '{6, 9}};
+      logic [1:0] opcode[4] = '{OP_NEW, OP_NEW, OP_CANCEL, OP_FILL};
+      logic [3:0] reason[4] = '{REASON_LONG_LIMIT, REASON_SHORT_LIMIT, REASON_OPEN_UNDERFLOW, REASON_OPEN_UNDERFLOW};
+      int expected[BANKS * ACCOUNTS];
+      int count;
+      int kind;
+      int port;
+      bit side;
+      logic [63:0] data;
+      for (int p = 0; p < PORTS; p++) begin
+        step_map(p, COUNTER_INSTRUMENT, make_map(1'b1, 7'((p % BANKS) * LOCALS + COUNTER_LOCAL), 12'd1));
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        for (int a = 0; a < ACCOUNTS; a++) begin
+          step_write(limit_address(b, 0, a, COUNTER_LOCAL), 32'h0);
+          step_write(limit_address(b, 1, a, COUNTER_LOCAL), 32'h0);
+          step_write(counter_address(b, a), 32'hFFFF_FFFF);
+          expected[b * ACCOUNTS + a] = 0;
+        end
+      end
+
+      // rejects
+      step_base(4);
+      count = 0;
+      for (int round = 0; round < ACCOUNTS; round++) begin
+        for (int a = round; a < ACCOUNTS; a++) begin
+          for (int b = 0; b < BANKS; b++) begin
+            port = count % 2 ? b + BANKS : b;
+            kind = (count + b) % 4;
+            side = opcode[kind] == OP_NEW ? kind == 1 : a % 2 == 1;
+            data = make_event(16'h0, 16'(1 + (count + a) % 5), 8'(COUNTER_INSTRUMENT), 4'(a), side, opcode[kind]);
+            step_queue_expect(port, data, 2 * count, 0, reason[kind],
+                              $sformatf("counter reject of bank %0d account %0d", b, a));
+            expected[b * ACCOUNTS + a]++;
+          end
+          count++;
+        end
+      end
+      step_drain();
+      step_counter_reads(expected, "before any clear");
+
+      // clears
+      for (int k = 0; k < 2; k++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          step_write(counter_address(b, cleared[b][k]), k ? 32'h0 : 32'h8000_0001);
+          expected[b * ACCOUNTS + cleared[b][k]] = 0;
+          step_counter_reads(expected, $sformatf("after clearing bank %0d account %0d", b, cleared[b][k]));
         end
       end
       step_settle();

@@ -13,6 +13,10 @@ module apc_tb;
 
   localparam int AXI_TIMEOUT_CYCLES = 3000;
   localparam longint WATCHDOG_CYCLES = 30000;
+  localparam int FLOOD_UNMAPPED = 210;
+  localparam int FLOOD_OVERSIZE = 211;
+  localparam int SHARE_PARTS = 5;
+  localparam int HOLD_SEARCH_CYCLES = 1000;
 
   // PORTS OF THE DESIGN
   logic clk_core;
@@ -131,6 +135,11 @@ module apc_tb;
   int latency_max_port_reject;
   bit latency_exact_check;
   bit latency_bound_check;
+  int rejects_held;
+  int rejects_held_max;
+  bit verdict_known[PORTS];
+  logic [31:0] last_verdict[PORTS];
+  longint verdicts_in_part[PORTS][SHARE_PARTS];
   longint core_reset_fall_edge;
   longint core_reset_release_edge;
   bit core_in_reset;
@@ -176,6 +185,32 @@ module apc_tb;
     end
   endfunction
 
+  // A port reject may wait behind earlier events of its own venue that are held up themselves.
+  // Returns the reject's take edge, or the last verdict edge of the events that were still
+  // waiting at that take and took more than 10 cycles. An event that took 10 cycles or fewer
+  // was never held, so nothing could wait behind it.
+  function automatic longint own_release_edge(int index);
+    event_t entry;
+    event_t earlier;
+    longint release_edge;
+    entry = sb.events[index];
+    release_edge = entry.taken;
+    for (int i = index - 1; i >= 0 && sb.events[i].taken >= entry.taken - HOLD_SEARCH_CYCLES; i--) begin
+      earlier = sb.events[i];
+      if (earlier.port != entry.port) begin
+        continue;
+      end
+      if (!earlier.has_verdict) begin
+        return NEVER;
+      end
+      if (earlier.verdict_edge >= entry.taken && earlier.verdict_edge - earlier.taken > 10 &&
+          earlier.verdict_edge > release_edge) begin
+        release_edge = earlier.verdict_edge;
+      end
+    end
+    return release_edge;
+  endfunction
+
   // CORE EDGE
   // Samples the design's outputs at the edge, checks them and decides what the venues offer
   // next. The offers are driven a quarter period later.
@@ -186,6 +221,7 @@ module apc_tb;
     logic reset_sampled;
     int index;
     int latency;
+    longint release_edge;
     edge_number = core_edge;
     sampled_valid = ev_valid;
     sampled_ready = ev_ready;
@@ -262,6 +298,23 @@ module apc_tb;
     if (core_reset_release_edge < 0) begin
       vd_valid_sampled = '0;
     end
+
+    // verdict hold
+    // vd_data may change once while the core enters reset, so the held value is forgotten until the next verdict.
+    for (int p = 0; p < PORTS; p++) begin
+      if (core_in_reset && edge_number - 1 <= core_reset_fall_edge + 3) begin
+        verdict_known[p] = 0;
+      end
+      if (vd_valid_sampled[p]) begin
+        verdict_known[p] = 1;
+        last_verdict[p] = vd_data_sampled[p];
+      end else if (verdict_known[p] && vd_data_sampled[p] !== last_verdict[p]) begin
+        fail($sformatf("port %0d: vd_data changed from %08h to %08h at %s while vd_valid is low", p, last_verdict[p],
+                       vd_data_sampled[p], at(edge_number - 1)));
+        last_verdict[p] = vd_data_sampled[p];
+      end
+    end
+
     for (int p = 0; p < PORTS; p++) begin
       if (!vd_valid_sampled[p]) begin
         continue;
@@ -278,6 +331,9 @@ module apc_tb;
       if (vd_data_sampled[p][16]) begin
         accepted_total++;
       end
+      if (edge_number - 1 >= window_start && edge_number - 1 < window_end) begin
+        verdicts_in_part[p][(edge_number - 1 - window_start) * SHARE_PARTS / (window_end - window_start)]++;
+      end
       latency = int'(edge_number - 1 - sb.events[index].taken);
       if (vd_data_sampled[p][20:17] >= 4'd8) begin
         if (latency > latency_max_port_reject) begin
@@ -285,6 +341,17 @@ module apc_tb;
         end
         if (latency_bound_check && latency > 10) begin
           fail($sformatf("%s: port reject after %0d cycles, more than 10", sb.event_text(index), latency));
+        end else if (latency > 10) begin
+          release_edge = own_release_edge(index);
+          if (edge_number - 1 > release_edge + 10) begin
+            fail($sformatf("%s: port reject after %0d cycles, %0d after the last held earlier event of its port%s",
+                           sb.event_text(index), latency, edge_number - 1 - release_edge,
+                           release_edge == sb.events[index].taken ? " (none was held)" : ""));
+          end
+          rejects_held++;
+          if (latency > rejects_held_max) begin
+            rejects_held_max = latency;
+          end
         end
       end else begin
         if (latency > latency_max_bank) begin
@@ -1056,6 +1123,142 @@ module apc_tb;
     end
   endtask
 
+  // ROUND ROBIN SHARE
+  // Streams the given venues into one bank and counts each venue's verdicts over the window
+  // and over each fifth of it. The order in which a bank checks the events of different
+  // venues is not seen at the ports, because their verdicts may come back in any order, so the
+  // bound of seven events of other venues between two of a venue's own is not checked here.
+  task automatic measure_share(input int ports[$], input int bank, input int cycles);
+    longint share;
+    longint part_share;
+    longint count;
+    string counts;
+    int port;
+    stim.forget_orders();
+    stim.profile = PROFILE_STEADY;
+    stim.max_contracts = 40;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < SHARE_PARTS; k++) begin
+        verdicts_in_part[p][k] = 0;
+      end
+    end
+    foreach (ports[i]) begin
+      stim.fixed_bank[ports[i]] = bank;
+      stim.idle_percent[ports[i]] = 0;
+      source_mode[ports[i]] = SOURCE_GENERATOR;
+    end
+    window_start = core_edge + 100;
+    window_end = window_start + cycles;
+    core_wait(int'(window_end - core_edge) + 1);
+    quiesce();
+    share = cycles / ports.size();
+    part_share = share / SHARE_PARTS;
+    counts = "";
+    foreach (ports[i]) begin
+      port = ports[i];
+      count = 0;
+      for (int k = 0; k < SHARE_PARTS; k++) begin
+        count += verdicts_in_part[port][k];
+        if (verdicts_in_part[port][k] < part_share - 2 || verdicts_in_part[port][k] > part_share + 2) begin
+          fail($sformatf("ports %p into bank %0d: port %0d got %0d verdicts in cycles %0d to %0d, expected %0d",
+                         ports, bank, port, verdicts_in_part[port][k], k * cycles / SHARE_PARTS,
+                         (k + 1) * cycles / SHARE_PARTS, part_share));
+        end
+      end
+      if (count < share - 2 || count > share + 2) begin
+        fail($sformatf("ports %p into bank %0d: port %0d got %0d verdicts in %0d cycles, expected %0d",
+                       ports, bank, port, count, cycles, share));
+      end
+      counts = {counts, $sformatf(" %0d:%0d", port, count)};
+    end
+    $display("round robin on bank %0d over %0d cycles, verdicts of each port:%s", bank, cycles, counts);
+  endtask
+
+  // PORT REJECTS BESIDE A FLOODED BANK
+  // Every other venue streams into the bank. This venue offers port rejects alone, then among
+  // its own events for a quiet bank, then among its own events for the flooded bank. Checking
+  // is disabled for a while at the end, so that every venue gets disabled rejects while the
+  // bank works off its backlog.
+  task automatic flood_rejects(input int bank, input int venue);
+    logic [63:0] data;
+    logic [31:0] entry;
+    int instrument;
+    int guard;
+    entry = make_map(1'b0, 7'(bank * LOCALS + 5), 12'd1);
+    stim.note_map(venue, FLOOD_UNMAPPED, entry);
+    write_register(map_address(venue, FLOOD_UNMAPPED), entry);
+    entry = make_map(1'b1, 7'(bank * LOCALS + stim.local_set[0]), 12'd4095);
+    stim.note_map(venue, FLOOD_OVERSIZE, entry);
+    write_register(map_address(venue, FLOOD_OVERSIZE), entry);
+    stim.forget_orders();
+    stim.profile = PROFILE_STEADY;
+    stim.max_contracts = 40;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != venue) begin
+        stim.fixed_bank[p] = bank;
+        stim.idle_percent[p] = 0;
+        source_mode[p] = SOURCE_GENERATOR;
+      end
+    end
+    core_wait(80);
+
+    // port rejects alone
+    for (int k = 0; k < 16; k++) begin
+      queue_event(venue, flood_reject(bank, venue, k), core_edge + 6 * k);
+    end
+    core_wait(110);
+
+    // port rejects among own events
+    instrument = stim.first_instrument(venue, (bank + 1) % BANKS);
+    for (int k = 0; k < 16; k++) begin
+      queue_event(venue, make_event(16'h0, 16'(1 + k), 8'(instrument), 4'(stim.account_set[k % 4]), 1'(k % 2), OP_NEW),
+                  core_edge);
+      queue_event(venue, flood_reject(bank, venue, k), core_edge);
+    end
+    core_wait(60);
+    for (int k = 0; k < 16; k++) begin
+      for (int j = 0; j < 3; j++) begin
+        instrument = stim.instruments_of_bank[venue * BANKS + bank][j % 2];
+        data = make_event(16'h0, 16'(1 + k), 8'(instrument), 4'(stim.account_set[j]), 1'(k % 2), OP_NEW);
+        queue_event(venue, data, core_edge);
+      end
+      queue_event(venue, flood_reject(bank, venue, k), core_edge);
+    end
+    core_wait(200);
+
+    // disabled rejects
+    set_enable(1'b0);
+    core_wait(30);
+    set_enable(1'b1);
+    guard = 0;
+    while ((queue_data[venue].size() > 0 || offered[venue]) && guard < 100) begin
+      core_wait(10);
+      guard++;
+    end
+    if (guard == 100) begin
+      fail($sformatf("port %0d still offering events beside the flooded bank %0d at %s", venue, bank, at(core_edge)));
+    end
+    quiesce();
+  endtask
+
+  function automatic logic [63:0] flood_reject(int bank, int venue, int k);
+    logic [63:0] data;
+    logic [3:0] account;
+    logic [7:0] instrument;
+    account = 4'(stim.account_set[(k / 4) % 4]);
+    instrument = 8'(stim.first_instrument(venue, bank));
+    case (k % 4)
+      0: data = make_event(16'h0, 16'd3, instrument, account, 1'b0, OP_RESERVED);
+      1: begin
+        data = make_event(16'h0, 16'd3, instrument, account, 1'b1, OP_NEW);
+        data[47 + k] = 1'b1;
+      end
+      2: data = make_event(16'h0, 16'd3, 8'(FLOOD_UNMAPPED), account, 1'b0, OP_CANCEL);
+      default: data = make_event(16'h0, 16'd300, 8'(FLOOD_OVERSIZE), account, 1'b1, OP_NEW);
+    endcase
+    return data;
+  endfunction
+
   task automatic test_banked();
     real rate[4];
     int ports[4][$];
@@ -1078,6 +1281,24 @@ module apc_tb;
     $display("FIGURE single_venue_events_per_cycle %0.3f", rate[0] < rate[1] ? rate[0] : rate[1]);
     $display("FIGURE banked_events_per_cycle %0.3f", rate[2] < rate[3] ? rate[2] : rate[3]);
     $display("FIGURE banked_latency_max_cycles %0d", latency_max_bank);
+
+    // several venues on one bank
+    // Queues build up behind a shared bank, so the 13-cycle bound, which holds without
+    // contention, is off from here on.
+    latency_bound_check = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      measure_share('{0, 1, 2, 3, 4, 5, 6, 7}, b, 480);
+    end
+    measure_share('{1, 4, 6}, 1, 480);
+    measure_share('{0, 5, 7}, 2, 480);
+    measure_share('{2, 3, 6}, 3, 480);
+    measure_share('{0, 4, 7}, 0, 480);
+    flood_rejects(0, 0);
+    flood_rejects(2, 5);
+    $display("port rejects behind earlier events of their venue: %0d over 10 cycles, at most %0d", rejects_held,
+             rejects_held_max);
+    read_pool_counters();
+    sb.settle();
   endtask
 
   // CHECKS
@@ -1086,6 +1307,8 @@ module apc_tb;
     latency_exact_check = 1;
     standard_setup(100, 100);
     stim.build_checks();
+    run_steps();
+    stim.build_counter_isolation();
     run_steps();
     $display("checks: %0d directed verdicts compared", directed_count);
   endtask
@@ -1457,6 +1680,8 @@ module apc_tb;
     latency_max_port_reject = 0;
     latency_exact_check = 0;
     latency_bound_check = 0;
+    rejects_held = 0;
+    rejects_held_max = 0;
     core_reset_fall_edge = -1;
     core_reset_release_edge = -1;
     core_in_reset = 0;
@@ -1484,6 +1709,8 @@ module apc_tb;
       offer_data[p] = '0;
       next_tag[p] = 16'(p * 8191 + seed * 977);
       taken_in_window[p] = 0;
+      verdict_known[p] = 0;
+      last_verdict[p] = '0;
       waiting_first_ready[p] = 0;
       first_ready_edge[p] = -1;
       first_event_index[p] = -1;
