@@ -24,9 +24,11 @@ module apc_port_verdict
 );
 
   localparam int ENTRY_WIDTH = 23;              // tag, accepted, reason, opcode
+  localparam int STORED_WIDTH = 22;             // the same less reason bit 3
 
   logic [BANKS-1:0]                  response_ready;
   logic [BANKS-1:0][ENTRY_WIDTH-1:0] response_head;
+  logic [BANKS-1:0][STORED_WIDTH-1:0] stored_head;
   logic [BANKS:0]                    request;
   logic [BANKS:0]                    first_choice;
   logic [BANKS:0]                    candidates;
@@ -37,19 +39,23 @@ module apc_port_verdict
   logic                              verdict_clock;
 
   // RESPONSE FIFOS
+  // Bank reasons never set reason bit 3 (verdict bit 20), so the FIFOs leave it out and the
+  // bank's constant output drives no register here.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     apc_port_fifo #(
-      .WIDTH (ENTRY_WIDTH)
+      .WIDTH (STORED_WIDTH)
     ) u_fifo (
       .clk       (clk),
       .reset_n   (reset_n),
       .scan_en   (scan_en),
       .push      (rs_valid[b] & (rs_data[b][25:23] == 3'(PORT))),
-      .push_data (rs_data[b][ENTRY_WIDTH-1:0]),
+      .push_data ({rs_data[b][22:21], rs_data[b][19:0]}),
       .pop       (grant[b]),
       .nonempty  (response_ready[b]),
-      .head      (response_head[b])
+      .head      (stored_head[b])
     );
+
+    assign response_head[b] = {stored_head[b][21:20], 1'b0, stored_head[b][19:0]};
   end
 
   // ROUND ROBIN
