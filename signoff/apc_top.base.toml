@@ -5,6 +5,6 @@ gds = "build/flow/apc_top/6_final.gds"
 
 [[macro]]
 name = "apc_bank"
-lef = "build/flow/apc_bank/views/apc_bank.lef"
+lef = "$bank_views/apc_bank.lef"
 gds = "build/flow/apc_bank/6_final.gds"
-lib = { slow = "build/flow/apc_bank/views/apc_bank_slow.lib", fast = "build/flow/apc_bank/views/apc_bank_fast.lib", typical = "build/flow/apc_bank/views/apc_bank_typical.lib" }
+lib = { slow = "$bank_views/apc_bank_slow.lib", fast = "$bank_views/apc_bank_fast.lib", typical = "$bank_views/apc_bank_typical.lib" }

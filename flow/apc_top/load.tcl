@@ -1,0 +1,61 @@
+# SETTINGS
+# Library and LEF lists come from the ORFS configuration, so synthesis and the
+# later stages read the same views. The bank's view is named by the makefile.
+source $::env(TOP_VARS)
+set design apc_top
+set stage_dir $::env(TOP_DIR)
+
+# LIBRARIES
+source $::env(PLATFORM_TCL)
+define_corners slow fast
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(TOP_BANK_SLOW_LIB)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(TOP_BANK_FAST_LIB)] {
+  read_liberty -corner fast $lib
+}
+
+# DESIGN
+if {$input_db eq ""} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef [lsearch -all -inline -not -glob $::env(ADDITIONAL_LEFS) */apc_bank.lef] {
+    read_lef $lef
+  }
+  read_lef $::env(TOP_BANK_LEF)
+  read_verilog $::env(TOP_SYNTH)/1_2_yosys.v
+  link_design $design
+} else {
+  read_db $stage_dir/$input_db
+}
+
+# CONSTRAINTS
+# A constraint that matches nothing only warns in OpenSTA, so the log of the
+# read is searched and such a warning stops the stage.
+with_output_to_variable sdc_log {
+  read_sdc constraints/apc_top_func.sdc
+}
+puts $sdc_log
+if {[regexp -line {^.*(STA-\d+).*not found.*$} $sdc_log message]} {
+  error "constraint matches nothing: $message"
+}
+
+# The scan controls stay free in the flow, so that repair also sees the shift
+# paths and the controls' own nets get buffered. Both are constant in every
+# sign-off mode and switch only at the tester's clock, so their own paths are
+# bounded by half a shift period instead of a core cycle.
+foreach control {scan_en test_mode} {
+  unset_case_analysis [get_ports $control]
+  set_max_delay 5000 -from [get_ports $control]
+}
+
+# PARASITICS
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5
+
+# The platform gives M8 and M9 no resistance, which stops the power grid
+# analysis, so they get the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+set_dont_use $::env(DONT_USE_CELLS)
