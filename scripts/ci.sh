@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Runs the CI steps, the function checks beside the bank flow, and counts the results.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  if "$@" >"build/ci/$name.log" 2>&1; then
+    echo "pass $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (last lines of build/ci/$name.log follow)"
+    tail -n 25 "build/ci/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# FUNCTION AND FLOW SIDE BY SIDE
+# The function checks take three cores each and the bank flow eight.
+step_in_background() {
+  local name=$1
+  shift
+  ( "$@" >"build/ci/$name.log" 2>&1; echo $? >"build/ci/$name.status" ) &
+}
+step_in_background function_apc_bank signoff run signoff/apc_bank.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_function_apc_bank
+step_in_background function_apc_top signoff run signoff/apc_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_function_apc_top
+step reset_xcheck make check-reset-xcheck
+step reset_xcheck_selftest make check-reset-xcheck-selftest
+step bank_place_global make bank-place-global
+step early_apc_bank signoff run signoff/apc_bank.toml --early build/flow/apc_bank/3_place_global.odb --out build/signoff/ci_early_apc_bank
+step check_floorplan make check-floorplan
+step check_floorplan_selftest make check-floorplan-selftest
+step check_book_selects make check-book-selects
+step check_book_selects_selftest make check-book-selects-selftest
+step top_synth make top-synth
+step early_apc_top signoff run signoff/apc_top.toml --early build/flow/orfs/results/asap7/apc_top/base/1_2_yosys.v --out build/signoff/ci_early_apc_top
+wait
+for name in function_apc_bank function_apc_top; do
+  if [[ "$(cat "build/ci/$name.status" 2>/dev/null)" == 0 ]]; then
+    echo "pass $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (last lines of build/ci/$name.log follow)"
+    tail -n 25 "build/ci/$name.log"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[[ $failed == 0 ]]
