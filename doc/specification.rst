@@ -603,11 +603,13 @@ Pins
    * - ``apc_bank``
      - west
      - 528
-     - request and credit pins grouped by port, port 0 at the north
+     - north to south: the request and credit pins of ports 0 to 3, clock,
+       reset and scan, ports 4 to 7, the verdict bus, the config bus
 
-The top's west edge needs one pin every 0.45 um. The bank's west edge needs
-one every 0.14 um, so we spread its pins over the horizontal layers M4 and
-M6.
+The top's west edge needs one pin every 0.45 um, and its venue pins sit on
+M6 so that they pass over the mirrored map SRAMs. The bank's west edge takes
+all 528 pins on M4 at a pitch of 0.144 um (three M4 tracks), which leaves M6
+free for the bank's supply pins.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -656,10 +658,26 @@ Timing budgets
 
 The longest lane runs from port 0 at the north to bank 3 at the south, about
 400 um. With repeaters it takes about 250 ps at SS, so it needs no pipeline
-stage. The top's share of a boundary path, a register and its lane, fits
-in 400 ps, and the bank registers every input and output next to its pins.
-This split is a first estimate for the bank's constraints, and flat timing
-checks the boundary paths with both levels' parasitics.
+stage.
+
+The bank has no port limits of its own, so its budgets come from the top's
+lanes. Every bank port is registered on both sides of the boundary, and the
+budgets count from the mean clock arrival at the bank's registers:
+
+* a top register (SDFHx1, LVT) switches about 65 ps after its clock at SS
+  with the 5% derate,
+* the longest lane takes 250 to 300 ps at SS with repeaters,
+* a top register needs about 30 ps of setup at SS,
+* registers on port paths sit within 30 ps of the mean clock arrival.
+
+An input then needs 65 + 300 + 30 = 395 ps outside the bank and an output
+300 + 30 + 30 = 360 ps. We budget 400 ps both ways, which leaves the bank
+1176 - 400 - 35 = 741 ps between its pins and its first or last register.
+Minimum delays are 0 ps. The bank's ``rst_core_n`` comes from the top's
+synchronizer and takes the same budget. In shift mode every bank port has 40%
+of the 10 ns period, as at the top. Flat timing checks the boundary paths
+with both levels' parasitics. On the placed top the crossbar lanes into the
+banks kept 609 ps of slack (run top-place-1), so the split is not tight.
 
 The B stepping needs slack that the base reserves:
 
