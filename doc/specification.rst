@@ -552,6 +552,20 @@ Note that the banks dominate the top's figure. The top's own cells and map
 SRAMs fill only about 13% of the area west of the bank column, so the west
 strip is limited by wiring and pins and not by cell area.
 
+As built
+~~~~~~~~
+
+The first placements (runs bank-place-1 and top-place-1) replace the
+estimates above:
+
+* Bank: 15,678 cells at synthesis, 2,584 um\ :sup:`2` with scan flops. At
+  54% with 2% spares the core is 109.7 x 75.6 um and the die 111.9 x 77.8 um.
+  After placement the bank holds 16,659 cells at 54.5%.
+* Top: 22,813 cells of its own at synthesis. With the banks counted at their
+  outline the die is 225.1 x 360.7 um (1.61 to 1), with 52.6% after
+  placement. The bank column starts at x = 112.1 um, and the channels
+  between banks are 5.04 um.
+
 Placement
 ~~~~~~~~~
 
