@@ -137,7 +137,7 @@ throughput of one event per bank and cycle holds at every depth for traffic
 that is spread evenly over the banks.
 
 Traffic whose bank is drawn at random for each event is bursty per bank. A
-port whose route register waits for a credit of one bank also stops its
+port whose map data register waits for a credit of one bank also stops its
 events to the other banks, so banks can run dry. The workload run measures
 3.84 events a cycle at depth 6 with random bank choice, against 4.0 with
 evenly spread traffic. The specification's figure of 3.96 is for evenly

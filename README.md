@@ -79,7 +79,7 @@ files.
 The project needs the machine's `signoff` command, which is its sign-off,
 and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog and KLayout. `make model`
-also needs rumur, which `model/Makefile` installs from Debian when missing.
+also needs rumur (Debian package `rumur`) and a C compiler.
 
 ## Documents
 
