@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 -include flow/apc_top/top.mk
+include scripts/checks.mk
 
 SIGNOFF_CORES ?= 4
 
