@@ -1029,6 +1029,37 @@ package apc_stimulus;
       step_settle();
     endfunction
 
+    // FULL INGRESS QUEUE
+    // Ports 1 to 7 flood bank 2, each on a record of its own, while port 0 sends a burst of
+    // 24 back-to-back events, more than its request credits, so that its ingress queue fills and
+    // its boundary register waits. Limit writes to the bank take issue slots meanwhile.
+    function automatic void build_full_ingress();
+      for (int p = 0; p < PORTS; p++) begin
+        step_limits(2, 8 + p, SHARED_LOCAL, 65535, 65535);
+      end
+      step_base(4);
+      for (int p = 1; p < PORTS; p++) begin
+        for (int k = 0; k < 40; k++) begin
+          step_queue(p, shared_event(2, 3, 8 + p, 1'(k % 4 >= 2), k % 2 ? OP_CANCEL : OP_NEW), k);
+        end
+      end
+      for (int k = 0; k < 24; k++) begin
+        step_queue(0, shared_event(2, 5, 8, 0, k % 2 ? OP_CANCEL : OP_NEW), 12 + k);
+      end
+      step_wait(24);
+      step_write(limit_address(2, 0, 8, SHARED_LOCAL), 32'h0000_0000);
+      step_wait(25);
+      step_write(limit_address(2, 0, 8, SHARED_LOCAL), 32'hFFFF_0000);
+      step_wait(15);
+      step_write(limit_address(2, 1, 9, SHARED_LOCAL), 32'h0000_0000);
+      step_drain();
+      step_record_read(shared_record(2, 8));
+      step_record_read(shared_record(2, 9));
+      step_read(limit_address(2, 0, 8, SHARED_LOCAL));
+      step_read(limit_address(2, 1, 9, SHARED_LOCAL));
+      step_settle();
+    endfunction
+
     // AXI
     function automatic void build_axi();
       logic [31:0] value;

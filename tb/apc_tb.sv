@@ -148,6 +148,8 @@ module apc_tb;
   int first_event_index[PORTS];
   bit clear_watch;
   longint ready_edges_in_clear[$];
+  int merge_run;
+  int merge_run_max;
 
   function automatic void fail(string message);
     sb.fail(message);
@@ -313,6 +315,11 @@ module apc_tb;
                        vd_data_sampled[p], at(edge_number - 1)));
         last_verdict[p] = vd_data_sampled[p];
       end
+    end
+
+    merge_run = vd_valid_sampled[0] ? merge_run + 1 : 0;
+    if (merge_run > merge_run_max) begin
+      merge_run_max = merge_run;
     end
 
     for (int p = 0; p < PORTS; p++) begin
@@ -1259,6 +1266,62 @@ module apc_tb;
     return data;
   endfunction
 
+  // MERGE UNDER PRESSURE
+  // Every venue streams into all four banks in turn, so that each bank serves eight venues
+  // and venue 0's events pile up in every bank. The other venues send fewer events and stop
+  // first. Venue 0's backlog then drains at one event per cycle in each bank, faster than its
+  // merge passes the verdicts on, which fills its response FIFOs and the banks' output queues.
+  // Port rejects among venue 0's events keep its reject source busy as well.
+  task automatic merge_pressure();
+    logic [63:0] data;
+    int length;
+    int bank;
+    int guard;
+    bit busy;
+    stim.forget_orders();
+    merge_run = 0;
+    merge_run_max = 0;
+    for (int round = 0; round < 3; round++) begin
+      length = 16 + 8 * round;
+      for (int p = 1; p < PORTS; p++) begin
+        for (int k = 0; k < length; k++) begin
+          bank = (k + p) % BANKS;
+          data = make_event(16'h0, 16'(1 + k % 5), 8'(stim.first_instrument(p, bank)), 4'(stim.account_set[k % 4]),
+                            1'(k % 2), OP_NEW);
+          queue_event(p, data, core_edge);
+        end
+      end
+      for (int k = 0; k < 2 * length + 8; k++) begin
+        bank = k % BANKS;
+        if (k % 5 == 4) begin
+          data = flood_reject(0, 0, k % 16);
+        end else begin
+          data = make_event(16'h0, 16'(1 + k % 7), 8'(stim.first_instrument(0, bank)),
+                            4'(stim.account_set[(k / 4) % 4]), 1'(k % 2), OP_NEW);
+        end
+        queue_event(0, data, core_edge);
+      end
+      guard = 0;
+      do begin
+        core_wait(10);
+        guard++;
+        busy = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (offered[p] || queue_data[p].size() > 0) begin
+            busy = 1;
+          end
+        end
+      end while (busy && guard < 100);
+      drain();
+    end
+    stop_sources();
+    $display("merge under pressure: port 0 gave verdicts in up to %0d cycles in a row", merge_run_max);
+    if (merge_run_max < 8) begin
+      fail($sformatf("bench: port 0 gave verdicts in at most %0d cycles in a row, so its merge was never crowded",
+                     merge_run_max));
+    end
+  endtask
+
   task automatic test_banked();
     real rate[4];
     int ports[4][$];
@@ -1295,6 +1358,7 @@ module apc_tb;
     measure_share('{0, 4, 7}, 0, 480);
     flood_rejects(0, 0);
     flood_rejects(2, 5);
+    merge_pressure();
     $display("port rejects behind earlier events of their venue: %0d over 10 cycles, at most %0d", rejects_held,
              rejects_held_max);
     read_pool_counters();
@@ -1323,9 +1387,36 @@ module apc_tb;
 
   // CONFIGURATION RACES
   task automatic test_config_race();
+    int first;
+    longint first_take;
+    longint last_take;
+    int count;
     standard_setup(65535, 65535);
     stim.build_config_race();
     run_steps();
+
+    // full ingress queue
+    // Port 0's burst must have been held back, else its queue never filled.
+    first = sb.events.size();
+    stim.build_full_ingress();
+    run_steps();
+    count = 0;
+    first_take = 0;
+    last_take = 0;
+    for (int i = first; i < sb.events.size(); i++) begin
+      if (sb.events[i].port == 0) begin
+        if (count == 0) begin
+          first_take = sb.events[i].taken;
+        end
+        last_take = sb.events[i].taken;
+        count++;
+      end
+    end
+    $display("full ingress queue: port 0 took its %0d events over %0d cycles", count, last_take - first_take + 1);
+    if (count != 24 || last_take - first_take < 2 * count) begin
+      fail($sformatf("bench: port 0 took %0d events over %0d cycles, so its ingress queue did not fill", count,
+                     last_take - first_take + 1));
+    end
   endtask
 
   // AXI
@@ -1349,6 +1440,11 @@ module apc_tb;
     longint release_edge;
     stim.rotate_banks = 1;
     start_generators(PROFILE_STEADY, 0, 40);
+
+    // staging registers loaded before the reset
+    for (int b = 0; b < BANKS; b++) begin
+      write_register(record_address(record_index(b, 3, 6), 0), 32'hA5C3_0F00 | 32'(b + 1));
+    end
     core_wait(200);
     if (access_at_fall) begin
       axi_expect = EXPECT_CORE_RESET_MAYBE;
@@ -1393,15 +1489,88 @@ module apc_tb;
     read_record(record_index(3, 2, 4));
     read_register(limit_address(3, 0, 2, 4), data);
 
-    // staging register zeroed by the reset
-    write_register(record_address(record_index(1, 3, 6), 1), 32'h0000_1234);
-    read_register(record_address(record_index(1, 3, 6), 0), data);
-    if (data != 32'h0) begin
-      fail($sformatf("record word 0 reads %08h after a word 1 write following the core reset", data));
+    // staging registers zeroed by the reset
+    for (int b = 0; b < BANKS; b++) begin
+      write_register(record_address(record_index(b, 3, 6), 1), 32'h0000_1234 + 32'(b));
+      read_register(record_address(record_index(b, 3, 6), 0), data);
+      if (data != 32'h0) begin
+        fail($sformatf("bank %0d: record word 0 reads %08h after a word 1 write following the core reset", b, data));
+      end
+      read_register(record_address(record_index(b, 3, 6), 1), data);
+      if (data != 32'h0000_1234 + 32'(b)) begin
+        fail($sformatf("bank %0d: record word 1 reads %08h after its write following the core reset", b, data));
+      end
     end
-    read_register(record_address(record_index(1, 3, 6), 1), data);
     sb.settle();
     set_enable(1'b1);
+  endtask
+
+  // BOOKING AT A CORE RESET
+  // One new buy per reset on a record of its own, with rst_core_n falling one cycle later
+  // after the take each time. With the two to three edges of the synchronizer, the logic
+  // enters reset at every edge from 5 to 11 after the take. The open buy spans both record
+  // words, so a partial booking shows.
+  task automatic core_reset_sweep();
+    logic [31:0] entry;
+    logic [31:0] low_word;
+    logic [31:0] high_word;
+    longint open_buy;
+    longint taken_edge;
+    longint scaled;
+    int instrument;
+    int record;
+    int first;
+    string seen;
+    instrument = stim.free_instrument(0, 120);
+    for (int u = 10; u < 18; u += 2) begin
+      write_register(limit_address(2, 0, 3, u), 32'hFFFF_FFFF);
+      write_register(limit_address(2, 1, 3, u), 32'hFFFF_FFFF);
+    end
+    scaled = 46501 * 13;
+    for (int fall = 3; fall <= 10; fall++) begin
+      record = record_index(2, 3, 7 + fall);
+      entry = make_map(1'b1, 7'(2 * LOCALS + 7 + fall), 12'd13);
+      stim.note_map(0, instrument, entry);
+      write_register(map_address(0, instrument), entry);
+      first = sb.events.size();
+      queue_event(0, make_event(16'h0, 16'd46501, 8'(instrument), 4'd3, 1'b0, OP_NEW), core_edge);
+      while (sb.events.size() == first) begin
+        core_wait(1);
+      end
+      source_mode[0] = SOURCE_OFF;
+      taken_edge = sb.events[first].taken;
+
+      // rst_core_n falls half a cycle before edge taken + fall
+      core_wait(int'(taken_edge + fall - 1 - core_edge));
+      #(period_ns * 0.25);
+      rst_core_n = 0;
+      core_wait(12);
+      #(period_ns * 0.3);
+      rst_core_n = 1;
+      sb.core_reset(core_reset_fall_edge, core_edge + 1);
+      core_wait(8);
+
+      // record read back
+      read_register(record_address(record, 0), low_word);
+      read_register(record_address(record, 1), high_word);
+      open_buy = longint'({high_word[7:0], low_word[31:20]});
+      seen = sb.events[first].has_verdict ? verdict_text(sb.events[first].verdict) : "no verdict";
+      $display("core reset %0d cycles after the take: open buy %0d, %s", fall, open_buy, seen);
+      if (high_word[31:8] != '0 || low_word[19:0] != '0 || open_buy != 0 && open_buy != scaled) begin
+        fail($sformatf("core reset %0d cycles after a new buy of %0d: record reads %08h_%08h, partly booked", fall,
+                       scaled, high_word, low_word));
+      end
+      if (sb.events[first].has_verdict && sb.events[first].verdict[16] && open_buy != scaled) begin
+        fail($sformatf("core reset %0d cycles after a new buy of %0d: accepted, but open buy reads %0d", fall, scaled,
+                       open_buy));
+      end
+      if (sb.events[first].has_verdict && !sb.events[first].verdict[16] && open_buy != 0) begin
+        fail($sformatf("core reset %0d cycles after a new buy of %0d: rejected, but open buy reads %0d", fall, scaled,
+                       open_buy));
+      end
+      set_enable(1'b1);
+    end
+    sb.settle();
   endtask
 
   task automatic test_core_reset();
@@ -1414,6 +1583,7 @@ module apc_tb;
     quiesce();
     read_pool_records();
     sb.settle();
+    core_reset_sweep();
   endtask
 
   // CONFIGURATION RESET
@@ -1686,6 +1856,8 @@ module apc_tb;
     core_reset_release_edge = -1;
     core_in_reset = 0;
     clear_watch = 0;
+    merge_run = 0;
+    merge_run_max = 0;
     cfg_reset_fall = -1;
     cfg_reset_release = -1;
     cfg_in_reset = 0;
