@@ -46,8 +46,9 @@ listed in `signoff/pending` and below.
   reject counter, which no short run reaches; a malformed event that waits
   for a bank credit, which shows only when that bank has just run out of
   credits; a config command flag, the clear's drain term and the staging
-  register's clock gate under reset. The last is a missing test: nothing
-  checks that the position staging register reads zero after a core reset.
+  register's clock gate under reset. A check that the staging register reads
+  zero after a core reset was added after that mutant run, which has not been
+  repeated since.
 - The B stepping ECOs, flat timing across the hierarchy, the scan shift
   simulation and the four-state check on netlists are not written yet.
 - The flow's make rules follow file dates, not contents.
