@@ -7,7 +7,9 @@ FLOW_BUILD := build/flow
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command line.
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-BANK_SOURCES ?= rtl/apc_pkg.sv $(filter-out rtl/apc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The bank reads only its own sources, as designs/apc_bank.json lists them, so
+# that a change in the top's RTL does not synthesize the bank again.
+BANK_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/apc_bank.json"))["files"]))')
 BANK_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/apc_bank/config.mk WORK_HOME=$(FLOW_BUILD)/orfs \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" BANK_SOURCES="$(BANK_SOURCES)"
@@ -19,17 +21,25 @@ BANK_DIR := $(FLOW_BUILD)/apc_bank
 BANK_SDC := constraints/apc_bank_func.sdc
 BANK_COMMON := flow/load.tcl $(BANK_SDC) constraints/apc_bank_common.sdc
 export FLOW_HOME NUM_CORES BANK_SYNTH BANK_DIR BANK_VARS BANK_SDC
+BANK_VIEWS := $(BANK_DIR)/views
 BANK_STAGE = mkdir -p $(BANK_DIR)/logs && \
   openroad -exit -no_init -threads $(NUM_CORES) -metrics $(BANK_DIR)/logs/$(1).json flow/$(1).tcl \
   2>&1 | tee $(BANK_DIR)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
 
 # TARGETS
-.PHONY: bank-synth bank-floorplan bank-pdn bank-place-global bank-place bank-ci bank-clean
+.PHONY: bank-synth bank-floorplan bank-pdn bank-place-global bank-place bank-cts bank-route-global bank-route \
+  bank-final bank-views bank-picture bank-ci bank-clean
 bank-synth: $(BANK_SYNTH)/1_2_yosys.v
 bank-floorplan: $(BANK_DIR)/2_floorplan.odb
 bank-pdn: $(BANK_DIR)/3_pdn.odb
 bank-place-global: $(BANK_DIR)/3_place_global.odb
 bank-place: $(BANK_DIR)/3_place.odb
+bank-cts: $(BANK_DIR)/4_cts.odb
+bank-route-global: $(BANK_DIR)/5_route_global.odb
+bank-route: $(BANK_DIR)/5_route.odb
+bank-final: $(BANK_DIR)/6_final.gds
+bank-views: $(BANK_VIEWS)/apc_bank.lef
+bank-picture: $(BANK_DIR)/apc_bank_routed.png
 
 # Every stage stops on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an open supply pin, so CI runs up to global
@@ -58,3 +68,31 @@ $(BANK_DIR)/3_place_global.odb: $(BANK_DIR)/3_pdn.odb $(BANK_COMMON) flow/place_
 
 $(BANK_DIR)/3_place.odb: $(BANK_DIR)/3_place_global.odb $(BANK_COMMON) flow/place_detail.tcl flow/report.tcl
 	$(call BANK_STAGE,place_detail)
+
+$(BANK_DIR)/4_cts.odb: $(BANK_DIR)/3_place.odb $(BANK_COMMON) flow/cts.tcl flow/report.tcl
+	$(call BANK_STAGE,cts)
+
+$(BANK_DIR)/5_route_global.odb: $(BANK_DIR)/4_cts.odb $(BANK_COMMON) flow/route_global.tcl flow/report.tcl
+	$(call BANK_STAGE,route_global)
+
+$(BANK_DIR)/5_route.odb: $(BANK_DIR)/5_route_global.odb $(BANK_COMMON) flow/route_detail.tcl flow/report.tcl
+	$(call BANK_STAGE,route_detail)
+
+# The final stage writes 6_final.odb and 6_final.def and streams the GDS.
+$(BANK_DIR)/6_final.gds: $(BANK_DIR)/5_route.odb $(BANK_COMMON) flow/finish.tcl flow/report.tcl
+	$(call BANK_STAGE,finish)
+
+# VIEWS
+# One session a corner, because with several corners loaded every timing view
+# gets the slow corner's clock-to-output.
+$(BANK_VIEWS)/apc_bank.lef: $(BANK_DIR)/6_final.gds flow/views.tcl $(BANK_SDC) constraints/apc_bank_common.sdc
+	mkdir -p $(BANK_VIEWS) $(BANK_DIR)/logs
+	for corner in slow fast typical; do \
+	  BANK_CORNER=$$corner openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl \
+	    2>&1 | tee $(BANK_DIR)/logs/views_$$corner.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+$(BANK_DIR)/apc_bank_routed.png: $(BANK_DIR)/6_final.gds flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES) flow/picture.tcl \
+	  2>&1 | tee $(BANK_DIR)/logs/picture.log

@@ -30,18 +30,22 @@ if {$input_db eq ""} {
 
 # CONSTRAINTS
 # A constraint that matches nothing only warns in OpenSTA, so the log of the
-# read is searched and such a warning stops the stage.
-with_output_to_variable sdc_log {
-  read_sdc $::env(BANK_SDC)
+# read is searched and such a warning stops the stage. Scan controls stay free
+# in the flow, so that repair also sees the shift paths. Once the tree is built
+# (::clock_tree_built), the port budgets follow the mean clock arrival, so the
+# clock tree stage reads the constraints again.
+proc read_constraints {} {
+  with_output_to_variable sdc_log {
+    read_sdc $::env(BANK_SDC)
+  }
+  puts $sdc_log
+  if {[regexp -line {^.*(STA-\d+).*not found.*$} $sdc_log message]} {
+    error "constraint matches nothing: $message"
+  }
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
 }
-puts $sdc_log
-if {[regexp -line {^.*(STA-\d+).*not found.*$} $sdc_log message]} {
-  error "constraint matches nothing: $message"
-}
-
-# Scan controls stay free in the flow, so that repair also sees the shift paths.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+read_constraints
 
 # PARASITICS
 source $::env(SET_RC_TCL)

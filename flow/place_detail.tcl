@@ -17,5 +17,6 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+estimate_parasitics -placement
 source flow/report.tcl
 write_db $stage_dir/3_place.odb

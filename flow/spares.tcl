@@ -111,13 +111,18 @@ while 1 {
 }
 
 # GROUPS
+# The tie net is named apart from the tie cell, because a Verilog reader refuses
+# a net and an instance of one name. Supply pins are joined here, since
+# global_connect skips dont_touch cells.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set clock [[$block findBTerm clk_core] getNet]
+set power [$block findNet VDD]
+set ground [$block findNet VSS]
 set group 0
 foreach point $points {
   lassign $point x y
   set prefix [format "spare_%02d" $group]
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   set cells [list tie $spare_tie flop_0 $spare_flop flop_1 $spare_flop]
   set index 0
   foreach gate $spare_gates {
@@ -131,7 +136,11 @@ foreach point $points {
     set inst [odb::dbInst_create $block $master ${prefix}_$suffix]
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
-      if {[$iterm getSigType] in {POWER GROUND}} {
+      if {[$iterm getSigType] eq "POWER"} {
+        $iterm connect $power
+        continue
+      } elseif {[$iterm getSigType] eq "GROUND"} {
+        $iterm connect $ground
         continue
       }
       if {$cell eq $spare_tie} {

@@ -54,3 +54,33 @@ Runs
      - not routed
      - 25,876 cells, 225.1 x 360.7 um die, 52.6%
      - top_place_1
+   * - bank-route-1
+     - apc_bank
+     - routed, GDS, whole sign-off run
+     - +62.3 ps
+     - 0
+     - +1.4 ps
+     - 0
+     - 0 router violations, DRC clean beyond stock markers
+     - 21,902 placed cells with fill and taps, 60.8%
+     - bank_first_pass
+   * - top-route-1
+     - apc_top
+     - global route (provisional bank views)
+     - +6.6 ps
+     - 0
+     - +6.8 ps
+     - 0
+     - detailed route stopped in its first pass
+     - 
+     - top_first_pass
+   * - top-route-2
+     - apc_top
+     - global route (bank-route-1 views)
+     - -1.8 ps
+     - -2.5 ps
+     - -0.4 ps
+     - 0
+     - not detail-routed
+     - 
+     - top_first_pass

@@ -31,6 +31,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["rs_data[20]"]
+reason = "rs_data[20] is reason bit 3, which only the port reasons (codes 8 and up) set; the bank gives codes 1 to 5 and ties the bit low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank has no reset synchronizer for test_mode to bypass; the port is declared so that every bank and the top keep one scan interface"
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -31,23 +31,27 @@ if {$input_db eq ""} {
 
 # CONSTRAINTS
 # A constraint that matches nothing only warns in OpenSTA, so the log of the
-# read is searched and such a warning stops the stage.
-with_output_to_variable sdc_log {
-  read_sdc constraints/apc_top_func.sdc
-}
-puts $sdc_log
-if {[regexp -line {^.*(STA-\d+).*not found.*$} $sdc_log message]} {
-  error "constraint matches nothing: $message"
-}
-
+# read is searched and such a warning stops the stage. Once the tree is built
+# (::clock_tree_built), the port budgets follow the mean clock arrival, so the
+# clock tree stage reads the constraints again.
 # The scan controls stay free in the flow, so that repair also sees the shift
 # paths and the controls' own nets get buffered. Both are constant in every
 # sign-off mode and switch only at the tester's clock, so their own paths are
 # bounded by half a shift period instead of a core cycle.
-foreach control {scan_en test_mode} {
-  unset_case_analysis [get_ports $control]
-  set_max_delay 5000 -from [get_ports $control]
+proc read_constraints {} {
+  with_output_to_variable sdc_log {
+    read_sdc constraints/apc_top_func.sdc
+  }
+  puts $sdc_log
+  if {[regexp -line {^.*(STA-\d+).*not found.*$} $sdc_log message]} {
+    error "constraint matches nothing: $message"
+  }
+  foreach control {scan_en test_mode} {
+    unset_case_analysis [get_ports $control]
+    set_max_delay 5000 -from [get_ports $control]
+  }
 }
+read_constraints
 
 # PARASITICS
 source $::env(SET_RC_TCL)

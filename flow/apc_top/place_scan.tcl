@@ -17,5 +17,6 @@ foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PO
 source flow/apc_top/spares.tcl
 source flow/apc_top/scan_stitch.tcl
 
+estimate_parasitics -placement
 source flow/apc_top/report.tcl
 write_db $stage_dir/3_4_place_scan.odb

@@ -1,7 +1,5 @@
-# TIMING REPORT
-estimate_parasitics -placement
-
 # CONSTRAINT CHECK
+# The calling stage sets the parasitics that the report reads.
 # An endpoint without a constraint would pass unseen, so it stops the stage.
 # check_setup also lists the reset pins and the endpoints behind them, which
 # only a set_max_delay bounds, so an item with a bounded path is accepted.
@@ -75,5 +73,24 @@ puts [format "timing: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
 report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1
 report_checks -path_delay max -scenes slow -group_path_count 40 -endpoint_path_count 1 -format end -digits 1
+
+# B STEPPING RESERVE
+# Each port's local-reject, bank-valid and reason paths into the route register
+# must keep 80 ps of setup slack at SS for the halt gates.
+set short_reserves 0
+for {set port 0} {$port < 8} {incr port} {
+  set line "reserve: port $port"
+  foreach {path register} {local-reject reject_valid bank-valid rq_valid reason reject_reason} {
+    set registers [get_cells "g_port\[$port\].u_port.${register}*"]
+    set pins [get_pins -of_objects $registers -filter "name == D"]
+    set slack [get_property [lindex [find_timing_paths -to $pins -path_delay max] 0] slack]
+    append line [format " %s %.1f ps" $path $slack]
+    if {$slack < 80} {
+      incr short_reserves
+    }
+  }
+  puts $line
+}
+puts "reserve: $short_reserves paths below 80 ps"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

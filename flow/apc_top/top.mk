@@ -25,18 +25,20 @@ endif
 TOP_BANK_LEF := $(TOP_BANK_DIR)/apc_bank.lef
 TOP_BANK_SLOW_LIB := $(TOP_BANK_DIR)/apc_bank_slow.lib
 TOP_BANK_FAST_LIB := $(TOP_BANK_DIR)/apc_bank_fast.lib
+TOP_BANK_GDS := build/flow/apc_bank/6_final.gds
 
 TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/apc_top/config.mk WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)" \
   TOP_SOURCES="$(TOP_SOURCES)" TOP_BANK_LEF=$(TOP_BANK_LEF)
 
-export FLOW_HOME TOP_DIR TOP_SYNTH TOP_VARS TOP_BANK_LEF TOP_BANK_SLOW_LIB TOP_BANK_FAST_LIB
+export FLOW_HOME TOP_DIR TOP_SYNTH TOP_VARS TOP_BANK_LEF TOP_BANK_SLOW_LIB TOP_BANK_FAST_LIB TOP_BANK_GDS
 TOP_STAGE = mkdir -p $(TOP_DIR)/logs && \
   openroad -exit -no_init -threads $(TOP_CORES) -metrics $(TOP_DIR)/logs/$(1).json flow/apc_top/$(1).tcl \
   2>&1 | tee $(TOP_DIR)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: top-bank-views top-synth top-floorplan top-pdn top-place-global top-place-scan top-place top-picture
+.PHONY: top-bank-views top-synth top-floorplan top-pdn top-place-global top-place-scan top-place top-picture \
+  top-cts top-route-global top-route top-final top-picture-routed
 top-bank-views: $(TOP_BANK_LEF)
 top-synth: $(TOP_SYNTH)/1_2_yosys.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
@@ -45,6 +47,11 @@ top-place-global: $(TOP_DIR)/3_3_place_gp.odb
 top-place-scan: $(TOP_DIR)/3_4_place_scan.odb
 top-place: $(TOP_DIR)/3_place.odb
 top-picture: $(TOP_DIR)/apc_top_place.png
+top-cts: $(TOP_DIR)/4_cts.odb
+top-route-global: $(TOP_DIR)/5_route_global.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/6_final.gds
+top-picture-routed: $(TOP_DIR)/apc_top_routed.png
 
 $(TOP_DIR)/bank/apc_bank.lef: flow/apc_top/bank_outline.tcl flow/apc_top/bank_views.tcl $(wildcard $(BANK_PLACED))
 	mkdir -p $(TOP_DIR)/bank/logs
@@ -77,6 +84,22 @@ $(TOP_DIR)/3_4_place_scan.odb: $(TOP_DIR)/3_3_place_gp.odb flow/apc_top/place_sc
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_4_place_scan.odb flow/apc_top/place_detail.tcl flow/apc_top/report.tcl
 	$(call TOP_STAGE,place_detail)
 
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/apc_top/cts.tcl flow/apc_top/clock_report.tcl flow/apc_top/report.tcl
+	$(call TOP_STAGE,cts)
+
+$(TOP_DIR)/5_route_global.odb: $(TOP_DIR)/4_cts.odb flow/apc_top/route_global.tcl flow/apc_top/clock_report.tcl flow/apc_top/report.tcl
+	$(call TOP_STAGE,route_global)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route_global.odb flow/apc_top/route_detail.tcl
+	$(call TOP_STAGE,route_detail)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_route.odb flow/apc_top/finish.tcl $(wildcard $(TOP_BANK_GDS))
+	$(call TOP_STAGE,finish)
+
 $(TOP_DIR)/apc_top_place.png: $(TOP_DIR)/3_place.odb flow/apc_top/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(TOP_CORES) flow/apc_top/picture.tcl \
+	TOP_PICTURE=place QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(TOP_CORES) flow/apc_top/picture.tcl \
 	  2>&1 | tee $(TOP_DIR)/logs/picture.log
+
+$(TOP_DIR)/apc_top_routed.png: $(TOP_DIR)/6_final.gds flow/apc_top/picture.tcl
+	TOP_PICTURE=routed QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(TOP_CORES) flow/apc_top/picture.tcl \
+	  2>&1 | tee $(TOP_DIR)/logs/picture_routed.log

@@ -1,0 +1,30 @@
+set input_db 5_route_global.odb
+set clock_tree_built 1
+source flow/apc_top/load.tcl
+
+file mkdir $stage_dir/reports
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# DETAILED ROUTE
+detailed_route -droute_end_iter 64 \
+  -output_drc $stage_dir/reports/route_drc.rpt -output_maze $stage_dir/reports/maze.log -verbose 1
+
+# VIOLATIONS
+set violations 0
+if {[file exists $stage_dir/reports/route_drc.rpt]} {
+  set report [open $stage_dir/reports/route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+puts "route: $violations violations left by the detailed router"
+
+# The router's patches are dropped by extraction, so the database is written first.
+write_db $stage_dir/5_route.odb
+if {$violations} {
+  error "detailed route left $violations violations"
+}
+
+# TIMING ON EXTRACTED PARASITICS
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+source flow/apc_top/clock_report.tcl
+source flow/apc_top/report.tcl

@@ -1,0 +1,38 @@
+set input_db 4_cts.odb
+set clock_tree_built 1
+source flow/apc_top/load.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $stage_dir/reports
+
+# LAYERS
+# Signals use M2 to M7. The banks' abstracts block M1 to M6 over them, which
+# leaves M7 alone there, and the fuse keep-out blocks M1 to M4.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.3
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 30 -congestion_report_file $stage_dir/reports/congestion.rpt -verbose
+
+# REPAIR ON ROUTED PARASITICS
+# Hold keeps the margin of the clock tree stage.
+estimate_parasitics -global_routing
+source flow/apc_top/clock_report.tcl
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+global_connect
+
+# LEGALIZATION
+global_route -start_incremental
+detailed_placement -max_displacement {120 90}
+global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_repair.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+source flow/apc_top/clock_report.tcl
+source flow/apc_top/report.tcl
+write_db $stage_dir/5_route_global.odb
