@@ -9,17 +9,19 @@ venue ports, the request and response crossbars, the AXI4-Lite configuration
 slave and four instances of the hardened partition `apc_bank`. The target is
 ASAP7 at 850 MHz.
 
-![Placed apc_bank](runs/apc_bank_placed.png)
+![Routed apc_bank](runs/apc_bank_routed.png)
 
-The design is not signed off. Both levels are placed at full size, but no
-level has a routed database or a whole sign-off run yet. The open items are
-listed in `signoff/pending` and below.
+The design is not signed off. The bank is routed and has had one whole
+sign-off run, whose failures are listed in `signoff/pending`. The top is
+placed and globally routed. The open items are listed below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_core | 850 MHz (1176 ps) at SS | placed, ideal clocks: bank +88 ps, top +124 ps setup slack | bank-place-1 (e2ed836), top-place-1 (45a7f82) |
+| clk_core setup | 850 MHz (1176 ps) at SS | bank at sign-off +62.3 ps; top after global route -1.8 ps | bank-route-1, top-route-2 |
+| Hold | no violation at FF | bank at sign-off +1.4 ps; top after global route -0.4 ps | bank-route-1, top-route-2 |
+| Bank routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | bank-route-1 |
 | Sustained throughput | at least 3.96 events per cycle | 3.999 (evenly spread traffic), 3.842 with random bank choice | bench `+test=workload`, f3e277b |
 | Event-to-verdict latency | at most 13 cycles | 10 | bench `+test=latency`, f3e277b |
 | One venue per bank | 4.0 events per cycle | 4.000 | bench `+test=banked`, f3e277b |
@@ -35,9 +37,18 @@ listed in `signoff/pending` and below.
 
 ## Open items
 
-- Neither level is routed at its last commit, and no whole `signoff run` has
-  been made at either level. Clock trees, routing, GDS, the bank's views for
-  the top, IR drop, DRC and LVS are the next work.
+- The bank's whole sign-off run (bank-route-1) failed on the spare tie cells'
+  naming, which stopped every check that reads the routed netlist (gatesim,
+  equiv, rtl, structure, crossings, power, ir), on 4 clock pins at 63.2 ps
+  against 60 ps of slew, and on the unbuffered `scan_out` ports. The naming
+  is fixed in the spare script and the layout is being rebuilt.
+- The top is globally routed with the bank's views (top-route-2) and misses
+  setup by 1.8 ps, hold by 0.4 ps and the port-register window by 0.8 ps.
+  The tree balances the bank clock pins badly (registers at a 691 ps mean
+  against 195 to 276 ps bank insertion). No detailed route, GDS, IR drop or
+  whole sign-off run exists at the top, and `make signoff` is not written.
+- Flat timing meets setup and misses hold on the placed levels (before hold
+  repair); it has not been run on routed levels with SPEF.
 - With the bank of each event drawn at random, the block sustains 3.84
   events a cycle at depth 6 (head-of-line blocking at the ports). The
   specification's 3.96 is met for evenly spread traffic only.
@@ -49,8 +60,8 @@ listed in `signoff/pending` and below.
   register's clock gate under reset. A check that the staging register reads
   zero after a core reset was added after that mutant run, which has not been
   repeated since.
-- The B stepping ECOs, flat timing across the hierarchy, the scan shift
-  simulation and the four-state check on netlists are not written yet.
+- The B stepping ECOs and the four-state check on netlists are not written
+  yet. The scan shift simulation has run on the placed levels only.
 - The flow's make rules follow file dates, not contents.
 
 ## Using the repository
@@ -59,17 +70,20 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
-bank flow through global placement, an early sign-off run (`--early`) on the
-placed bank and on the top's synthesized netlist, and the floorplan and scan
-target check with its self-test. Other targets:
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both
+levels, the bank flow through global placement, an early sign-off run
+(`--early`) on the placed bank and on the top's synthesized netlist, and the
+project's own checks with their self-tests: the floorplan and scan targets,
+the separation of the booking selects, and the four-state reset simulation.
+It ends with a count of passed and failed steps. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bank-place` | `apc_bank` from ORFS synthesis through our own stages to detailed placement |
-| `make top-place` | `apc_top` with the bank as a macro, to detailed placement |
+| `make bank-place`, `bank-route`, `bank-final`, `bank-views` | `apc_bank` from ORFS synthesis through our own stages to GDS and its views for the top |
+| `make top-place`, `top-route-global`, `top-route` | `apc_top` with the bank as a macro |
 | `make function` | the function checks of both levels |
-| `make check-floorplan` | the floorplan and scan target check on the placed bank |
+| `make check-floorplan`, `check-book-selects`, `check-reset-xcheck` | own checks on the placed bank and the RTL |
+| `make check-scan-shift`, `check-flat-timing` | scan shift through every chain and flat timing, on the levels' databases |
 | `make model` | the protocol models, outside CI |
 
 Build products go to `build/`. Every result is rebuilt from the committed
