@@ -41,7 +41,8 @@ placed and globally routed. The open items are listed below.
   naming, which stopped every check that reads the routed netlist (gatesim,
   equiv, rtl, structure, crossings, power, ir), on 4 clock pins at 63.2 ps
   against 60 ps of slew, and on the unbuffered `scan_out` ports. The naming
-  is fixed in the spare script and the layout is being rebuilt.
+  is fixed in the spare script, but no committed run has rebuilt the layout
+  with it yet.
 - The top is globally routed with the bank's views (top-route-2) and misses
   setup by 1.8 ps, hold by 0.4 ps and the port-register window by 0.8 ps.
   The tree balances the bank clock pins badly (registers at a 691 ps mean
@@ -52,14 +53,12 @@ placed and globally routed. The open items are listed below.
 - With the bank of each event drawn at random, the block sustains 3.84
   events a cycle at depth 6 (head-of-line blocking at the ports). The
   specification's 3.96 is met for evenly spread traffic only.
-- Mutants left alive by the bench (top level, 27 of 30 and 17 of 20 caught):
-  a regfile read enable held high, which only costs power; bit 18 of a
-  reject counter, which no short run reaches; a malformed event that waits
-  for a bank credit, which shows only when that bank has just run out of
-  credits; a config command flag, the clear's drain term and the staging
-  register's clock gate under reset. A check that the staging register reads
-  zero after a core reset was added after that mutant run, which has not been
-  repeated since.
+- Mutants left alive by the bench (top level, 27 of 30 and 18 of 20 caught,
+  CI run on commit 72bcef2): a regfile read enable held high, which only
+  costs power; bit 18 of a reject counter, which no short run reaches; a
+  malformed event that waits for a bank credit, which shows only when that
+  bank has just run out of credits; a config command flag and the clear's
+  drain term, which no run has yet made visible at the ports.
 - The B stepping ECOs and the four-state check on netlists are not written
   yet. The scan shift simulation has run on the placed levels only.
 - The flow's make rules follow file dates, not contents.
