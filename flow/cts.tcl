@@ -51,9 +51,10 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
 # MEMORIES ON THE REGISTER TREE
 # Each memory clock pin gets a buffer of its own beside it, fed from the root
 # net of the register tree, which the builder names after the clock. The
-# memories are then clocked about 30 ps ahead of the flops. This is intended,
-# because every memory input needs 50 ps of hold and the limit SRAM read is the
-# tightest path of the bank.
+# memories are then clocked ahead of the flops' mean arrival, by about 50 ps at
+# FF and 100 ps at SS after extraction. This is intended, because every memory
+# input needs 50 ps of hold and the limit SRAM read is the tightest path of the
+# bank.
 set register_root [$block findNet clk_core_regs]
 if {$register_root eq "NULL"} {
   error "the clock tree has no register root net clk_core_regs"

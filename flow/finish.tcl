@@ -13,19 +13,9 @@ filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
 check_placement -verbose
 
 # SUPPLY PINS
-# global_connect skips dont_touch cells, so the spare gates' supply pins are
-# joined with dont_touch lifted for the moment.
-set spares {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend spares $inst
-  }
-}
+# global_connect skips the dont_touch spares, whose pins the spare script joins
+# itself, so every supply pin is checked here.
 global_connect
-foreach inst $spares {
-  $inst setDoNotTouch 1
-}
 set open_pins 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

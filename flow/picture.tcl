@@ -4,10 +4,8 @@
 set stage_dir $::env(BANK_DIR)
 read_db $stage_dir/6_final.odb
 
-save_image -resolution 0.1 \
+save_image -resolution 0.25 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/Fill cell false} \
-  -display_option {Instances/Physical/Tap cell false} \
-  -display_option {Instances/Physical/Endcap cell false} \
+  -display_option {Instances/Physical/* false} \
   $stage_dir/apc_bank_routed.png

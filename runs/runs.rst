@@ -63,7 +63,7 @@ Runs
      - 0
      - 0 router violations, DRC clean beyond stock markers
      - 21,902 placed cells with fill and taps, 60.8%
-     - bank_first_pass
+     - apc_bank_first_pass
    * - top-route-1
      - apc_top
      - global route (provisional bank views)
@@ -84,3 +84,13 @@ Runs
      - not detail-routed
      - 
      - top_first_pass
+   * - bank-route-2
+     - apc_bank
+     - routed, GDS, views, whole sign-off run (OPEN, only record)
+     - +59.6 ps
+     - 0
+     - +5.1 ps
+     - 0
+     - 0 router violations, DRC 0 beyond stock markers, LVS pass
+     - 61.9%, power 42.7 mW, IR 0.62%
+     - apc_bank_first_pass

@@ -11,17 +11,18 @@ ASAP7 at 850 MHz.
 
 ![Routed apc_bank](runs/apc_bank_routed.png)
 
-The design is not signed off. The bank is routed and has had one whole
-sign-off run, whose failures are listed in `signoff/pending`. The top is
+The design is not signed off. The bank is routed, and its second whole
+sign-off run ends OPEN on its unrecorded figures alone. The top is
 placed and globally routed. The open items are listed below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup | 850 MHz (1176 ps) at SS | bank at sign-off +62.3 ps; top after global route -1.8 ps | bank-route-1, top-route-2 |
-| Hold | no violation at FF | bank at sign-off +1.4 ps; top after global route -0.4 ps | bank-route-1, top-route-2 |
-| Bank routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | bank-route-1 |
+| clk_core setup | 850 MHz (1176 ps) at SS | bank at sign-off +59.6 ps; top after global route -1.8 ps | bank-route-2, top-route-2 |
+| Hold | no violation at FF | bank at sign-off +5.1 ps; top after global route -0.4 ps | bank-route-2, top-route-2 |
+| Bank routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | bank-route-2 |
+| Bank static IR drop | at most 1% | 0.62% at 42.7 mW | bank-route-2 |
 | Sustained throughput | at least 3.96 events per cycle | 3.999 (evenly spread traffic), 3.842 with random bank choice | bench `+test=workload`, f3e277b |
 | Event-to-verdict latency | at most 13 cycles | 10 | bench `+test=latency`, f3e277b |
 | One venue per bank | 4.0 events per cycle | 4.000 | bench `+test=banked`, f3e277b |
@@ -33,16 +34,16 @@ placed and globally routed. The open items are listed below.
 | Top outline | 1.6 tall to 1 wide, 52% | 225.1 x 360.7 um (1.61), 52.6% placed | top-place-1 |
 | Keep-out | 30 x 30 um northeast, no cells, no routing below M5 | no rows or cells, M1 to M4 obstructed | top-place-1 |
 | Bank channels | at most 10 um | 5.04 um | top-place-1 |
-| Static IR drop | 3% (2% top, 1% bank) | not measured | |
+| Static IR drop at the top | at most 2% | not measured | |
 
 ## Open items
 
-- The bank's whole sign-off run (bank-route-1) failed on the spare tie cells'
-  naming, which stopped every check that reads the routed netlist (gatesim,
-  equiv, rtl, structure, crossings, power, ir), on 4 clock pins at 63.2 ps
-  against 60 ps of slew, and on the unbuffered `scan_out` ports. The naming
-  is fixed in the spare script, but no committed run has rebuilt the layout
-  with it yet.
+- The bank's second whole sign-off run (bank-route-2) ends OPEN: every
+  check passes but `record`, since no row of `runs/signoff.csv` has been
+  recorded yet. Its spares came out at 1.94% of the routed cell area, under
+  the 2% target, because the clock tree and hold buffers grew the cells by a
+  quarter. The top's spare script still names its tie nets like their cells,
+  which the bank's first run showed makes the routed netlist unreadable.
 - The top is globally routed with the bank's views (top-route-2) and misses
   setup by 1.8 ps, hold by 0.4 ps and the port-register window by 0.8 ps.
   The tree balances the bank clock pins badly (registers at a 691 ps mean
