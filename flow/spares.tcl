@@ -72,8 +72,10 @@ proc free_point {x y boxes core {depth 0}} {
 }
 
 # GRID
-# The share is set above 2% because repair and the clock tree add cells later.
-set spare_share 0.023
+# The share is set above 2% because repair and the clock tree add cells later:
+# in run bank-route-2 the cells grew by 18.6% after the spares, and a share of
+# 2.3% here ended at 1.94% of the routed cells.
+set spare_share 0.028
 set width [expr {$core_x1 - $core_x0}]
 set height [expr {$core_y1 - $core_y0}]
 set columns [expr {int(ceil($width / 35.0))}]

@@ -4,7 +4,7 @@
 # halt net of the B stepping down the west strip. Groups sit on a grid of at
 # most 35 um over the top's own rows (the west strip and the strip above bank
 # 0), so that every logic cell is within 25 um of one, and the grid is refined
-# until the spares reach 2% of the cell area. Flops join the clk_core tree and
+# until the spares reach the share below. Flops join the clk_core tree and
 # scan chains, gates are dont_touch and are legalized by detailed placement.
 set spare_gates {
   NAND2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NOR2x1 NOR3x1 AOI21x1
@@ -87,6 +87,9 @@ set height [expr {$core_y1 - $core_y0}]
 set north_y0 [tcl::mathfunc::max {*}[lmap box $blocked {
   expr {[lindex $box 0] >= $bank_x0 - 3 && [lindex $box 3] < $core_y1 - 1 ? [lindex $box 3] : 0}
 }]]
+# The share is set above 2% because repair and the clock tree add cells later,
+# by 18.6% in the bank's run bank-route-2.
+set spare_share 0.028
 set columns [expr {int(ceil($width / 35.0))}]
 set rows [expr {int(ceil($height / 35.0))}]
 set north_columns [expr {int(ceil(($core_x1 - $bank_x0 - 30.0) / 35.0))}]
@@ -102,7 +105,12 @@ while 1 {
     lappend points [list [expr {$bank_x0 + ($column + 0.5) * ($core_x1 - $bank_x0 - 30.0) / $north_columns}] \
       [expr {($north_y0 + $core_y1) / 2}]]
   }
-  if {[llength $points] * $group_area >= 0.02 * $cell_area} {
+  set points [lmap point $points {
+    set free [free_point {*}$point $blocked [list $core_x0 $core_y0 $core_x1 $core_y1]]
+    if {$free eq {}} continue
+    set free
+  }]
+  if {[llength $points] * $group_area >= $spare_share * $cell_area} {
     break
   }
   if {$width / $columns >= $height / $rows} {
@@ -113,17 +121,18 @@ while 1 {
 }
 
 # GROUPS
+# The tie net is named apart from the tie cell, because a Verilog reader refuses
+# a net and an instance of one name. Supply pins are joined here, since
+# global_connect skips dont_touch cells.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set clock [[$block findBTerm clk_core] getNet]
+set power [$block findNet VDD]
+set ground [$block findNet VSS]
 set group 0
 foreach point $points {
-  set point [free_point {*}$point $blocked [list $core_x0 $core_y0 $core_x1 $core_y1]]
-  if {$point eq ""} {
-    continue
-  }
   lassign $point x y
   set prefix [format "spare_%02d" $group]
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   set cells [list tie $spare_tie flop_0 $spare_flop flop_1 $spare_flop]
   set index 0
   foreach gate $spare_gates {
@@ -137,7 +146,11 @@ foreach point $points {
     set inst [odb::dbInst_create $block $master ${prefix}_$suffix]
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
-      if {[$iterm getSigType] in {POWER GROUND}} {
+      if {[$iterm getSigType] eq "POWER"} {
+        $iterm connect $power
+        continue
+      } elseif {[$iterm getSigType] eq "GROUND"} {
+        $iterm connect $ground
         continue
       }
       if {$cell eq $spare_tie} {
