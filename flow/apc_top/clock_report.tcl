@@ -15,7 +15,7 @@ dict for {pin corners} [dict get $latencies clk_core] {
     dict lappend means $corner $time
   }
 }
-foreach bank [get_cells u_bank*] {
+foreach bank [get_cells -filter "ref_name == apc_bank" *] {
   set pin [get_pins -of_objects $bank -filter "name == clk_core"]
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   set line "clock: [get_full_name $pin]"

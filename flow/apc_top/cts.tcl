@@ -7,26 +7,26 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set clock_net [[$block findBTerm clk_core] getNet]
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-# MAP SRAM CLOCK PINS
-# The tree builder would put the map SRAMs on one macro tree with the banks,
+# MACRO CLOCK PINS
+# The tree builder would put the map SRAMs and the banks on one macro tree,
 # balanced apart from the registers, which clocks the SRAMs well ahead of
-# their flops. Their clock pins are taken off the clock here and join the
-# register tree below.
+# their flops. Their clock pins are taken off the clock here: the SRAMs join
+# the register tree below, and the banks get feeds of their own.
 set map_clock_pins {}
+set bank_clock_pins {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] eq "fakeram7_256x32"} {
-    lappend map_clock_pins $iterm
+  switch [[[$iterm getInst] getMaster] getName] {
+    fakeram7_256x32 { lappend map_clock_pins $iterm }
+    apc_bank { lappend bank_clock_pins $iterm }
   }
 }
-foreach iterm $map_clock_pins {
+foreach iterm [concat $map_clock_pins $bank_clock_pins] {
   $iterm disconnect
 }
-puts "cts: [llength $map_clock_pins] map SRAM clock pins held back"
+puts "cts: [llength $map_clock_pins] map SRAM and [llength $bank_clock_pins] bank clock pins held back"
 
 # CLOCK TREE
-# Each bank's clock pin stays a sink. The builder puts the banks on their own
-# macro tree and balances it against the register tree with the insertion
-# delay that the bank's view gives for its clock pin.
+# The register trees of both clocks.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers
@@ -92,15 +92,76 @@ foreach iterm $map_clock_pins {
     [expr {double($best_distance) / $dbu}]]
 }
 global_connect
+estimate_parasitics -placement
+
+# BANK AND CLK_CFG FEEDS
+# Both are fitted against the mean arrival at the clk_core registers, which
+# exists only once the tree is built and the clocks are propagated.
+set ::clock_tree_built 1
+read_constraints
+source flow/apc_top/clock_feeds.tcl
+
+# CLOCK PIN SLEW
+# The tree builder left a few far sinks on long leaf wires, mostly spare flops
+# and map SRAMs, with up to 125 ps of slew at SS where the limit is 60 ps at TT.
+# Each such sink, or a group of them within 10 um on one net, gets a BUFx4 of
+# its own beside it. 65 ps at SS on placement wires stands for the TT limit.
+estimate_parasitics -placement
+set slow_pins {}
+set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_256x32" *] -filter "name == clk"]
+foreach pin [concat [all_registers -clock_pins] $sram_clocks] {
+  if {[get_property $pin slew_max] > 65.0} {
+    lappend slow_pins [get_full_name $pin]
+  }
+}
+set groups {}
+foreach name $slow_pins {
+  set iterm [$block findITerm $name]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set net [$iterm getNet]
+  set joined 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] group_net group_x group_y members
+    if {$group_net eq $net && abs($group_x - $x) + abs($group_y - $y) < 10 * $dbu} {
+      lset groups $index 3 [concat $members [list $iterm]]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend groups [list $net $x $y [list $iterm]]
+  }
+}
+set index 0
+foreach group $groups {
+  lassign $group net x y members
+  set name clock_slew_$index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+global_connect
+puts "cts: [llength $slow_pins] clock pins over 65 ps at SS, on $index new buffers"
 
 # LEGALIZATION
 detailed_placement
 estimate_parasitics -placement
+write_db $stage_dir/4_1_feeds.odb
 
 # PORT BUDGETS ON THE BUILT TREE
-# The port delays count from the mean clock arrival at the registers, which
-# exists only now, so the constraints are read again with propagated clocks.
-set ::clock_tree_built 1
+# The port delays count from the mean clock arrival at the registers, so the
+# constraints are read again on the finished tree.
 read_constraints
 source flow/apc_top/clock_report.tcl
 report_worst_slack -max -digits 1

@@ -84,7 +84,7 @@ $(TOP_DIR)/3_4_place_scan.odb: $(TOP_DIR)/3_3_place_gp.odb flow/apc_top/place_sc
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_4_place_scan.odb flow/apc_top/place_detail.tcl flow/apc_top/report.tcl
 	$(call TOP_STAGE,place_detail)
 
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/apc_top/cts.tcl flow/apc_top/clock_report.tcl flow/apc_top/report.tcl
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/apc_top/cts.tcl flow/apc_top/clock_feeds.tcl flow/apc_top/clock_report.tcl flow/apc_top/report.tcl
 	$(call TOP_STAGE,cts)
 
 $(TOP_DIR)/5_route_global.odb: $(TOP_DIR)/4_cts.odb flow/apc_top/route_global.tcl flow/apc_top/clock_report.tcl flow/apc_top/report.tcl
