@@ -8,7 +8,7 @@ include scripts/checks.mk
 
 SIGNOFF_CORES ?= 4
 
-.PHONY: all ci function model check-floorplan check-floorplan-selftest check-book-selects check-book-selects-selftest check-reset-xcheck check-reset-xcheck-selftest
+.PHONY: all ci signoff function model check-floorplan check-floorplan-final check-floorplan-selftest check-book-selects check-book-selects-selftest check-reset-xcheck check-reset-xcheck-selftest
 
 all: bank-place top-place
 
@@ -17,6 +17,12 @@ all: bank-place top-place
 # placement, early sign-off of each level and the floorplan check.
 ci:
 	bash scripts/ci.sh
+
+# SIGN-OFF
+# Both levels from the committed files to GDS, the sign-off command on each,
+# and the project's own checks on the final databases.
+signoff:
+	bash scripts/signoff.sh
 
 # FUNCTION
 function:
@@ -34,6 +40,12 @@ CHECK_BANK = CHECK_LEVEL=apc_bank CHECK_DB=$(BANK_DIR)/$(1) CHECK_FLOORPLAN_DB=$
 check-floorplan: $(BANK_DIR)/3_place_global.odb
 	$(call CHECK_BANK,3_place_global.odb)
 
+# Both levels as routed, each against its own floorplan database.
+check-floorplan-final:
+	$(call CHECK_BANK,6_final.odb)
+	CHECK_LEVEL=apc_top CHECK_DB=$(TOP_DIR)/6_final.odb CHECK_FLOORPLAN_DB=$(TOP_DIR)/2_floorplan.odb \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
 # The check must fail on a deliberately broken floorplan.
 check-floorplan-selftest: $(BANK_DIR)/3_place_global.odb
 	! CHECK_CHANGE=tests/cases/floorplan_bad_bank.tcl $(call CHECK_BANK,3_place_global.odb) \
@@ -45,8 +57,9 @@ check-floorplan-selftest: $(BANK_DIR)/3_place_global.odb
 # Both select nets of each booking mux must stay apart for the B stepping's clamp.
 CHECK_SELECTS = CHECK_DB=$(BANK_DIR)/$(1) openroad -exit -no_init -threads 1 scripts/check_book_selects.tcl
 
-check-book-selects: $(BANK_DIR)/3_place_global.odb
-	$(call CHECK_SELECTS,3_place_global.odb)
+CHECK_SELECTS_DB ?= 3_place_global.odb
+check-book-selects: $(BANK_DIR)/$(CHECK_SELECTS_DB)
+	$(call CHECK_SELECTS,$(CHECK_SELECTS_DB))
 
 check-book-selects-selftest: $(BANK_DIR)/3_place_global.odb
 	! CHECK_CHANGE=tests/cases/book_selects_merged.tcl $(call CHECK_SELECTS,3_place_global.odb) \
@@ -62,3 +75,19 @@ check-reset-xcheck:
 check-reset-xcheck-selftest:
 	! bash scripts/reset_xcheck.sh bad
 	grep -q "X-CHECK FAIL" build/xcheck/bad.log
+
+# The same testbench on the layout netlists, the top with its four banks filled
+# in. The databases are read as they stand and must exist.
+XCHECK_BANK_DB ?= build/flow/apc_bank/6_final.odb
+XCHECK_TOP_DB ?= build/flow/apc_top/6_final.odb
+XCHECK_NETLIST = XCHECK_BANK_DB=$(XCHECK_BANK_DB) XCHECK_TOP_DB=$(XCHECK_TOP_DB) bash scripts/reset_xcheck.sh
+
+.PHONY: check-reset-xcheck-netlist check-reset-xcheck-netlist-selftest
+
+check-reset-xcheck-netlist:
+	$(XCHECK_NETLIST) netlist
+
+# The check must fail on a top netlist whose read ready flop holds its own output.
+check-reset-xcheck-netlist-selftest:
+	! $(XCHECK_NETLIST) netlist-bad
+	grep -q "^X-CHECK FAIL after reset .* ar x r [01]$$" build/xcheck/netlist-bad.log

@@ -49,9 +49,12 @@ exec klayout -zz -rd design_name=$design -rd in_def=$stage_dir/6_final.def \
 
 # TIMING ON EXTRACTED PARASITICS
 # extract_parasitics alone leaves the timer without wire loads, so the
-# parasitics go through a SPEF.
+# parasitics go through a SPEF, read for each corner, since one read serves the
+# first corner only.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/6_final.spef
-read_spef $stage_dir/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $stage_dir/6_final.spef
+}
 report_clock_skew -digits 1
 source flow/report.tcl

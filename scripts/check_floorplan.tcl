@@ -290,12 +290,21 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [odb::getWireShapes $wire] {
-    set layer [[$shape getTechLayer] getRoutingLevel]
-    if {$layer > $top_level} {
-      lappend high_wires [$net getName]
-      break
+  # Each path of the routed wire starts on a layer, and each shape along it
+  # names the layer it reaches.
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set high 0
+  while {!$high && [$paths getNextPath $path]} {
+    set high [expr {[[$path cget -layer] getRoutingLevel] > $top_level}]
+    while {!$high && [$paths getNextShape $shape]} {
+      set high [expr {[[$shape cget -layer] getRoutingLevel] > $top_level}]
     }
+  }
+  if {$high} {
+    lappend high_wires [$net getName]
   }
 }
 judge [expr {[llength $high_wires] == 0}] "[llength $high_wires] signal nets above $top_layer [lrange $high_wires 0 4]"

@@ -1,25 +1,78 @@
 #!/usr/bin/env bash
-# Four-state reset check in Icarus. Usage: scripts/reset_xcheck.sh rtl | bad
+# Four-state reset check in Icarus. Usage: scripts/reset_xcheck.sh rtl | bad | netlist | netlist-bad
 set -euo pipefail
 cd "$(dirname "$0")/.."
+mode=${1:-rtl}
 mkdir -p build/xcheck
-kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+rm -f "build/xcheck/$mode.vvp" "build/xcheck/$mode.compile.log" "build/xcheck/$mode.log"
+stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+change=
 
-case ${1:-rtl} in
+case $mode in
   rtl)
-    sources=(rtl/apc_pkg.sv $(ls rtl/*.sv | grep -v apc_pkg) models/*.sv "$kit")
+    sources=(rtl/apc_pkg.sv $(ls rtl/*.sv | grep -v apc_pkg) models/*.sv "$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
     ;;
   bad)
     sources=(tests/cases/xcheck_bad_top.sv)
     ;;
+  netlist)
+    ;;
+  netlist-bad)
+    change=tests/cases/xcheck_arready_hold.tcl
+    ;;
   *)
-    echo "usage: $0 rtl | bad" >&2
+    echo "usage: $0 rtl | bad | netlist | netlist-bad" >&2
     exit 2
     ;;
 esac
 
+# NETLISTS
+# Both levels are written from their databases, the top with its apc_bank
+# instances left as modules that the bank's netlist fills in.
+if [[ $mode == netlist* ]]; then
+  out=build/xcheck/$mode
+  mkdir -p "$out"
+  declare -A databases=(
+    [apc_bank]=${XCHECK_BANK_DB:-build/flow/apc_bank/6_final.odb}
+    [apc_top]=${XCHECK_TOP_DB:-build/flow/apc_top/6_final.odb}
+  )
+  sources=("$stdcell"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_TT_*.v models/*.sv)
+  for level in apc_bank apc_top; do
+    database=${databases[$level]}
+    netlist=$out/$level.v
+    rm -f "$netlist"
+    if [[ ! -f $database ]]; then
+      echo "reset xcheck: no database $database for $level" >&2
+      exit 1
+    fi
+    echo "reset xcheck: $level netlist from $database"
+    {
+      echo "read_db $database"
+      echo "set block [ord::get_db_block]"
+      if [[ -n $change ]]; then
+        echo "source $change"
+      fi
+      echo "write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $netlist"
+    } >"$out/write_$level.tcl"
+    if ! openroad -exit -no_init -threads 1 "$out/write_$level.tcl" >"$out/write_$level.log" 2>&1 \
+        || [[ ! -s $netlist ]]; then
+      echo "reset xcheck: write_verilog of $database failed, see $out/write_$level.log" >&2
+      exit 1
+    fi
+
+    # The kit has Verilog models of its RVT cells only, so LVT and SLVT cells are simulated as their RVT twins.
+    sed -i -E 's/^( \w+_ASAP7_75t_)(L|SL) /\1R /' "$netlist"
+    sources+=("$netlist")
+  done
+fi
+
+# SIMULATION
 # The kit's cell models use specify constructs that Icarus only warns about.
-iverilog -g2012 -o "build/xcheck/${1:-rtl}.vvp" -s apc_reset_xcheck_tb "${sources[@]}" \
-  tests/xcheck/apc_reset_xcheck_tb.sv 2>"build/xcheck/${1:-rtl}.compile.log"
-vvp -n "build/xcheck/${1:-rtl}.vvp" | tee "build/xcheck/${1:-rtl}.log"
-grep -q "^X-CHECK PASS" "build/xcheck/${1:-rtl}.log"
+if ! iverilog -g2012 -o "build/xcheck/$mode.vvp" -s apc_reset_xcheck_tb "${sources[@]}" \
+    tests/xcheck/apc_reset_xcheck_tb.sv 2>"build/xcheck/$mode.compile.log"; then
+  grep -v "sorry: ifnone" "build/xcheck/$mode.compile.log" | head -20 >&2
+  echo "reset xcheck: compile failed, see build/xcheck/$mode.compile.log" >&2
+  exit 1
+fi
+vvp -n "build/xcheck/$mode.vvp" | tee "build/xcheck/$mode.log"
+grep -q "^X-CHECK PASS" "build/xcheck/$mode.log"

@@ -39,6 +39,12 @@ exec klayout -zz -rd design_name=$design -rd in_def=$stage_dir/6_final.def \
   -rm $::env(UTILS_DIR)/def2stream.py >@ stdout 2>@ stderr
 
 # TIMING ON EXTRACTED PARASITICS
+# extract_parasitics alone leaves the timer without wire loads, so the
+# parasitics go through a SPEF, read for each corner.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $stage_dir/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $stage_dir/6_final.spef
+}
 source flow/apc_top/clock_report.tcl
 source flow/apc_top/report.tcl
