@@ -32,7 +32,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers
 
 # MAP SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin joins the nearest leaf net of the clk_core register
+# Each SRAM is clocked from the nearest leaf's level of the clk_core register
 # tree, so that it is clocked with the port's flops. A leaf is a net driven by
 # a clock buffer whose loads are registers, with no macro or clock gate.
 proc clock_leaves {root} {
@@ -68,28 +68,50 @@ proc clock_leaves {root} {
   return $leaves
 }
 
-set leaves [clock_leaves $clock_net]
-puts "cts: [llength $leaves] leaf nets on the clk_core tree"
-foreach iterm $map_clock_pins {
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+# The nearest leaf net to a point, by the distance to its driver.
+proc nearest_leaf {leaves x y} {
   set best ""
   foreach net $leaves {
-    set driver [[$net getFirstOutput] getInst]
-    lassign [$driver getLocation] driver_x driver_y
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
     }
   }
   if {$best eq ""} {
     error "no leaf of the clk_core register tree found"
   }
-  $iterm connect $best
-  puts [format "cts: %s/clk on %s, %.1f um from its buffer" [[$iterm getInst] getName] [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
+  return $best
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A SRAM's clock pin on a leaf net loaded that leaf past the slew limit in the
+# trial run, so each SRAM gets a BUFx4 of its own beside its pin, driven from
+# the net that feeds the nearest leaf's buffer. It then arrives about with the
+# leaf.
+set leaves [clock_leaves $clock_net]
+puts "cts: [llength $leaves] leaf nets on the clk_core tree"
+set index 0
+foreach iterm $map_clock_pins {
+  lassign [pin_center $iterm] x y
+  lassign [nearest_leaf $leaves $x $y] leaf distance
+  set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+  set name clock_sram_$index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  $buffer setLocation [expr {$x + round(2 * $dbu)}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/clk on %s beside it, fed from %s, whose leaf %s drives %.1f um away" \
+    [[$iterm getInst] getName] $name [$parent getName] [$leaf getName] [expr {double($distance) / $dbu}]]
+  incr index
 }
 global_connect
 estimate_parasitics -placement
@@ -102,57 +124,31 @@ read_constraints
 source flow/apc_top/clock_feeds.tcl
 
 # CLOCK PIN SLEW
-# The tree builder left a few far sinks on long leaf wires, mostly spare flops
-# and map SRAMs, with up to 125 ps of slew at SS where the limit is 60 ps at TT.
-# Each such sink, or a group of them within 10 um on one net, gets a BUFx4 of
-# its own beside it. 65 ps at SS on placement wires stands for the TT limit.
+# The tree builder hung a few far spare flops on upper nets of the tree or on
+# long leaf wires, with up to 125 ps of slew at SS where the limit is 60 ps at
+# TT. Each register clock pin over 65 ps at SS on placement wires moves to the
+# nearest leaf net whose buffer is closer than its own driver.
 estimate_parasitics -placement
-set slow_pins {}
-set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_256x32" *] -filter "name == clk"]
-foreach pin [concat [all_registers -clock_pins] $sram_clocks] {
-  if {[get_property $pin slew_max] > 65.0} {
-    lappend slow_pins [get_full_name $pin]
+set leaves [clock_leaves $clock_net]
+set moved 0
+set slow 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 65.0} {
+    continue
   }
-}
-set groups {}
-foreach name $slow_pins {
-  set iterm [$block findITerm $name]
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set net [$iterm getNet]
-  set joined 0
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    lassign [lindex $groups $index] group_net group_x group_y members
-    if {$group_net eq $net && abs($group_x - $x) + abs($group_y - $y) < 10 * $dbu} {
-      lset groups $index 3 [concat $members [list $iterm]]
-      set joined 1
-      break
-    }
-  }
-  if {!$joined} {
-    lappend groups [list $net $x $y [list $iterm]]
-  }
-}
-set index 0
-foreach group $groups {
-  lassign $group net x y members
-  set name clock_slew_$index
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-  set output [odb::dbNet_create $block ${name}_clock]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  foreach iterm $members {
+  incr slow
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [pin_center $iterm] x y
+  lassign [[[[$iterm getNet] getFirstOutput] getInst] getLocation] driver_x driver_y
+  lassign [nearest_leaf $leaves $x $y] leaf distance
+  if {$distance < abs($driver_x - $x) + abs($driver_y - $y)} {
     $iterm disconnect
-    $iterm connect $output
+    $iterm connect $leaf
+    incr moved
   }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr index
 }
+puts "cts: $slow register clock pins over 65 ps at SS, $moved moved to a nearer leaf"
 global_connect
-puts "cts: [llength $slow_pins] clock pins over 65 ps at SS, on $index new buffers"
 
 # LEGALIZATION
 detailed_placement
