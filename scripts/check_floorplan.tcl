@@ -311,15 +311,49 @@ judge [expr {[llength $high_wires] == 0}] "[llength $high_wires] signal nets abo
 
 # SCAN CHAINS
 # Each chain runs from scan_in[n] to scan_out[n] through SI and QN pins, and
-# through a bank's own chain where it enters one.
-proc next_stage {net} {
+# through a bank's own chain where it enters one. Hold repair puts buffers on
+# the shift paths, so the trace passes through buffers and inverters.
+proc next_stage {net {depth 0}} {
   foreach iterm [$net getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI" || [string match {scan_in*} $pin]} {
       return $iterm
     }
   }
+  if {$depth < 32} {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          set found [next_stage $output [expr {$depth + 1}]]
+          if {$found ne {}} {
+            return $found
+          }
+        }
+      }
+    }
+  }
   return {}
+}
+proc reaches_port {net name {depth 0}} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $name} {
+      return 1
+    }
+  }
+  if {$depth < 32} {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL" && [reaches_port $output $name [expr {$depth + 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
 set on_chain {}
 set broken {}
@@ -328,17 +362,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set length 0
   set ended 0
   while {$net ne "NULL" && $length < 100000} {
-    set found 0
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$chain\]"} {
-        set ended 1
-      }
-    }
-    if {$ended} {
-      break
-    }
     set iterm [next_stage $net]
     if {$iterm eq {}} {
+      set ended [reaches_port $net "scan_out\[$chain\]"]
       break
     }
     set inst [$iterm getInst]
