@@ -761,6 +761,38 @@ package apc_scoreboard;
                        optional_count));
         return 0;
       end
+
+      // single chain
+      // With one chain and nothing optional the chain's own order is the only one, so it is
+      // applied directly. A mismatch falls through to the search, which reports it.
+      if (optional_count == 0) begin
+        int busy_chain;
+        int busy_count;
+        bit direct_ok;
+        state_t direct;
+        busy_chain = 0;
+        busy_count = 0;
+        for (int c = 0; c < CHAINS; c++) begin
+          if (chain_items[c].size() > 0) begin
+            busy_chain = c;
+            busy_count++;
+          end
+        end
+        if (busy_count == 1) begin
+          direct = result;
+          direct_ok = 1;
+          foreach (chain_items[busy_chain][i]) begin
+            if (!apply_item(chain_items[busy_chain][i], direct, why, booked)) begin
+              direct_ok = 0;
+              break;
+            end
+          end
+          if (direct_ok) begin
+            result = direct;
+            return 1;
+          end
+        end
+      end
       for (int c = 0; c < CHAINS; c++) begin
         longint running;
         running = NEVER;

@@ -13,6 +13,9 @@ module apc_tb;
 
   localparam int AXI_TIMEOUT_CYCLES = 3000;
   localparam longint WATCHDOG_CYCLES = 30000;
+  localparam longint CHECKS_WATCHDOG_CYCLES = 60000;
+  localparam int CARRY_REJECTS = 16400;
+  localparam int SLOT_ACCESSES = 20;
   localparam int FLOOD_UNMAPPED = 210;
   localparam int FLOOD_OVERSIZE = 211;
   localparam int SHARE_PARTS = 5;
@@ -1374,7 +1377,37 @@ module apc_tb;
     run_steps();
     stim.build_counter_isolation();
     run_steps();
+    counter_carry();
     $display("checks: %0d directed verdicts compared", directed_count);
+  endtask
+
+  // REJECT COUNTER CARRY
+  // Counters can only be cleared, never preset, so a high bit is reached by rejects alone, at
+  // one a cycle in each bank. Venue b + 4 streams new orders into bank b on the counter
+  // instrument, whose limits the counter isolation left at zero, and one account of each bank
+  // goes past 2^14. Each bank serves one venue, so every verdict still takes exactly 10 cycles.
+  task automatic counter_carry();
+    int account[BANKS] = '{9, 6, 12, 3};
+    logic [31:0] data;
+    for (int b = 0; b < BANKS; b++) begin
+      write_register(counter_address(b, account[b]), 32'h0);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < CARRY_REJECTS; k++) begin
+        queue_event(b + 4, make_event(16'h0, 16'(1 + k % 3), 8'(COUNTER_INSTRUMENT), 4'(account[b]), 1'(k % 2), OP_NEW),
+                    core_edge);
+      end
+    end
+    drain(CARRY_REJECTS + 1000);
+    for (int b = 0; b < BANKS; b++) begin
+      read_register(counter_address(b, account[b]), data);
+      if (data != 32'(CARRY_REJECTS)) begin
+        fail($sformatf("reject counter of bank %0d account %0d reads %0d after %0d rejects", b, account[b], data,
+                       CARRY_REJECTS));
+      end
+    end
+    sb.settle();
+    $display("counter carry: %0d rejects counted in one account of each bank", CARRY_REJECTS);
   endtask
 
   // FORWARDING
@@ -1417,6 +1450,78 @@ module apc_tb;
       fail($sformatf("bench: port 0 took %0d events over %0d cycles, so its ingress queue did not fill", count,
                      last_take - first_take + 1));
     end
+    slot_share();
+  endtask
+
+  // ISSUE SLOTS OF CONFIGURATION ACCESSES
+  // Venues b and b + 4 keep bank b busy in every cycle with new orders and their cancels.
+  // Limit and record accesses to one bank then run back to back, and each of them takes exactly
+  // one issue slot of that bank, so the bank's events fall short of one a cycle by the number of
+  // accesses and the other banks lose none. Three cycles are allowed for the ends of the
+  // stretch. Record word 0 is staged beforehand, so that every access in the stretch is one
+  // that takes a slot.
+  task automatic slot_share();
+    logic [31:0] data;
+    logic [63:0] order;
+    longint taken[BANKS];
+    longint start_edge;
+    longint cycles;
+    longint allowed;
+    int record;
+    int first;
+    for (int b = 0; b < BANKS; b++) begin
+      write_register(record_address(record_index(b, 2, 20), 0), 32'h0000_0000);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 500; k++) begin
+        order = make_event(16'h0, 16'(1 + k % 5), 8'(stim.first_instrument(p, p % BANKS)),
+                           4'(stim.account_set[(k / 2) % 4]), 1'(k % 2), OP_NEW);
+        queue_event(p, order, core_edge);
+        order[46:45] = OP_CANCEL;
+        queue_event(p, order, core_edge);
+      end
+    end
+    core_wait(100);
+    for (int b = 0; b < BANKS; b++) begin
+      record = record_index(b, 2, 20);
+      first = sb.events.size();
+      start_edge = core_edge;
+      for (int k = 0; k < SLOT_ACCESSES; k++) begin
+        case (k % 5)
+          0: read_register(limit_address(b, (k / 5) % 2, 2, 20), data);
+          1: read_register(record_address(record, 0), data);
+          2: write_register(record_address(record, 1), 32'(k * 256));
+          3: write_register(limit_address(b, (k / 5) % 2, 2, 20), {16'(100 + k), 16'(200 + k)});
+          default: read_register(record_address(record, 1), data);
+        endcase
+      end
+      cycles = core_edge - start_edge;
+      for (int other = 0; other < BANKS; other++) begin
+        taken[other] = 0;
+      end
+      for (int i = first; i < sb.events.size(); i++) begin
+        if (sb.events[i].taken >= start_edge && sb.events[i].taken < core_edge) begin
+          taken[sb.events[i].port % BANKS]++;
+        end
+      end
+      $display("issue slots: %0d accesses to bank %0d over %0d cycles, events taken by banks 0 to 3: %0d %0d %0d %0d",
+               SLOT_ACCESSES, b, cycles, taken[0], taken[1], taken[2], taken[3]);
+      for (int other = 0; other < BANKS; other++) begin
+        allowed = cycles - 3 - (other == b ? SLOT_ACCESSES : 0);
+        if (taken[other] < allowed) begin
+          fail($sformatf("bank %0d took %0d events in %0d cycles of %0d accesses to bank %0d, expected at least %0d",
+                         other, taken[other], cycles, SLOT_ACCESSES, b, allowed));
+        end
+      end
+    end
+    stop_sources();
+    for (int p = 0; p < PORTS; p++) begin
+      queue_data[p].delete();
+      queue_edge[p].delete();
+    end
+    drain();
+    read_record(record_index(0, 2, 20));
+    sb.settle();
   endtask
 
   // AXI
@@ -1709,6 +1814,52 @@ module apc_tb;
     read_pool_records();
     read_pool_counters();
     sb.settle();
+    clear_behind_stream();
+  endtask
+
+  // CLEAR BEHIND ONE STREAM
+  // One venue streams into bank 1 alone, so the bank has no queue and its last events are
+  // still in flight when the command arrives. A record read of that bank is presented with the
+  // command and served after it, so it must end with SLVERR.
+  task automatic clear_behind_stream();
+    axi_request_t request;
+    axi_result_t result;
+    logic [31:0] status;
+    int polls;
+    stim.forget_orders();
+    stim.profile = PROFILE_STEADY;
+    stim.fixed_bank[3] = 1;
+    stim.idle_percent[3] = 0;
+    source_mode[3] = SOURCE_GENERATOR;
+    core_wait(40);
+    request = write_request(ADDR_CONTROL, 32'h5);
+    request.do_read = 1;
+    request.read_address = record_address(record_index(1, stim.account_set[1], stim.local_set[0]), 1);
+    axi_expect = EXPECT_CLEARING_MAYBE;
+    axi_do(request, result);
+    axi_expect = EXPECT_NORMAL;
+    stop_sources();
+    if (result.write_resp != RESP_OKAY || result.read_resp != RESP_SLVERR) begin
+      fail($sformatf("clear command with a record read presented together: write %b, read %b, expected 00 and 10",
+                     result.write_resp, result.read_resp));
+    end
+    polls = 0;
+    do begin
+      core_wait(16);
+      read_register(ADDR_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 40);
+    if (status[0]) begin
+      fail($sformatf("position clear behind one stream still busy at %s", at(core_edge)));
+    end
+    sb.clear_finished();
+    drain();
+    foreach (stim.record_pool[i]) begin
+      if (record_bank(stim.record_pool[i]) == 1) begin
+        read_record(stim.record_pool[i]);
+      end
+    end
+    sb.settle();
   endtask
 
   // RANDOM MIX
@@ -1836,7 +1987,7 @@ module apc_tb;
     end
     drive_ns = period_ns / 4.0;
     trace_axi = $test$plusargs("trace_axi");
-    run_limit_cycles = WATCHDOG_CYCLES;
+    run_limit_cycles = test_name == "checks" ? CHECKS_WATCHDOG_CYCLES : WATCHDOG_CYCLES;
     sb = new(period_ns);
     stim = new(seed, test_name);
     run_finished = 0;

@@ -1,0 +1,23 @@
+name,figure,value
+apc_bank-base,bench_banked_events_per_cycle,4
+apc_bank-base,bench_banked_latency_max_cycles,10
+apc_bank-base,bench_clear_busy_cycles,204
+apc_bank-base,bench_cycles,6538
+apc_bank-base,bench_events_per_cycle,3.999
+apc_bank-base,bench_latency_cycles,10
+apc_bank-base,bench_port_reject_latency_cycles,4
+apc_bank-base,bench_random_bank_events_per_cycle,3.842
+apc_bank-base,bench_single_venue_events_per_cycle,1
+apc_bank-base,bench_workload_accepted_share,0.967
+apc_bank-base,cell_area_um2,3275.85
+apc_bank-base,core_area_um2,8295.44
+apc_bank-base,die_area_um2,8700.41
+apc_bank-base,excepted_endpoints,0
+apc_bank-base,exceptions,4
+apc_bank-base,hold_slack_ns,0.006544
+apc_bank-base,period_ns,1.176
+apc_bank-base,power_mw,42.7346
+apc_bank-base,setup_slack_ns,0.063142
+apc_bank-base,synth_cells,15720
+apc_bank-base,timed_endpoints,17466
+apc_bank-base,wire_length_um,148085
