@@ -728,11 +728,20 @@ workload run.
 Clock tree
 ----------
 
-* The SRAM clock pins join the register tree after CTS.
-* The top tree treats each bank's clock pin as a sink with that bank's
-  insertion delay, so that the registers on both sides of the boundary are
-  balanced.
-* Flat timing across both levels proves the balance, because the top's
+* The tree builder builds only the register trees. Macro clock pins are
+  held back and fed afterwards.
+* Each map SRAM gets a buffer of its own beside its clock pin, fed from the
+  net above its nearest leaf, so that it is clocked with the port's flops
+  without loading a leaf.
+* Each bank's clock pin gets a buffer chain of its own from the clk_core pin.
+  Its length is fitted so that the pin's arrival plus the bank's insertion
+  delay (the middle of the clock tree paths in the bank's slow view) meets
+  the mean arrival at the top's registers. Where the farthest bank cannot be
+  reached that early, the register tree is delayed at its root to match.
+* ``clk_cfg`` has far fewer registers than ``clk_core``, so its tree is
+  delayed at its root until its mean arrival meets that of ``clk_core``.
+  Every cfg and core path is timed as synchronous.
+* Flat timing across both levels checks the balance, because the top's
   sign-off sees only its own registers.
 
 Test

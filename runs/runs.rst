@@ -94,3 +94,13 @@ Runs
      - 0 router violations, DRC 0 beyond stock markers, LVS pass
      - 61.9%, power 42.7 mW, IR 0.62%
      - apc_bank_first_pass
+   * - bank-route-3
+     - apc_bank
+     - routed, GDS, views, whole sign-off run (PASS)
+     - +63.1 ps
+     - 0
+     - +6.5 ps
+     - 0
+     - 0 router violations, DRC 0 beyond stock markers, LVS pass
+     - 62.1%, power 42.7 mW, IR 0.62%, spares 2.35%
+     - bank_route_3

@@ -2,6 +2,7 @@ include = ["signoff/apc_top.limits.toml", "signoff/apc_top.$variant.toml"]
 name = "apc_top-$variant"
 design = "designs/apc_top.json"
 related_clocks = [["clk_core", "clk_cfg"]]
+patience = 2
 
 [vars]
 variant = "base"
