@@ -38,7 +38,7 @@ TOP_STAGE = mkdir -p $(TOP_DIR)/logs && \
   2>&1 | tee $(TOP_DIR)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
 
 .PHONY: top-bank-views top-synth top-floorplan top-pdn top-place-global top-place-scan top-place top-picture \
-  top-cts top-route-global top-route top-final top-picture-routed
+  top-cts top-route-global top-route top-eco top-final top-picture-routed
 top-bank-views: $(TOP_BANK_LEF)
 top-synth: $(TOP_SYNTH)/1_2_yosys.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
@@ -50,6 +50,7 @@ top-picture: $(TOP_DIR)/apc_top_place.png
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route-global: $(TOP_DIR)/5_route_global.odb
 top-route: $(TOP_DIR)/5_route.odb
+top-eco: $(TOP_DIR)/5_route_eco.odb
 top-final: $(TOP_DIR)/6_final.gds
 top-picture-routed: $(TOP_DIR)/apc_top_routed.png
 
@@ -72,7 +73,7 @@ $(TOP_SYNTH)/1_2_yosys.v: $(TOP_SOURCES) flow/apc_top/config.mk flow/apc_top/can
 $(TOP_DIR)/2_floorplan.odb: $(TOP_SYNTH)/1_2_yosys.v $(TOP_BANK_LEF) flow/apc_top/load.tcl flow/apc_top/floorplan.tcl flow/apc_top/pins.tcl flow/scan_swap.tcl
 	$(call TOP_STAGE,floorplan)
 
-$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb flow/apc_top/pdn.tcl
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb flow/apc_top/pdn.tcl flow/apc_top/grid_rules.tcl
 	$(call TOP_STAGE,pdn)
 
 $(TOP_DIR)/3_3_place_gp.odb: $(TOP_DIR)/3_pdn.odb flow/apc_top/place_global.tcl
@@ -93,7 +94,18 @@ $(TOP_DIR)/5_route_global.odb: $(TOP_DIR)/4_cts.odb flow/apc_top/route_global.tc
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route_global.odb flow/apc_top/route_detail.tcl
 	$(call TOP_STAGE,route_detail)
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_route.odb flow/apc_top/finish.tcl $(wildcard $(TOP_BANK_GDS))
+# Hold repair on the extracted routed database, and an incremental route.
+$(TOP_DIR)/5_route.spef: $(TOP_DIR)/5_route.odb flow/apc_top/extract.tcl
+	$(call TOP_STAGE,extract)
+
+$(TOP_DIR)/5_route_eco.odb: $(TOP_DIR)/5_route.spef flow/apc_top/eco.tcl
+	$(call TOP_STAGE,eco)
+
+# The supply grid is built again on the routed database from the grid rules.
+$(TOP_DIR)/5_route_grid.odb: $(TOP_DIR)/5_route_eco.odb flow/apc_top/grid.tcl flow/apc_top/grid_rules.tcl
+	$(call TOP_STAGE,grid)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_route_grid.odb flow/apc_top/finish.tcl $(wildcard $(TOP_BANK_GDS))
 	$(call TOP_STAGE,finish)
 
 $(TOP_DIR)/apc_top_place.png: $(TOP_DIR)/3_place.odb flow/apc_top/picture.tcl

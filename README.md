@@ -64,6 +64,12 @@ placed and globally routed. The open items are listed below.
   yet. The scan shift simulation has run on the placed levels only.
 - The flow's make rules follow file dates, not contents.
 
+## RTL freeze
+
+The RTL is frozen at commit dcd35c3, which both levels' layouts were built
+from. From here on, an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
+
 ## Using the repository
 
 The test command, which CI runs, is
@@ -79,10 +85,12 @@ It ends with a count of passed and failed steps. Other targets:
 
 | Target | What it does |
 |---|---|
+| `make signoff` | both levels from the committed files to GDS, the sign-off command on each, and the own checks on the final databases |
 | `make bank-place`, `bank-route`, `bank-final`, `bank-views` | `apc_bank` from ORFS synthesis through our own stages to GDS and its views for the top |
 | `make top-place`, `top-route-global`, `top-route` | `apc_top` with the bank as a macro |
 | `make function` | the function checks of both levels |
 | `make check-floorplan`, `check-book-selects`, `check-reset-xcheck` | own checks on the placed bank and the RTL |
+| `make check-floorplan-final`, `check-reset-xcheck-netlist` | the floorplan and target checks on both routed levels, and the four-state reset check on their netlists |
 | `make check-scan-shift`, `check-flat-timing` | scan shift through every chain and flat timing, on the levels' databases |
 | `make model` | the protocol models, outside CI |
 
