@@ -2,9 +2,10 @@ Top clock tree and routing, second pass
 =======================================
 
 Run top-route-4 rebuilt ``apc_top`` from its floorplan with the views of the
-bank's run bank-route-3 and a new clock tree stage. Scripts are those of
-commit 6d050dd, at 4 threads up to global routing and 8 for detailed
-routing. A trial run, top-route-3, tried the same stage on the placed
+bank's run bank-route-3 and a new clock tree stage. Scripts up to detailed
+routing are those of commit 6d050dd, at 4 threads up to global routing and 8
+after. The extraction, eco and grid stages that followed are those of commit
+08ed788. A trial run, top-route-3, tried the same stage on the placed
 database of top-route-2 with the views of bank-route-2 and was stopped in
 detailed routing to free the memory for top-route-4.
 
@@ -101,3 +102,64 @@ Timing by stage
 Global routing used 11.93% of the resources and left no overflow::
 
   Total          5967262        711919           11.93%             0 /  0 /  0
+
+Detailed routing
+----------------
+
+Detailed routing took 68.6 minutes at 8 threads and 24.7 GB at its peak, and
+ended clean after eight passes::
+
+  7449, 822, 449, 25, 7, 6, 6, 0 violations
+
+On the extracted wires the routed top read setup +46.7 ps at SS and hold
+-5.3 ps. The first whole sign-off run on that database failed five checks:
+
+* hold, on twelve paths from the bridge's read data (``clk_core``) into the
+  AXI read data register (``clk_cfg``) at SS, and on a few shift paths,
+  -5.3 ps at worst;
+* ``port_buffers``, because the top's placement buffered no port: 142 ports
+  met logic directly;
+* slew, on two verdict outputs driven by an INVx1 across the die (321.5 ps at
+  SS, the limit 320 ps);
+* IR drop, 3.54% on VDD and 3.70% on VSS at the banks;
+* ``structure``, since the AXI byte address bits [1:0] are unread and were
+  not listed.
+
+Stages on the routed database
+-----------------------------
+
+* ``flow/apc_top/extract.tcl`` writes the routed SPEF in a session of its own.
+  A first try extracted in the session of the repair, which drops the
+  router's patches, and the incremental route then counted 411,568
+  violations at 30% of its first pass.
+* ``flow/apc_top/eco.tcl`` puts a BUFx2 behind each input and a BUFx4 ahead
+  of each output that meets logic (338 ports), repairs hold with 6 ps of
+  margin on the SPEF of each corner (55 buffers, hold +6.1 ps estimated),
+  and routes the 786 touched nets again. The incremental route took 67
+  minutes and ended clean.
+* ``flow/apc_top/grid.tcl`` adds the M8 and M9 straps and vias that the grid
+  rules now ask for (105 straps, 4,067 vias) without touching anything below
+  M8. pdngen itself stopped on the routed database with ORD-2008.
+
+The grid's pitch came from banks-only runs of the power-grid analysis on the
+same grid, each bank at 42.7 mW, which read the bank nodes as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Drop at the banks
+   * - M7 at 10.8 um, M8 and M9 at 21.6 um (top-route-4)
+     - 24.7 mV (3.5%)
+   * - M7 at 5.4 um
+     - 19.7 mV
+   * - M8 and M9 at 10.8 um
+     - 14.9 mV
+   * - M7 at 5.4 um, M8 and M9 at 10.8 um
+     - 11.3 mV
+   * - M8 and M9 at 7.2 um
+     - 10.8 mV
+   * - top-route-4 with the grid stage
+     - 10.6 mV (1.5%)
+
+The final stage then read setup +48.5 ps at SS and hold +2.8 ps.

@@ -115,6 +115,30 @@ foreach name {VDD VSS} {
 }
 puts "grid: $added_straps straps and $added_vias vias added on M8 and M9"
 
+# PORT NET NAMES
+# An output port's net must carry the port's name, or a written netlist
+# assigns the port to itself. The eco stage of top-route-4 moved each buffered
+# output port onto the buffer's new net and left the port's name on the
+# driver's side, so the two net names are swapped here. Wires stay with their
+# nets, and a database that is already right is left alone.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$net getName] eq [$bterm getName]} {
+    continue
+  }
+  set named [$block findNet [$bterm getName]]
+  if {$named eq "NULL"} {
+    continue
+  }
+  set inner_name [$net getName]
+  $named rename ${inner_name}_swap
+  $net rename [$bterm getName]
+  $named rename $inner_name
+  incr renamed
+}
+puts "grid: $renamed output port nets renamed"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $stage_dir/5_route_grid.odb
