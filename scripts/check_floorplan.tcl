@@ -395,8 +395,11 @@ foreach inst [$block getInsts] {
     lappend plain [$inst getName]
   }
 }
-set allowed_plain [lmap name $plain {expr {[string match {*ready_enable*} $name] ? $name : [continue]}}]
-judge [expr {[llength $plain] == [llength $allowed_plain]}] "[expr {[llength $plain] - [llength $allowed_plain]}] flops without scan [lrange $plain 0 4]"
+# The ready enables of the reset synchronizers (their enable_chain flops) are
+# the only flops with an asynchronous reset, and no scan flop has one.
+set allowed_plain [lmap name $plain {expr {[string match {u_reset_*.enable_chain*} $name] ? $name : [continue]}}]
+set unscanned [lmap name $plain {expr {$name in $allowed_plain ? [continue] : $name}}]
+judge [expr {[llength $unscanned] == 0}] "[llength $unscanned] flops without scan [lrange $unscanned 0 4], [llength $allowed_plain] ready enables apart"
 
 # THRESHOLD VOLTAGE
 set cells 0
