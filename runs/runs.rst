@@ -104,3 +104,23 @@ Runs
      - 0 router violations, DRC 0 beyond stock markers, LVS pass
      - 62.1%, power 42.7 mW, IR 0.62%, spares 2.35%
      - bank_route_3
+   * - top-route-3
+     - apc_top
+     - global route with the new clock tree stage (bank-route-2 views), detailed route stopped
+     - +7.4 ps
+     - 0
+     - +1.8 ps
+     - 0
+     - 
+     - 
+     - top_second_pass
+   * - top-route-4
+     - apc_top
+     - routed, eco and grid stages, GDS, whole sign-off runs
+     - +48.5 ps
+     - 0
+     - +2.8 ps
+     - 0
+     - 0 router violations, DRC and LVS pass (first sign-off run)
+     - 53.7%, power 212.8 mW, IR VDD 1.52%, VSS 2.04%
+     - top_second_pass, checks_final
