@@ -163,3 +163,33 @@ same grid, each bank at 42.7 mW, which read the bank nodes as follows:
      - 10.6 mV (1.5%)
 
 The final stage then read setup +48.5 ps at SS and hold +2.8 ps.
+
+Second whole sign-off run
+-------------------------
+
+The second run, with ``--record``, read the final database after the eco and
+grid stages and wrote the top's figures to ``runs/signoff.csv``::
+
+  PASS  slack        42 of 42 items passed, 727 s
+  PASS  electrical
+  PASS  clocks       16 of 16 items passed, 1303 s
+  FAIL  ir           1 of 2 items passed, 1636 s
+          fail drop/VSS: 2.0433 % (at most 2), 14.3 mV at u_bank2 (167.592, 124.053)
+  PASS  routing      6 of 6 items passed, 2311 s
+  PASS  drc
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF FAIL apc_top-base (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+VDD reads 1.52%. The ``apc_top:ir`` row was added to ``signoff/pending``
+while the run was under way, so the run judged ir without it. Setup is
++48.5 ps at SS and hold +2.8 ps, and the workload draws 212.8 mW.
+
+What failed or went unchecked
+-----------------------------
+
+* VSS drop is 2.04% against 2%. The banks-only analysis used to choose the
+  grid read the VDD side only, and VSS comes out 3.7 mV worse at the same
+  bank. M7 straps at 5.4 um over the banks would take more, but M7 carries
+  signals there, so the top must be rebuilt from its grid stage.
+* The run that landed is stage by stage in one checkout. A clean
+  ``make signoff`` has not been run.

@@ -13,8 +13,8 @@ ASAP7 at 850 MHz.
 
 The bank (`apc_bank`, run bank-route-3) is signed off: its whole sign-off
 run ends in SIGNOFF PASS. The top (`apc_top`, run top-route-4) is routed
-with its GDS and is not signed off: in its second whole sign-off run the
-static drop on VSS is 2.04% against 2%. The open items are listed below and
+with its GDS and is not signed off: its second whole sign-off run passes 28
+checks and fails only ir, where the static drop on VSS is 2.04% against 2%. The open items are listed below and
 in `signoff/pending`.
 
 ## Targets and results
