@@ -60,3 +60,7 @@ min = 3.96
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+[[goal]]
+figure = "die_area_um2"
+max = 81900
