@@ -712,11 +712,35 @@ M6 pins.
 * The bank has M1 and M2 rails and M5 and M6 straps. The macros' power pins
   are M4 stripes, reached from the M5 straps. The bank's power pins are its
   M6 straps.
-* The top has M1 and M2 rails and M5 and M6 straps in its own rows, and M8
-  and M9 over the whole die. Via stacks through M7 connect M8 to the bank
-  pins.
+* The top has M1 and M2 rails and M5 and M6 straps in its own rows, M7
+  straps at a 5.4 um pitch, and M8 and M9 at 7.2 um over the whole die. The
+  M7 straps cross the bank pins and carry the banks' current up to M8.
+* Each bank's current enters through the M7 crossings over its M6 pins, so
+  the drop at a bank follows the spacing of those crossings: with M7 at
+  10.8 um the top read 1.52% on VDD and 2.04% on VSS (top-route-4), and the
+  rail that read worse changed when the M7 straps were shifted by half a
+  pitch. The top's power grid stage estimates both rails on the grid it has
+  just built, loaded with the macros' power, and stops above 1.6%.
 * Each 128x64 macro counts 3 mW and each 256x32 macro 2 mW. A bank's macros
   take 4 x 3 + 2 x 2 = 16 mW, and the top's map SRAMs another 16 mW.
+
+The two drops add on each rail, against 3%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bank, from its M6 pins (sign-off, bank-route-3)
+     - Top, to the bank pins (power grid stage estimate, M7 at 5.4 um)
+     - Sum, against 3%
+   * - VDD
+     - 0.62%
+     - 1.24%
+     - 1.86%
+   * - VSS
+     - 0.62%
+     - 1.42%
+     - 2.04%
 
 The top's IR-drop analysis loads each bank instance with its own measured
 power from the bank's sign-off run, which is what the sign-off tool does for

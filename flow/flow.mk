@@ -2,6 +2,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
 FLOW_BUILD := build/flow
+include flow/stamps.mk
 
 # SYNTHESIS
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command line.
@@ -50,42 +51,64 @@ bank-clean:
 	rm -rf $(BANK_DIR) $(FLOW_BUILD)/orfs/*/asap7/apc_bank
 
 # RULES
-$(BANK_SYNTH)/1_2_yosys.v: $(BANK_SOURCES) flow/apc_bank/config.mk flow/apc_bank/keep.tcl $(BANK_SDC) \
-  constraints/apc_bank_common.sdc
+# Each stage reruns when the content of its inputs changes (flow/stamps.mk).
+BANK_SETTINGS = NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(FLOW_DONT_USE)"
+
+$(STAMPS)/bank_synth.sum: $(BANK_SOURCES) flow/apc_bank/config.mk flow/apc_bank/keep.tcl $(BANK_SDC) \
+  constraints/apc_bank_common.sdc scripts/stamp.sh FORCE
+	$(STAMP) $(BANK_SETTINGS)
+
+# ORFS follows dates of its own, so its results are removed before it runs.
+$(BANK_SYNTH)/1_2_yosys.v: $(STAMPS)/bank_synth.sum
+	rm -rf $(BANK_SYNTH) $(FLOW_BUILD)/orfs/objects/asap7/apc_bank $(FLOW_BUILD)/orfs/logs/asap7/apc_bank
 	$(BANK_ORFS) $@
 	$(BANK_ORFS) vars
 
-$(BANK_DIR)/2_floorplan.odb: $(BANK_SYNTH)/1_2_yosys.v $(BANK_COMMON) flow/floorplan.tcl flow/apc_bank/pins.tcl \
-  flow/scan_swap.tcl
+# $(call BANK_STAMP_RULE,stamp,upstream stamp,inputs)
+define BANK_STAMP_RULE
+$(STAMPS)/$(1).sum: $(STAMPS)/$(2).sum $(BANK_COMMON) $(3) FORCE
+	$$(STAMP) $$(BANK_SETTINGS)
+endef
+$(eval $(call BANK_STAMP_RULE,bank_floorplan,bank_synth,flow/floorplan.tcl flow/apc_bank/pins.tcl flow/scan_swap.tcl))
+$(eval $(call BANK_STAMP_RULE,bank_pdn,bank_floorplan,flow/pdn.tcl))
+$(eval $(call BANK_STAMP_RULE,bank_place_global,bank_pdn,flow/place_global.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report.tcl))
+$(eval $(call BANK_STAMP_RULE,bank_place_detail,bank_place_global,flow/place_detail.tcl flow/report.tcl))
+$(eval $(call BANK_STAMP_RULE,bank_cts,bank_place_detail,flow/cts.tcl flow/report.tcl))
+$(eval $(call BANK_STAMP_RULE,bank_route_global,bank_cts,flow/route_global.tcl flow/report.tcl))
+$(eval $(call BANK_STAMP_RULE,bank_route_detail,bank_route_global,flow/route_detail.tcl flow/report.tcl))
+$(eval $(call BANK_STAMP_RULE,bank_finish,bank_route_detail,flow/finish.tcl flow/report.tcl))
+$(eval $(call BANK_STAMP_RULE,bank_views,bank_finish,flow/views.tcl))
+$(eval $(call BANK_STAMP_RULE,bank_picture,bank_finish,flow/picture.tcl))
+
+$(BANK_DIR)/2_floorplan.odb: $(STAMPS)/bank_floorplan.sum | $(BANK_SYNTH)/1_2_yosys.v
 	$(call BANK_STAGE,floorplan)
 
-$(BANK_DIR)/3_pdn.odb: $(BANK_DIR)/2_floorplan.odb $(BANK_COMMON) flow/pdn.tcl
+$(BANK_DIR)/3_pdn.odb: $(STAMPS)/bank_pdn.sum | $(BANK_DIR)/2_floorplan.odb
 	$(call BANK_STAGE,pdn)
 
-$(BANK_DIR)/3_place_global.odb: $(BANK_DIR)/3_pdn.odb $(BANK_COMMON) flow/place_global.tcl flow/spares.tcl \
-  flow/scan_stitch.tcl flow/report.tcl
+$(BANK_DIR)/3_place_global.odb: $(STAMPS)/bank_place_global.sum | $(BANK_DIR)/3_pdn.odb
 	$(call BANK_STAGE,place_global)
 
-$(BANK_DIR)/3_place.odb: $(BANK_DIR)/3_place_global.odb $(BANK_COMMON) flow/place_detail.tcl flow/report.tcl
+$(BANK_DIR)/3_place.odb: $(STAMPS)/bank_place_detail.sum | $(BANK_DIR)/3_place_global.odb
 	$(call BANK_STAGE,place_detail)
 
-$(BANK_DIR)/4_cts.odb: $(BANK_DIR)/3_place.odb $(BANK_COMMON) flow/cts.tcl flow/report.tcl
+$(BANK_DIR)/4_cts.odb: $(STAMPS)/bank_cts.sum | $(BANK_DIR)/3_place.odb
 	$(call BANK_STAGE,cts)
 
-$(BANK_DIR)/5_route_global.odb: $(BANK_DIR)/4_cts.odb $(BANK_COMMON) flow/route_global.tcl flow/report.tcl
+$(BANK_DIR)/5_route_global.odb: $(STAMPS)/bank_route_global.sum | $(BANK_DIR)/4_cts.odb
 	$(call BANK_STAGE,route_global)
 
-$(BANK_DIR)/5_route.odb: $(BANK_DIR)/5_route_global.odb $(BANK_COMMON) flow/route_detail.tcl flow/report.tcl
+$(BANK_DIR)/5_route.odb: $(STAMPS)/bank_route_detail.sum | $(BANK_DIR)/5_route_global.odb
 	$(call BANK_STAGE,route_detail)
 
 # The final stage writes 6_final.odb and 6_final.def and streams the GDS.
-$(BANK_DIR)/6_final.gds: $(BANK_DIR)/5_route.odb $(BANK_COMMON) flow/finish.tcl flow/report.tcl
+$(BANK_DIR)/6_final.gds: $(STAMPS)/bank_finish.sum | $(BANK_DIR)/5_route.odb
 	$(call BANK_STAGE,finish)
 
 # VIEWS
 # One session a corner, because with several corners loaded every timing view
 # gets the slow corner's clock-to-output.
-$(BANK_VIEWS)/apc_bank.lef: $(BANK_DIR)/6_final.gds flow/views.tcl $(BANK_SDC) constraints/apc_bank_common.sdc
+$(BANK_VIEWS)/apc_bank.lef: $(STAMPS)/bank_views.sum | $(BANK_DIR)/6_final.gds
 	mkdir -p $(BANK_VIEWS) $(BANK_DIR)/logs
 	for corner in slow fast typical; do \
 	  BANK_CORNER=$$corner openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl \
@@ -93,6 +116,6 @@ $(BANK_VIEWS)/apc_bank.lef: $(BANK_DIR)/6_final.gds flow/views.tcl $(BANK_SDC) c
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
-$(BANK_DIR)/apc_bank_routed.png: $(BANK_DIR)/6_final.gds flow/picture.tcl
+$(BANK_DIR)/apc_bank_routed.png: $(STAMPS)/bank_picture.sum | $(BANK_DIR)/6_final.gds
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES) flow/picture.tcl \
 	  2>&1 | tee $(BANK_DIR)/logs/picture.log

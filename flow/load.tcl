@@ -42,6 +42,11 @@ proc read_constraints {} {
   if {[regexp -line {^.*(STA-\d+).*not found.*$} $sdc_log message]} {
     error "constraint matches nothing: $message"
   }
+  # with_output_to_variable does not pass an error of the read on, so a read
+  # that stopped short is caught by its missing clocks.
+  if {[llength [all_clocks]] == 0 || [regexp -line {^.*Error.*$} $sdc_log message]} {
+    error "constraints not read: [expr {[info exists message] ? $message : {no clock defined}}]"
+  }
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
 }

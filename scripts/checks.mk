@@ -2,7 +2,8 @@ CHECKS_DIR := build/checks
 CHECK_BANK_DB ?= build/flow/apc_bank/3_place.odb
 CHECK_TOP_DB ?= build/flow/apc_top/3_place.odb
 
-.PHONY: check-scan-shift check-scan-shift-selftest check-flat-timing check-flat-timing-selftest
+.PHONY: check-scan-shift check-scan-shift-selftest check-flat-timing check-flat-timing-selftest \
+  check-reserves check-reserves-selftest
 
 # The checks read the databases as they stand and fail when one is missing,
 # rather than start the flow.
@@ -49,3 +50,53 @@ check-flat-timing-selftest:
 	  FLAT_OUT=$(CHECKS_DIR)/flat_timing_selftest/spef bash scripts/flat_timing.sh \
 	  | tee $(CHECKS_DIR)/flat_timing_selftest_spef.log
 	grep -q "FLAT func fast FAIL SPEF .*absent_top.spef is missing" $(CHECKS_DIR)/flat_timing_selftest_spef.log
+
+# B STEPPING RESERVES
+# Setup slack at SS on the routed databases with their extracted parasitics,
+# against the 80 ps that the B stepping's two changes need: the paths through
+# the bank's four booking selects, and in each of the top's 8 ports the
+# local-reject, bank-valid and reason paths into the route register. A select
+# net, register group or timed path that is not found fails. Both levels run
+# even when the first fails.
+RESERVES_BANK_DB ?= build/flow/apc_bank/6_final.odb
+RESERVES_BANK_SPEF ?= build/flow/apc_bank/6_final.spef
+RESERVES_TOP_DB ?= build/flow/apc_top/6_final.odb
+RESERVES_TOP_SPEF ?= build/flow/apc_top/6_final.spef
+RESERVES_BANK_LIB ?= build/flow/apc_bank/views/apc_bank_slow.lib
+RESERVES_THREADS ?= 4
+# $(call RESERVES,level,database,SPEF,ORFS settings)
+RESERVES = CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_SPEF=$(3) CHECK_VARS=$(4) CHECK_BANK_LIB=$(RESERVES_BANK_LIB) \
+  openroad -exit -no_init -threads $(RESERVES_THREADS) scripts/check_reserves.tcl
+
+check-reserves:
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	CHECK_CHANGE= $(call RESERVES,apc_bank,$(RESERVES_BANK_DB),$(RESERVES_BANK_SPEF),$(BANK_VARS)) \
+	  | tee $(CHECKS_DIR)/reserves_apc_bank.log || status=1; \
+	CHECK_CHANGE= $(call RESERVES,apc_top,$(RESERVES_TOP_DB),$(RESERVES_TOP_SPEF),$(TOP_VARS)) \
+	  | tee $(CHECKS_DIR)/reserves_apc_top.log || status=1; \
+	exit $$status
+
+# The check must fail on a bank whose select u_check.select_new_buy has 250 ps
+# more wire delay and whose select u_check.select_old_buy is not found, and on a
+# top whose port 3 reason nets have 500 ps more and whose port 5 local-reject
+# register is not found, and still pass the groups left as they are.
+check-reserves-selftest:
+	mkdir -p $(CHECKS_DIR)
+	! CHECK_CHANGE=tests/cases/reserves_slow_select_bank.tcl \
+	  $(call RESERVES,apc_bank,$(RESERVES_BANK_DB),$(RESERVES_BANK_SPEF),$(BANK_VARS)) \
+	  | tee $(CHECKS_DIR)/reserves_selftest_apc_bank.log
+	grep -Eq "^reserve: apc_bank select_new_buy -?[0-9.]+ ps FAIL " $(CHECKS_DIR)/reserves_selftest_apc_bank.log
+	grep -q "^reserve: apc_bank select_old_buy none ps FAIL net u_check.select_old_buy not found" \
+	  $(CHECKS_DIR)/reserves_selftest_apc_bank.log
+	test $$(grep -Ec "^reserve: apc_bank select_(new|old)_sell [0-9.]+ ps PASS " \
+	  $(CHECKS_DIR)/reserves_selftest_apc_bank.log) -eq 2
+	grep -q "^RESERVES FAIL 2$$" $(CHECKS_DIR)/reserves_selftest_apc_bank.log
+	! CHECK_CHANGE=tests/cases/reserves_slow_reason_top.tcl \
+	  $(call RESERVES,apc_top,$(RESERVES_TOP_DB),$(RESERVES_TOP_SPEF),$(TOP_VARS)) \
+	  | tee $(CHECKS_DIR)/reserves_selftest_apc_top.log
+	grep -Eq "^reserve: apc_top port3/reason -?[0-9.]+ ps FAIL " $(CHECKS_DIR)/reserves_selftest_apc_top.log
+	grep -q "^reserve: apc_top port5/local-reject none ps FAIL 0 registers" $(CHECKS_DIR)/reserves_selftest_apc_top.log
+	test $$(grep -Ec "^reserve: apc_top port[0-7]/[a-z-]+ [0-9.]+ ps PASS " \
+	  $(CHECKS_DIR)/reserves_selftest_apc_top.log) -eq 22
+	grep -q "^RESERVES FAIL 2$$" $(CHECKS_DIR)/reserves_selftest_apc_top.log

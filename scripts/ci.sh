@@ -31,6 +31,12 @@ step_in_background function_apc_top signoff run signoff/apc_top.toml --only lock
 step reset_xcheck make check-reset-xcheck
 step reset_xcheck_selftest make check-reset-xcheck-selftest
 step bank_place_global make bank-place-global
+# REBUILDS FOLLOW CONTENT
+# With every input of the bank's stages touched and none changed, the flow
+# must run no stage again.
+step rebuild_after_touch bash -c 'touch rtl/*.sv constraints/*.sdc flow/*.tcl flow/apc_bank/* &&
+  make bank-place-global >build/ci/rebuild_after_touch_make.log 2>&1 &&
+  ! grep -E "openroad -exit|flow/Makefile" build/ci/rebuild_after_touch_make.log'
 step early_apc_bank signoff run signoff/apc_bank.toml --early build/flow/apc_bank/3_place_global.odb --out build/signoff/ci_early_apc_bank
 step check_floorplan make check-floorplan
 step check_floorplan_selftest make check-floorplan-selftest

@@ -7,16 +7,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # M1 and M2 follow the rails and M5 and M6 strap the top's own rows. M7 carries
 # the supply from M6 to the M8 and M9 mesh over the whole die, whose M9 straps
-# are the block's supply pins. Each bank draws about 43 mW through the M7
-# crossings over its M6 pins, and with M8 and M9 at a 21.6 um pitch the banks
-# read 3.5% of drop at sign-off (top-route-4). At 7.2 um a banks-only analysis
-# of the same grid read 1.5%.
+# are the block's supply pins. Each bank draws about 43 mW, and all of it
+# enters through the M7 crossings over the bank's M6 pins, so the drop at a
+# bank is set by how far its current runs along those pins to the next
+# crossing. With M7 at a 10.8 um pitch the sign-off run of top-route-4 read
+# 1.52% on VDD and 2.04% on VSS at the banks, and shifting the M7 straps by
+# half a pitch moved the worst rail to VDD at 2.45%, so the drop followed where
+# the crossings fall on the pins. At a 5.4 um pitch both rails read 1.24% and
+# 1.42% in the power grid stage's own estimate (grid_ir.tcl), which read the
+# same 1.52% and 2.04% as sign-off on the old grid.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 7.2 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 7.2 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -57,4 +57,10 @@ if {$intruders} {
   error "$intruders supply shapes below M5 in the fuse keep-out"
 }
 
+# STATIC IR ESTIMATE
+# Both rails, loaded with the macros' power, must stay under 1.6% (the
+# top's limit is 2%; the top's own cells, 6.4 mW, are not placed yet).
+source flow/apc_top/grid_ir.tcl
+grid_ir_estimate $block $stage_dir 1.6
+
 write_db $stage_dir/3_pdn.odb

@@ -83,7 +83,7 @@ for {set port 0} {$port < 8} {incr port} {
   foreach {path register} {local-reject reject_valid bank-valid rq_valid reason reject_reason} {
     set registers [get_cells "g_port\[$port\].u_port.${register}*"]
     set pins [get_pins -of_objects $registers -filter "name == D"]
-    set slack [get_property [lindex [find_timing_paths -to $pins -path_delay max] 0] slack]
+    set slack [get_property [lindex [find_timing_paths -to $pins -path_delay max -sort_by_slack] 0] slack]
     append line [format " %s %.1f ps" $path $slack]
     if {$slack < 80} {
       incr short_reserves

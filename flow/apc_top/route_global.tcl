@@ -16,21 +16,33 @@ set_global_routing_layer_adjustment M2-M7 0.3
 global_route -congestion_iterations 30 -congestion_report_file $stage_dir/reports/congestion.rpt -verbose
 
 # REPAIR ON ROUTED PARASITICS
-# Hold keeps the margin of the clock tree stage.
+# Hold keeps the 15 ps margin of the clock tree stage (see there). In
+# top-route-4 the legalization after the repair took the worst hold from the
+# repair's +10 ps to +1.6 ps, so the repair runs again on the legalized
+# placement, and the worst hold on the final estimate is reported.
 estimate_parasitics -global_routing
 source flow/apc_top/clock_report.tcl
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-global_connect
+foreach pass {1 2} {
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+  global_connect
 
-# LEGALIZATION
-global_route -start_incremental
-detailed_placement -max_displacement {120 90}
-global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_repair.rpt
-check_placement -verbose
+  # LEGALIZATION
+  global_route -start_incremental
+  detailed_placement -max_displacement {120 90}
+  global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_repair_$pass.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  report_worst_slack -min -digits 1
+}
+
+# M7 OVER THE BANKS
+source flow/apc_top/m7_use.tcl
+write_guides $stage_dir/reports/route.guide
+m7_use_over_banks $block $stage_dir/reports/route.guide
 
 estimate_parasitics -global_routing
 source flow/apc_top/clock_report.tcl

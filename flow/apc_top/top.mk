@@ -1,6 +1,10 @@
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
-TOP_CORES ?= 4
+# Runs repeat exactly only at one thread count, so it is pinned: 8 for every
+# stage, and 12 for detailed routing and the post-route repair, which run
+# alone on the machine.
+TOP_CORES := 8
+TOP_ROUTE_CORES := 12
 TOP_DIR := build/flow/apc_top
 TOP_WORK := build/flow/orfs
 
@@ -34,11 +38,11 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export FLOW_HOME TOP_DIR TOP_SYNTH TOP_VARS TOP_BANK_LEF TOP_BANK_SLOW_LIB TOP_BANK_FAST_LIB TOP_BANK_GDS
 TOP_STAGE = mkdir -p $(TOP_DIR)/logs && \
-  openroad -exit -no_init -threads $(TOP_CORES) -metrics $(TOP_DIR)/logs/$(1).json flow/apc_top/$(1).tcl \
+  openroad -exit -no_init -threads $(or $(2),$(TOP_CORES)) -metrics $(TOP_DIR)/logs/$(1).json flow/apc_top/$(1).tcl \
   2>&1 | tee $(TOP_DIR)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
 
 .PHONY: top-bank-views top-synth top-floorplan top-pdn top-place-global top-place-scan top-place top-picture \
-  top-cts top-route-global top-route top-eco top-final top-picture-routed
+  top-cts top-route-global top-route top-repair top-final top-picture-routed
 top-bank-views: $(TOP_BANK_LEF)
 top-synth: $(TOP_SYNTH)/1_2_yosys.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
@@ -50,11 +54,27 @@ top-picture: $(TOP_DIR)/apc_top_place.png
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route-global: $(TOP_DIR)/5_route_global.odb
 top-route: $(TOP_DIR)/5_route.odb
-top-eco: $(TOP_DIR)/5_route_eco.odb
+top-repair: $(TOP_DIR)/5_route_repair.odb
 top-final: $(TOP_DIR)/6_final.gds
 top-picture-routed: $(TOP_DIR)/apc_top_routed.png
 
-$(TOP_DIR)/bank/apc_bank.lef: flow/apc_top/bank_outline.tcl flow/apc_top/bank_views.tcl $(wildcard $(BANK_PLACED))
+# RULES
+# Each stage reruns when the content of its inputs changes (flow/stamps.mk).
+# The top's stages read the bank's views through the stamp of the stage that
+# wrote them.
+TOP_SETTINGS = TOP_CORES=$(TOP_CORES) TOP_ROUTE_CORES=$(TOP_ROUTE_CORES) "DONT_USE_CELLS=$(TOP_DONT_USE)" TOP_BANK_DIR=$(TOP_BANK_DIR)
+TOP_COMMON := flow/apc_top/load.tcl constraints/apc_top_func.sdc constraints/apc_top_common.sdc
+ifeq ($(TOP_BANK_DIR),$(BANK_VIEWS))
+TOP_BANK_STAMP := $(STAMPS)/bank_views.sum
+else
+TOP_BANK_STAMP := $(STAMPS)/top_bank_abstract.sum
+endif
+
+$(STAMPS)/top_bank_abstract.sum: flow/apc_top/bank_outline.tcl flow/apc_top/bank_views.tcl \
+  $(wildcard $(STAMPS)/bank_place_detail.sum) scripts/stamp.sh FORCE
+	$(STAMP) TOP_CORES=$(TOP_CORES)
+
+$(TOP_DIR)/bank/apc_bank.lef: $(STAMPS)/top_bank_abstract.sum
 	mkdir -p $(TOP_DIR)/bank/logs
 	if [ -f $(BANK_PLACED) ]; then \
 	  for corner in slow fast; do \
@@ -66,52 +86,77 @@ $(TOP_DIR)/bank/apc_bank.lef: flow/apc_top/bank_outline.tcl flow/apc_top/bank_vi
 	  tclsh flow/apc_top/bank_outline.tcl $(TOP_DIR)/bank; \
 	fi
 
-$(TOP_SYNTH)/1_2_yosys.v: $(TOP_SOURCES) flow/apc_top/config.mk flow/apc_top/canonicalize.tcl constraints/apc_top_func.sdc constraints/apc_top_common.sdc | $(TOP_BANK_LEF)
+$(STAMPS)/top_synth.sum: $(TOP_SOURCES) flow/apc_top/config.mk flow/apc_top/canonicalize.tcl \
+  constraints/apc_top_func.sdc constraints/apc_top_common.sdc scripts/stamp.sh FORCE
+	$(STAMP) $(TOP_SETTINGS)
+
+# ORFS follows dates of its own, so its results are removed before it runs.
+$(TOP_SYNTH)/1_2_yosys.v: $(STAMPS)/top_synth.sum | $(TOP_BANK_LEF)
+	rm -rf $(TOP_SYNTH) $(TOP_WORK)/objects/asap7/apc_top $(TOP_WORK)/logs/asap7/apc_top
 	$(TOP_ORFS) synth
 	$(TOP_ORFS) vars
 
-$(TOP_DIR)/2_floorplan.odb: $(TOP_SYNTH)/1_2_yosys.v $(TOP_BANK_LEF) flow/apc_top/load.tcl flow/apc_top/floorplan.tcl flow/apc_top/pins.tcl flow/scan_swap.tcl
+# $(call TOP_STAMP_RULE,stamp,upstream stamps,inputs)
+define TOP_STAMP_RULE
+$(STAMPS)/$(1).sum: $(2) $(TOP_COMMON) $(3) FORCE
+	$$(STAMP) $$(TOP_SETTINGS)
+endef
+$(eval $(call TOP_STAMP_RULE,top_floorplan,$(STAMPS)/top_synth.sum $(TOP_BANK_STAMP),flow/apc_top/floorplan.tcl flow/apc_top/pins.tcl flow/scan_swap.tcl))
+$(eval $(call TOP_STAMP_RULE,top_pdn,$(STAMPS)/top_floorplan.sum,flow/apc_top/pdn.tcl flow/apc_top/grid_rules.tcl flow/apc_top/grid_ir.tcl))
+$(eval $(call TOP_STAMP_RULE,top_place_global,$(STAMPS)/top_pdn.sum,flow/apc_top/place_global.tcl flow/apc_top/port_buffers.tcl))
+$(eval $(call TOP_STAMP_RULE,top_place_scan,$(STAMPS)/top_place_global.sum,flow/apc_top/place_scan.tcl flow/apc_top/spares.tcl flow/apc_top/scan_stitch.tcl flow/apc_top/report.tcl))
+$(eval $(call TOP_STAMP_RULE,top_place_detail,$(STAMPS)/top_place_scan.sum,flow/apc_top/place_detail.tcl flow/apc_top/report.tcl))
+$(eval $(call TOP_STAMP_RULE,top_cts,$(STAMPS)/top_place_detail.sum,flow/apc_top/cts.tcl flow/apc_top/clock_feeds.tcl flow/apc_top/clock_report.tcl flow/apc_top/report.tcl))
+$(eval $(call TOP_STAMP_RULE,top_route_global,$(STAMPS)/top_cts.sum,flow/apc_top/route_global.tcl flow/apc_top/m7_use.tcl flow/apc_top/clock_report.tcl flow/apc_top/report.tcl))
+$(eval $(call TOP_STAMP_RULE,top_route_detail,$(STAMPS)/top_route_global.sum,flow/apc_top/route_detail.tcl flow/apc_top/clock_report.tcl flow/apc_top/report.tcl))
+$(eval $(call TOP_STAMP_RULE,top_extract,$(STAMPS)/top_route_detail.sum,flow/apc_top/extract.tcl))
+$(eval $(call TOP_STAMP_RULE,top_repair,$(STAMPS)/top_extract.sum,flow/apc_top/repair.tcl))
+$(eval $(call TOP_STAMP_RULE,top_finish,$(STAMPS)/top_repair.sum $(wildcard $(STAMPS)/bank_finish.sum),flow/apc_top/finish.tcl flow/apc_top/clock_report.tcl flow/apc_top/report.tcl))
+$(eval $(call TOP_STAMP_RULE,top_picture_place,$(STAMPS)/top_place_detail.sum,flow/apc_top/picture.tcl))
+$(eval $(call TOP_STAMP_RULE,top_picture_routed,$(STAMPS)/top_finish.sum,flow/apc_top/picture.tcl))
+
+$(TOP_DIR)/2_floorplan.odb: $(STAMPS)/top_floorplan.sum | $(TOP_SYNTH)/1_2_yosys.v $(TOP_BANK_LEF)
 	$(call TOP_STAGE,floorplan)
 
-$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb flow/apc_top/pdn.tcl flow/apc_top/grid_rules.tcl
+# The grid and its static IR estimate, before any cell is placed.
+$(TOP_DIR)/3_pdn.odb: $(STAMPS)/top_pdn.sum | $(TOP_DIR)/2_floorplan.odb
 	$(call TOP_STAGE,pdn)
 
-$(TOP_DIR)/3_3_place_gp.odb: $(TOP_DIR)/3_pdn.odb flow/apc_top/place_global.tcl
+# Port buffers beside their pins, then global placement.
+$(TOP_DIR)/3_3_place_gp.odb: $(STAMPS)/top_place_global.sum | $(TOP_DIR)/3_pdn.odb
 	$(call TOP_STAGE,place_global)
 
-$(TOP_DIR)/3_4_place_scan.odb: $(TOP_DIR)/3_3_place_gp.odb flow/apc_top/place_scan.tcl flow/apc_top/spares.tcl flow/apc_top/scan_stitch.tcl flow/apc_top/report.tcl
+$(TOP_DIR)/3_4_place_scan.odb: $(STAMPS)/top_place_scan.sum | $(TOP_DIR)/3_3_place_gp.odb
 	$(call TOP_STAGE,place_scan)
 
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_4_place_scan.odb flow/apc_top/place_detail.tcl flow/apc_top/report.tcl
+$(TOP_DIR)/3_place.odb: $(STAMPS)/top_place_detail.sum | $(TOP_DIR)/3_4_place_scan.odb
 	$(call TOP_STAGE,place_detail)
 
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/apc_top/cts.tcl flow/apc_top/clock_feeds.tcl flow/apc_top/clock_report.tcl flow/apc_top/report.tcl
+$(TOP_DIR)/4_cts.odb: $(STAMPS)/top_cts.sum | $(TOP_DIR)/3_place.odb
 	$(call TOP_STAGE,cts)
 
-$(TOP_DIR)/5_route_global.odb: $(TOP_DIR)/4_cts.odb flow/apc_top/route_global.tcl flow/apc_top/clock_report.tcl flow/apc_top/report.tcl
+$(TOP_DIR)/5_route_global.odb: $(STAMPS)/top_route_global.sum | $(TOP_DIR)/4_cts.odb
 	$(call TOP_STAGE,route_global)
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route_global.odb flow/apc_top/route_detail.tcl
-	$(call TOP_STAGE,route_detail)
+$(TOP_DIR)/5_route.odb: $(STAMPS)/top_route_detail.sum | $(TOP_DIR)/5_route_global.odb
+	$(call TOP_STAGE,route_detail,$(TOP_ROUTE_CORES))
 
-# Hold repair on the extracted routed database, and an incremental route.
-$(TOP_DIR)/5_route.spef: $(TOP_DIR)/5_route.odb flow/apc_top/extract.tcl
+# Extraction runs in a session of its own, since it drops the router's patches.
+$(TOP_DIR)/5_route.spef: $(STAMPS)/top_extract.sum | $(TOP_DIR)/5_route.odb
 	$(call TOP_STAGE,extract)
 
-$(TOP_DIR)/5_route_eco.odb: $(TOP_DIR)/5_route.spef flow/apc_top/eco.tcl
-	$(call TOP_STAGE,eco)
+# Only what the extracted wires still show is repaired, with an incremental
+# route; with nothing to repair the database passes through.
+$(TOP_DIR)/5_route_repair.odb: $(STAMPS)/top_repair.sum | $(TOP_DIR)/5_route.spef
+	$(call TOP_STAGE,repair,$(TOP_ROUTE_CORES))
 
-# The supply grid is built again on the routed database from the grid rules.
-$(TOP_DIR)/5_route_grid.odb: $(TOP_DIR)/5_route_eco.odb flow/apc_top/grid.tcl flow/apc_top/grid_rules.tcl
-	$(call TOP_STAGE,grid)
-
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_route_grid.odb flow/apc_top/finish.tcl $(wildcard $(TOP_BANK_GDS))
+$(TOP_DIR)/6_final.gds: $(STAMPS)/top_finish.sum | $(TOP_DIR)/5_route_repair.odb
 	$(call TOP_STAGE,finish)
 
-$(TOP_DIR)/apc_top_place.png: $(TOP_DIR)/3_place.odb flow/apc_top/picture.tcl
+$(TOP_DIR)/apc_top_place.png: $(STAMPS)/top_picture_place.sum | $(TOP_DIR)/3_place.odb
 	TOP_PICTURE=place QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(TOP_CORES) flow/apc_top/picture.tcl \
 	  2>&1 | tee $(TOP_DIR)/logs/picture.log
 
-$(TOP_DIR)/apc_top_routed.png: $(TOP_DIR)/6_final.gds flow/apc_top/picture.tcl
+$(TOP_DIR)/apc_top_routed.png: $(STAMPS)/top_picture_routed.sum | $(TOP_DIR)/6_final.gds
 	TOP_PICTURE=routed QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(TOP_CORES) flow/apc_top/picture.tcl \
 	  2>&1 | tee $(TOP_DIR)/logs/picture_routed.log

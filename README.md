@@ -85,7 +85,7 @@ It ends with a count of passed and failed steps. Other targets:
 |---|---|
 | `make signoff` | both levels from the committed files to GDS, the sign-off command on each, and the own checks on the final databases |
 | `make bank-place`, `bank-route`, `bank-final`, `bank-views` | `apc_bank` from ORFS synthesis through our own stages to GDS and its views for the top |
-| `make top-place`, `top-route-global`, `top-route`, `top-eco`, `top-final` | `apc_top` with the bank as a macro, through the stages on the routed database to GDS |
+| `make top-place`, `top-route-global`, `top-route`, `top-repair`, `top-final` | `apc_top` with the bank as a macro, through the post-route repair stage to GDS |
 | `make function` | the function checks of both levels |
 | `make check-floorplan`, `check-book-selects`, `check-reset-xcheck` | own checks on the placed bank and the RTL |
 | `make check-floorplan-final`, `check-reset-xcheck-netlist` | the floorplan and target checks on both routed levels, and the four-state reset check on their netlists |
@@ -93,7 +93,13 @@ It ends with a count of passed and failed steps. Other targets:
 | `make model` | the protocol models, outside CI |
 
 Build products go to `build/`. Every result is rebuilt from the committed
-files.
+files. Each flow stage reruns when the content of its inputs changes
+(scripts, RTL, constraints, configuration, thread counts and the stage it
+reads), not their dates: `scripts/stamp.sh` keeps a stamp of that content
+for each stage under `build/stamps/`, and CI checks that a touched input
+reruns nothing. In this repository "ECO" means the metal-only changes of the
+B stepping only; the base flow's last stage on the routed top is its
+post-route repair.
 
 ## Tools
 
