@@ -7,8 +7,8 @@ file mkdir $stage_dir/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # POST-ROUTE REPAIR
-# Only what the extracted wires still show is repaired here: hold misses and
-# slew, capacitance or fanout violations. Port buffers, the grid and the port
+# Only what the extracted wires still show is repaired here: setup and hold
+# misses, and slew, capacitance or fanout violations. Port buffers, the grid and the port
 # net names are built in their own stages before routing. With nothing to
 # repair, the routed database passes through unchanged.
 #
@@ -22,10 +22,12 @@ foreach corner {slow fast} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
-puts [format "repair: hold WNS %.1f ps, %d slew, capacitance or fanout violations" $hold_wns $electrical]
-if {$hold_wns >= 0 && $electrical == 0} {
+puts [format "repair: setup WNS %.1f ps, hold WNS %.1f ps, %d slew, capacitance or fanout violations" \
+  $setup_wns $hold_wns $electrical]
+if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0} {
   puts "repair: nothing to repair"
   write_db $stage_dir/5_route_repair.odb
   return
@@ -50,6 +52,9 @@ global_route -start_incremental
 # timing across the levels that a routed top alone does not see.
 if {$electrical} {
   repair_design
+}
+if {$setup_wns < 0} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100
 }
 if {$hold_wns < 6} {
   repair_timing -hold -hold_margin 6 -max_buffer_percent 2

@@ -39,6 +39,16 @@ foreach pass {1 2} {
   report_worst_slack -min -digits 1
 }
 
+# SETUP AFTER THE HOLD REPAIR
+# The hold buffers and the legalization left a bank output to a port's clock
+# gate enable at -11.1 ps on the global routes in a trial of this stage, so
+# setup is repaired once more on the legalized placement, and legalized.
+repair_timing -setup -setup_margin 10 -repair_tns 100
+global_route -start_incremental
+detailed_placement -max_displacement {120 90}
+global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_repair_setup.rpt
+check_placement -verbose
+
 # M7 OVER THE BANKS
 source flow/apc_top/m7_use.tcl
 write_guides $stage_dir/reports/route.guide
