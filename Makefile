@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 -include flow/apc_top/top.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 SIGNOFF_CORES ?= 4
 
