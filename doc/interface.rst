@@ -160,7 +160,8 @@ Reason codes
    * - 4
      - open-quantity underflow
      - bank
-     - Cancel or fill larger than the open quantity of its side.
+     - Cancel or fill larger than the open quantity of its side. Base only:
+       revision B accepts it and clamps (see Bank checks).
    * - 5
      - position overflow
      - bank
@@ -184,7 +185,8 @@ Reason codes
    * - 13
      - halted
      - port
-     - Reserved for the B stepping (new-order halt). Never given by the base.
+     - Revision B only: new order while the halt (control bit 1) is set.
+       Never given by the base.
 
 Codes 6, 7, 11, 14 and 15 are never given. Code 13 differs from the disabled
 code in bit 0 only, so that the B stepping can reuse the disabled reject path.
@@ -201,6 +203,8 @@ multiplier (0 to 4095). The scaled quantity is quantity times multiplier, an
 unsigned product. The port rejects an event itself, in this order of
 priority:
 
+#. halted, in revision B only, for a new order while control bit 1 is 1,
+   ahead of every other port reason (cancels and fills pass);
 #. disabled, when control bit 0 is 0;
 #. malformed;
 #. unmapped instrument;
@@ -243,6 +247,12 @@ sell, ``qb = 0`` and ``qs = q``. All sums below are exact (no wrap).
      - #. ``qb > B`` or ``qs > S``: open-quantity underflow
        #. ``P + qb - qs`` outside ``-2^23 .. 2^23 - 1``: position overflow
      - ``B -= qb``, ``S -= qs``, ``P += qb - qs``
+
+In revision B, a cancel or fill is never rejected for underflow. Where its
+quantity exceeds the open quantity of its side, it is accepted, that open
+quantity is clamped at zero (``B = max(B - qb, 0)``, ``S = max(S - qs, 0)``),
+and a fill books its full position change ``P += qb - qs``, still subject to
+the position overflow check.
 
 Both limit checks apply to every new order, whatever its side, so a new
 order is refused while a lowered limit is already exceeded. A rejected event
@@ -354,9 +364,10 @@ Register map
    * - 0x0000
      - control
      - read/write
-     - Bit 0 enable (reset 0). Bit 1 reserved for the halt of the B stepping
-       (reads 0, writes ignored). Bit 2 clear: writing 1 starts the position
-       clear, reads 0. Other bits read 0.
+     - Bit 0 enable (reset 0). Bit 1 halt: in revision B, new orders are
+       rejected with code 13 while it is 1 (reset 0, read/write); in the base
+       it reads 0 and writes are ignored. Bit 2 clear: writing 1 starts the
+       position clear, reads 0. Other bits read 0.
    * - 0x0004
      - status
      - read only
