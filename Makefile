@@ -6,6 +6,7 @@ include flow/flow.mk
 -include flow/apc_top/top.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/layer_compare.mk
 
 SIGNOFF_CORES ?= 4
 
