@@ -17,6 +17,7 @@
     "rtl/apc_reset_sync.sv",
     "rtl/apc_port_fifo.sv",
     "rtl/apc_port_verdict.sv",
+    "rtl/apc_net_inv.sv",
     "rtl/apc_port.sv",
     "rtl/apc_axi_slave.sv",
     "rtl/apc_cfg_bridge.sv",

@@ -106,9 +106,11 @@ module apc_port
   logic              wants_bank;
   logic [27:0]       product;
   logic              oversize;
+  (* keep *)
   logic              disabled_reject;
   logic              other_reject;
   logic              local_reject;
+  (* keep *)
   logic              reason_bit0;
 
   // STAGE 3
@@ -251,14 +253,18 @@ module apc_port
   assign oversize = product[27:SCALED_WIDTH] != '0;
   assign s2_bank = s2_lookup.underlying[6:5];
 
-  // Disabled reject and reason bit 0 stay separate nets, so that a new-order halt can be added to them.
-  assign disabled_reject = ~enable;
+  // Disabled reject and reason bit 0 stay separate nets, so that a new-order halt can be added to them. The
+  // disabled reject comes from the port's own inverter, and every use of the enable bit in the port reads it.
+  apc_net_inv u_disabled (
+    .a (enable),
+    .y (disabled_reject)
+  );
   assign other_reject = s2_order.malformed | ~s2_lookup.valid | oversize;
   assign local_reject = disabled_reject | other_reject;
   assign reason_bit0 = ~disabled_reject & ~s2_order.malformed & s2_lookup.valid & oversize;
 
   // An oversize event waits for a credit like an accepted one, which keeps the product off the stall path.
-  assign wants_bank = enable & s2_lookup.valid & ~s2_order.malformed;
+  assign wants_bank = ~disabled_reject & s2_lookup.valid & ~s2_order.malformed;
   assign s3_hold = reject_valid & ~reject_grant;
   assign s2_go = s2_valid & ~s3_hold & (~wants_bank | credit_ok[s2_bank]);
   assign s2_free = ~s2_valid | s2_go;

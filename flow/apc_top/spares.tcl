@@ -1,14 +1,20 @@
 # SPARE GROUPS
-# Each group holds two scan flops, sixteen gates and a BUFx4 with their inputs
+# Each group holds two scan flops, eighteen gates and a BUFx4 with their inputs
 # on one tie cell, for metal-only changes. The BUFx4 is there to drive the
-# halt net of the B stepping down the west strip. Groups sit on a grid of at
-# most 35 um over the top's own rows (the west strip and the strip above bank
-# 0), so that every logic cell is within 25 um of one, and the grid is refined
-# until the spares reach the share below. Flops join the clk_core tree and
-# scan chains, gates are dont_touch and are legalized by detailed placement.
+# halt net of the B stepping down the west strip. The AND3 and the second OR2
+# let one group give a port its part of that change in three gates: the AND3
+# of the true halt net and the inverted outputs (QN) of the stage 2 opcode
+# register, one OR2 into the port's disabled reject and one into its reason
+# bit 0. They come last in the list, so the other gates keep their names.
+# Groups sit on a grid of at most 35 um over the top's own rows (the west strip
+# and the strip above bank 0), so that every logic cell is within 25 um of one,
+# and the grid is refined until the spares reach the share below. Flops join
+# the clk_core tree and scan chains, gates are dont_touch and are legalized by
+# detailed placement.
 set spare_gates {
   NAND2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NOR2x1 NOR3x1 AOI21x1
-  AOI21x1 OAI21x1 OAI21x1 AND2x2 OR2x2 INVx1 INVx1 BUFx2 BUFx4
+  AOI21x1 OAI21x1 OAI21x1 AND2x2 OR2x2 INVx1 INVx1 BUFx2 BUFx4 AND3x1
+  OR2x2
 }
 set spare_vt L
 set spare_flop SDFHx1

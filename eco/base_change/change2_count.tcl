@@ -1,0 +1,435 @@
+# Change 2 of the B stepping (the new-order halt) built from the placed spares
+# of the changed base, to count its gates and flop. Adapted from
+# eco/apc_top/change.tcl: it reads the placed database (3_place.odb) of a base
+# built with eco/base_change/base.patch, makes the same kind of connections
+# (ITerm connect and disconnect on existing instances only) and does not route.
+# It prints "ECO GATES n" and "ECO FLOPS n", the spares used with their group
+# and distances, the spare share and the largest distance from a logic cell to
+# a spare group, and the port reserves at placement with the change in.
+set input_db 3_place.odb
+set clock_tree_built 0
+source flow/apc_top/load.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# NETLIST QUERIES
+# Instance and net names carry escaped brackets in the database.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc inst_named {name} {
+  set inst [[ord::get_db_block] findInst [escaped $name]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+proc net_named {name} {
+  set net [[ord::get_db_block] findNet [escaped $name]]
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  return $net
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: [$inst getName] ([master_of $inst]) has no pin $pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "eco: [$inst getName]/$pin is unconnected"
+  }
+  return $net
+}
+
+proc master_of {inst} {
+  return [[$inst getMaster] getName]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc centroid {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    lassign [center $inst] cx cy
+    set x [expr {$x + $cx}]
+    set y [expr {$y + $cy}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+proc signal_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# SPARES
+# A spare is free while every input sits on its group's tie net and its output
+# drives nothing.
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_\d+)_} [$inst getName] -> group] && ![string match *_tie [$inst getName]]} {
+    dict lappend spares [regsub {_ASAP7.*} [master_of $inst] ""] $inst
+  }
+}
+
+proc is_free {inst} {
+  regexp {^(spare_\d+)_} [$inst getName] -> group
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal]} {
+      if {$pin in {CLK SE SI}} continue
+      if {$net eq "NULL" || [$net getName] ne "${group}_low"} {
+        return 0
+      }
+    } elseif {[string match SDF* [master_of $inst]]} {
+      continue
+    } elseif {$net ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set used {}
+set gate_count 0
+set flop_count 0
+
+# The nearest free spare of a type to a point (um).
+proc take_spare {type point} {
+  global spares used
+  lassign $point x y
+  set best {}
+  foreach inst [dict get $spares $type] {
+    if {[lsearch -exact $used $inst] >= 0 || ![is_free $inst]} continue
+    lassign [center $inst] sx sy
+    set distance [expr {hypot($sx - $x, $sy - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  if {$best eq {}} {
+    error "eco: no free $type left"
+  }
+  set inst [lindex $best 1]
+  lappend used $inst
+  return $inst
+}
+
+# The nearest group that still holds a free spare of every type asked for, and
+# those spares: a port's three gates come from one group.
+proc take_group {types point} {
+  global spares used
+  lassign $point x y
+  set best {}
+  set groups [lsort -unique [lmap inst [dict get $spares [lindex $types 0]] {
+    regexp {^(spare_\d+)_} [$inst getName] -> group
+    set group
+  }]]
+  foreach group $groups {
+    set taken {}
+    foreach type $types {
+      foreach inst [dict get $spares $type] {
+        if {![string match ${group}_* [$inst getName]] || [lsearch -exact $used $inst] >= 0 ||
+            [lsearch -exact $taken $inst] >= 0 || ![is_free $inst]} continue
+        lappend taken $inst
+        break
+      }
+    }
+    if {[llength $taken] != [llength $types]} continue
+    lassign [centroid $taken] gx gy
+    set distance [expr {hypot($gx - $x, $gy - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $taken]
+    }
+  }
+  if {$best eq {}} {
+    error "eco: no group holds free $types"
+  }
+  lappend used {*}[lindex $best 1]
+  return [lindex $best 1]
+}
+
+# Connects a spare's pins: a dict of pin and net, the output included.
+proc wire_spare {inst pins} {
+  global block gate_count flop_count
+  regexp {^(spare_\d+)_} [$inst getName] -> group
+  set tie [$block findNet ${group}_low]
+  $tie setDoNotTouch 0
+  $inst setDoNotTouch 0
+  dict for {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  if {[string match SDF* [master_of $inst]]} {
+    incr flop_count
+  } else {
+    $inst setDoNotTouch 1
+    incr gate_count
+  }
+  $tie setDoNotTouch 1
+}
+
+proc move_load {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc new_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+set roles [dict create]
+proc role {inst text} {
+  global roles
+  dict set roles [$inst getName] $text
+}
+
+# The record of a spare: its group and, for each of its pins, the distance to
+# the nearest other cell on that pin's net.
+proc record {inst} {
+  regexp {^(spare_\d+)_} [$inst getName] -> group
+  lassign [center $inst] x y
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || $pin in {CLK SE SI}} continue
+    set nearest {}
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst} continue
+      lassign [center $cell] cx cy
+      set distance [expr {hypot($cx - $x, $cy - $y)}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne {}} {
+      lappend pins $pin [format %.1f $nearest]
+    }
+  }
+  return [list $group $pins]
+}
+
+# SPARE RULES
+# Share of the spares in the cell area, and the largest distance from a logic
+# cell (not a spare, tap, end cap, filler or tie) to the nearest group's centre.
+set group_cells [dict create]
+set spare_area 0.0
+set cell_area 0.0
+set logic_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isEndCap] || [$master getType] eq "CORE_WELLTAP" || [$master isFiller]} continue
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^(spare_\d+)_} [$inst getName] -> group]} {
+    set spare_area [expr {$spare_area + $area}]
+    dict lappend group_cells $group $inst
+  } elseif {![string match TIE* [$master getName]]} {
+    lappend logic_cells $inst
+  }
+}
+set group_points [dict values [dict map {group cells} $group_cells {centroid $cells}]]
+set farthest 0.0
+set farthest_cell {}
+foreach inst $logic_cells {
+  lassign [center $inst] x y
+  set nearest {}
+  foreach point $group_points {
+    set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+    if {$nearest eq {} || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_cell [$inst getName]
+  }
+}
+puts [format "eco: spares %d groups, %.1f um2 of %.1f um2 of cells (%.2f%%); farthest logic cell %.1f um from a group (%s), %d logic cells" \
+  [dict size $group_cells] $spare_area $cell_area [expr {100.0 * $spare_area / $cell_area}] $farthest $farthest_cell \
+  [llength $logic_cells]]
+
+# HALT REGISTER
+# Control bit 1 takes the spare flop nearest the enable register, and its write
+# and reset follow the enable register's own terms: the write select, the
+# reset and the data bit.
+set enable_flop [inst_named {u_bridge.enable$_SDFFE_PN0P_}]
+set disabled [pin_net $enable_flop QN]
+# Buffers that repair put between the logic and the register are passed.
+proc logic_driver {net} {
+  set inst [driver_of $net]
+  while {$inst ne "NULL" && [regexp {^(BUF|HB)} [master_of $inst]]} {
+    set inst [driver_of [pin_net $inst A]]
+  }
+  return $inst
+}
+set enable_mux [logic_driver [pin_net $enable_flop D]]
+if {[master_of $enable_mux] ne "OA211x2_ASAP7_75t_R"} {
+  error "eco: enable register's next state is [master_of $enable_mux]"
+}
+set no_write [pin_net $enable_mux A2]
+set core_run [pin_net $enable_mux C]
+set write_bit [net_named {cf_wdata[1]}]
+set select [logic_driver $no_write]
+if {[master_of $select] ne "OR3x1_ASAP7_75t_R"} {
+  error "eco: write select is [master_of $select]"
+}
+set address_bit2 [pin_net $select A]
+set not_execute_low [pin_net $select C]
+
+# next = reset & (write ? data : halt), as AOI21(~halt, ~write, OAI21(data, ~write, reset)).
+set halt_flop [take_spare SDFHx1 [center $enable_flop]]
+set halt_low [pin_net $halt_flop QN]
+set halt_write [take_spare OAI21x1 [center $halt_flop]]
+set halt_next [take_spare AOI21x1 [center $halt_flop]]
+set write_net [new_net eco_halt_write_low]
+set next_net [new_net eco_halt_next]
+wire_spare $halt_write [dict create A1 $write_bit A2 $no_write B $core_run Y $write_net]
+wire_spare $halt_next [dict create A1 $halt_low A2 $no_write B $write_net Y $next_net]
+wire_spare $halt_flop [dict create D $next_net]
+
+# READ-BACK
+# Bit 1 of the read data is the halt bit on a read of the control register.
+set read_flop [inst_named {u_bridge.core_read_data[1]$_SDFF_PN0_}]
+set read_old [pin_net $read_flop D]
+set read_term [take_spare NOR3x1 [center $read_flop]]
+set read_or [take_spare OR2x2 [center $read_flop]]
+set term_net [new_net eco_halt_read]
+set read_net [new_net eco_read_data_1]
+wire_spare $read_term [dict create A $halt_low B $not_execute_low C $address_bit2 Y $term_net]
+wire_spare $read_or [dict create A $read_old B $term_net Y $read_net]
+move_load [$read_flop findITerm D] $read_net
+
+# HALT NET
+# The flop has only an inverted output, so an inverter beside it gives the true
+# halt, and one BUFx4 of the same group drives it down the west strip.
+set halt_inverter [take_spare INVx1 [center $halt_flop]]
+set halt_high [new_net eco_halt_local]
+wire_spare $halt_inverter [dict create A $halt_low Y $halt_high]
+set halt_buffer [take_spare BUFx4 [center $halt_flop]]
+set halt_net [new_net eco_halt]
+wire_spare $halt_buffer [dict create A $halt_high Y $halt_net]
+
+# PORT LOGIC
+# Each port's disabled reject is a net of its own, driven by the port's own
+# inverter and read by every use of the enable bit in the port. halted = halt &
+# new order = AND3(halt, ~opcode[1], ~opcode[0]) of the stage 2 opcode
+# register's inverted outputs; one OR2 adds it to the disabled reject (all its
+# loads move to the OR2) and one to reason bit 0 (the D net of reject_reason[0]).
+set port_gates [dict create]
+for {set port 0} {$port < 8} {incr port} {
+  set prefix "g_port\[$port\].u_port"
+  set disabled_net [net_named "$prefix.disabled_reject"]
+  set driver [driver_of $disabled_net]
+  if {$driver eq "NULL" || [string first "[escaped $prefix].u_disabled" [$driver getName]] != 0 ||
+      ![string match INV* [master_of $driver]]} {
+    error "eco: port $port disabled reject is driven by [expr {$driver eq "NULL" ? "nothing" : [$driver getName]}]"
+  }
+  set loads [signal_loads $disabled_net]
+  foreach iterm $loads {
+    set name [[$iterm getInst] getName]
+    if {[regexp {^g_port\\\[(\d)\\\]} $name -> other] && $other != $port} {
+      error "eco: port $port disabled reject reaches $name"
+    }
+  }
+  set reason0 [inst_named "$prefix.reject_reason\[0\]\$_DFF_P_"]
+  set reason_old [pin_net $reason0 D]
+  set opcode_low {}
+  set opcode_flops {}
+  foreach bit {21 22} {
+    set flop [inst_named "$prefix.s2_order\[$bit\]\$_DFF_P_"]
+    if {[$flop findITerm Q] ne "NULL" || [$flop findITerm QN] eq "NULL"} {
+      error "eco: [$flop getName] ([master_of $flop]) is not a QN-only flop"
+    }
+    lappend opcode_flops $flop
+    lappend opcode_low [pin_net $flop QN]
+  }
+  set joined [concat $opcode_flops [list $reason0] [lmap iterm $loads {$iterm getInst}]]
+  lassign [take_group {AND3x1 OR2x2 OR2x2} [centroid $joined]] halted_gate disabled_gate reason_gate
+  set halted_net [new_net eco_port${port}_halted]
+  set disabled_new [new_net eco_port${port}_disabled]
+  set reason_new [new_net eco_port${port}_reason_bit0]
+  wire_spare $halted_gate [dict create A $halt_net B [lindex $opcode_low 1] C [lindex $opcode_low 0] Y $halted_net]
+  wire_spare $disabled_gate [dict create A $disabled_net B $halted_net Y $disabled_new]
+  wire_spare $reason_gate [dict create A $reason_old B $halted_net Y $reason_new]
+  foreach iterm $loads {
+    move_load $iterm $disabled_new
+  }
+  move_load [$reason0 findITerm D] $reason_new
+  role $halted_gate "port $port halted"
+  role $disabled_gate "port $port disabled reject ([llength $loads] loads)"
+  role $reason_gate "port $port reason bit 0"
+  dict set port_gates $port 3
+  puts "eco: port $port: disabled reject [$disabled_net getName] from [$driver getName] ([master_of $driver]), [llength $loads] loads; reason bit 0 [$reason_old getName]"
+}
+
+role $halt_flop "control bit 1 (halt)"
+role $halt_write "halt write term"
+role $halt_next "halt next state"
+role $read_term "halt read term"
+role $read_or "read data bit 1"
+role $halt_inverter "true halt"
+role $halt_buffer "halt net driver"
+
+puts "ECO SPARES"
+foreach inst $used {
+  lassign [record $inst] group pins
+  puts [format "ECO SPARE %-20s %-20s %-9s %-36s pins %s" [$inst getName] [master_of $inst] $group \
+    [dict get $roles [$inst getName]] $pins]
+}
+puts "ECO PORT GATES [dict values $port_gates]"
+puts "ECO GATES $gate_count"
+puts "ECO FLOPS $flop_count"
+if {$gate_count > 30 || $flop_count > 1} {
+  puts "eco: over the budget of 30 gates and one flop"
+} else {
+  puts "eco: within the budget of 30 gates and one flop"
+}
+
+# TIMING AT PLACEMENT WITH THE CHANGE IN
+# Placement parasitics only, the halt net unbuffered; for orientation, not a
+# sign-off figure.
+estimate_parasitics -placement
+for {set port 0} {$port < 8} {incr port} {
+  set line "eco reserve: port $port"
+  foreach {path register} {local-reject reject_valid bank-valid rq_valid reason reject_reason} {
+    set registers [get_cells "g_port\[$port\].u_port.${register}*"]
+    set pins [get_pins -of_objects $registers -filter "name == D"]
+    set slack [get_property [lindex [find_timing_paths -to $pins -path_delay max -sort_by_slack] 0] slack]
+    append line [format " %s %.1f ps" $path $slack]
+  }
+  puts $line
+}
+write_db $stage_dir/3_place_eco.odb

@@ -53,20 +53,28 @@ in `signoff/pending`.
 - With the bank of each event drawn at random, the block sustains 3.84
   events a cycle at depth 6 (head-of-line blocking at the ports). The
   specification's 3.96 is met for evenly spread traffic only.
-- Mutants left alive by the bench: in the top run, a regfile read enable
-  held high, which only costs power; bit 18 of a reject counter, which would
-  take 262,144 rejects on one account; a malformed event that waits for a
-  bank credit, which changes only timing within the interface's bounds; and
-  the clear's drain term, which no access can reach while a clear runs. In
-  the bank run, bit 29 of the selected counter.
+- Mutants left alive by the bench, in the function checks run on the RTL
+  with the halt base change: in the top run, a regfile read enable held
+  high, which only costs power; bit 18 of a reject counter, which would take
+  262,144 rejects on one account; and a malformed event that waits for a
+  bank credit (bit 23 of the stage 2 order stuck at 0 in `wants_bank`), which
+  changes only timing within the interface's bounds. In the bank run, bit 29
+  of the selected counter. The draw before that change also left the
+  clear's drain term alive, which no access can reach while a clear runs.
 - The B stepping ECOs are not written yet.
 - The flow's make rules follow file dates, not contents.
 
 ## RTL freeze
 
-The RTL is frozen at commit dcd35c3, which both levels' layouts were built
-from. From here on, an RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+The RTL was frozen at commit dcd35c3, which the layouts of bank-route-3,
+top-route-4 and the clean build clean-3 were built from. From there on, an
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit. One such change followed: the trial of the B stepping's halt on
+top-route-4 took 36 gates against 30 (`runs/eco_trial_apc_top.rst`), so each
+port's disabled reject now comes from an inverter of its own and carries
+every use of the enable bit in the port, with an AND3 and a second OR2 in
+every top spare group (`runs/base_change_halt.rst`). The bank's RTL is
+unchanged; the top has not yet been built from a clean checkout with it.
 
 ## Using the repository
 
