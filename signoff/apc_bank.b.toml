@@ -6,5 +6,4 @@ gds = "build/eco/apc_bank/6_final.gds"
 [frozen]
 start = "build/flow/apc_bank/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
 reason = "the B stepping is a metal-only change on the routed base: spare cells are reconnected and rerouted, and no cell is added, moved or resized"

@@ -1,0 +1,15 @@
+[files]
+synth = "build/eco/apc_top/orfs/results/asap7/apc_top/base/1_2_yosys.v"
+odb = "build/eco/apc_top/6_final.odb"
+gds = "build/eco/apc_top/6_final.gds"
+
+[[macro]]
+name = "apc_bank"
+lef = "$bank_views/apc_bank.lef"
+gds = "build/flow/apc_bank/6_final.gds"
+lib = { slow = "$bank_views/apc_bank_slow.lib", fast = "$bank_views/apc_bank_fast.lib", typical = "$bank_views/apc_bank_typical.lib" }
+
+[frozen]
+start = "build/flow/apc_top/6_final.odb"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "the B stepping is a metal-only change on the routed base: spare cells are reconnected and rerouted, and no cell is added, moved or resized"
