@@ -124,3 +124,43 @@ Runs
      - 0 router violations, DRC and LVS pass (first sign-off run)
      - 53.7%, power 212.8 mW, IR VDD 1.52%, VSS 2.04%
      - top_second_pass, checks_final
+   * - top-trial-5
+     - apc_top
+     - grid to global route on the floorplan of top-route-4 (ca8807f, global route e4b7a21)
+     - +13.5 ps
+     - 0
+     - +15.0 ps
+     - 0
+     - 
+     - 54%, IR estimate VDD 1.24%, VSS 1.42%
+     - top_trial_5
+   * - eco-trial-bank
+     - apc_bank
+     - change 1 on bank-route-3: 2 spare gates, equivalence before routing; detailed route stopped (DRT-1231)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco_trial_apc_bank
+   * - eco-trial-top
+     - apc_top
+     - change 2 on top-route-4: 36 gates and one flop (over 30), routed, equiv and frozen pass
+     - +46.9 ps
+     - 0
+     - 
+     - 
+     - 0 router violations on 88 nets
+     - 
+     - eco_trial_apc_top
+   * - base-change-halt
+     - apc_top
+     - changed base through detailed placement, change 2 counted on it: 30 gates and one flop
+     - +37.2 ps
+     - 0
+     - 
+     - 
+     - 
+     - 53%, spares 2.60%
+     - base_change_halt
