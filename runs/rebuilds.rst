@@ -33,6 +33,8 @@ floorplan did not run, since their stamps were unchanged.
 
 A build folder kept from an earlier checkout therefore reruns only the
 stages whose inputs differ in content. A database deleted by hand is built
-again, but the stages after it are not, since their stamps do not change;
-the flow's stages are deterministic at their pinned thread counts, so the
-rebuilt database is the same.
+again, but the stages after it are not, since their stamps do not change.
+That relies on each stage giving the same database from the same inputs at
+its pinned thread count; the clean build clean-3 repeated bank-route-3's
+detailed-route violation counts iteration by iteration, which agrees with
+it, but no database was compared byte for byte.
