@@ -1,4 +1,3 @@
-diff -ru a/rtl/apc_cfg_bridge.sv b/rtl/apc_cfg_bridge.sv
 --- a/rtl/apc_cfg_bridge.sv
 +++ b/rtl/apc_cfg_bridge.sv
 @@ -20,6 +20,7 @@
@@ -29,7 +28,6 @@ diff -ru a/rtl/apc_cfg_bridge.sv b/rtl/apc_cfg_bridge.sv
      end
    end
  
-diff -ru a/rtl/apc_port.sv b/rtl/apc_port.sv
 --- a/rtl/apc_port.sv
 +++ b/rtl/apc_port.sv
 @@ -18,6 +18,7 @@
@@ -40,35 +38,37 @@ diff -ru a/rtl/apc_port.sv b/rtl/apc_port.sv
    input  logic                                 stop,            // position clear under way
    output logic                                 idle,            // stages 0 to 3 empty
  
-@@ -106,6 +107,7 @@
+@@ -106,6 +107,8 @@
    logic              wants_bank;
    logic [27:0]       product;
    logic              oversize;
++  logic              disabled;
 +  logic              halted;
+   (* keep *)
    logic              disabled_reject;
    logic              other_reject;
-   logic              local_reject;
-@@ -251,14 +253,15 @@
+@@ -253,15 +256,17 @@
    assign oversize = product[27:SCALED_WIDTH] != '0;
    assign s2_bank = s2_lookup.underlying[6:5];
  
--  // Disabled reject and reason bit 0 stay separate nets, so that a new-order halt can be added to them.
--  assign disabled_reject = ~enable;
-+  // A halted new order is rejected as disabled, and reason bit 0 turns that code into the halted one.
+-  // Disabled reject and reason bit 0 stay separate nets, so that a new-order halt can be added to them. The
+-  // disabled reject comes from the port's own inverter, and every use of the enable bit in the port reads it.
++  // A halted new order is rejected as disabled, and reason bit 0 turns that code into the halted one. The
++  // port's own inverter of the enable bit stays; the halt joins its output.
+   apc_net_inv u_disabled (
+     .a (enable),
+-    .y (disabled_reject)
++    .y (disabled)
+   );
 +  assign halted = halt & (s2_order.opcode == OP_NEW);
-+  assign disabled_reject = ~enable | halted;
++  assign disabled_reject = disabled | halted;
    assign other_reject = s2_order.malformed | ~s2_lookup.valid | oversize;
    assign local_reject = disabled_reject | other_reject;
 -  assign reason_bit0 = ~disabled_reject & ~s2_order.malformed & s2_lookup.valid & oversize;
 +  assign reason_bit0 = halted | (~disabled_reject & ~s2_order.malformed & s2_lookup.valid & oversize);
  
    // An oversize event waits for a credit like an accepted one, which keeps the product off the stall path.
--  assign wants_bank = enable & s2_lookup.valid & ~s2_order.malformed;
-+  assign wants_bank = ~disabled_reject & s2_lookup.valid & ~s2_order.malformed;
-   assign s3_hold = reject_valid & ~reject_grant;
-   assign s2_go = s2_valid & ~s3_hold & (~wants_bank | credit_ok[s2_bank]);
-   assign s2_free = ~s2_valid | s2_go;
-diff -ru a/rtl/apc_top.sv b/rtl/apc_top.sv
+   assign wants_bank = ~disabled_reject & s2_lookup.valid & ~s2_order.malformed;
 --- a/rtl/apc_top.sv
 +++ b/rtl/apc_top.sv
 @@ -60,6 +60,7 @@
