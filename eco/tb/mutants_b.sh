@@ -29,7 +29,7 @@ mutants=(
   "apc_cfg_bridge.sv ::: read_data_next = {30'd0, halt, enable}; ::: read_data_next = {30'd0, 1'b0, enable}; ::: halt not read back"
   "apc_port.sv ::: assign halted = halt & (s2_order.opcode == OP_NEW); ::: assign halted = halt; ::: closes halted too"
   "apc_port.sv ::: assign halted = halt & (s2_order.opcode == OP_NEW); ::: assign halted = halt & (s2_order.opcode != OP_FILL); ::: cancels halted too"
-  "apc_port.sv ::: assign disabled_reject = ~enable | halted; ::: assign disabled_reject = ~enable; ::: halt does not reject"
+  "apc_port.sv ::: assign disabled_reject = disabled | halted; ::: assign disabled_reject = disabled; ::: halt does not reject"
   "apc_port.sv ::: assign reason_bit0 = halted | ( ::: assign reason_bit0 = ( ::: halted order given the disabled code"
   "apc_port.sv ::: assign wants_bank = ~disabled_reject & s2_lookup.valid & ~s2_order.malformed; ::: assign wants_bank = enable & s2_lookup.valid & ~s2_order.malformed; ::: halted order waits for a bank credit"
 )
@@ -57,7 +57,7 @@ runs=(
 
 sources="apc_pkg apc_clock_gate apc_sram_256x32 apc_regfile_128x64 apc_book_mux apc_bank_arbiter apc_bank_ingress
 apc_bank_check apc_bank_verdict apc_bank_counters apc_bank_config apc_bank_clear apc_bank apc_reset_sync apc_port_fifo
-apc_port_verdict apc_port apc_axi_slave apc_cfg_bridge apc_top"
+apc_port_verdict apc_net_inv apc_port apc_axi_slave apc_cfg_bridge apc_top"
 bench="apc_ref_model apc_scoreboard apc_stimulus apc_tb"
 
 build() {
