@@ -7,6 +7,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/layer_compare.mk
+include eco/apc_top/eco.mk
 
 SIGNOFF_CORES ?= 4
 

@@ -34,7 +34,7 @@ All from the repository's root::
   signoff run signoff/apc_top.toml -D variant=b --only frozen \
     --out build/eco/apc_top/signoff_frozen
 
-Logs are in ``build/eco/apc_top/logs``. ``run.sh`` runs OpenROAD at 4 threads
+The trial ran from the scripts of commit 8f9c9f7, which the ``top-eco`` stage has since replaced. Logs are in ``build/eco/apc_top/logs``. ``run.sh`` runs OpenROAD at 4 threads
 with the base's settings (``flow/apc_top/load.tcl``) and the work folder
 ``build/eco/apc_top``. ``change.tcl`` reconnects the spares, routes the
 touched nets globally and writes ``5_eco_connected.odb``. ``route.tcl`` runs

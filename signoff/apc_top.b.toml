@@ -1,3 +1,6 @@
+[vars]
+bank_b = "build/eco/apc_bank"
+
 [files]
 synth = "build/eco/apc_top/orfs/results/asap7/apc_top/base/1_2_yosys.v"
 odb = "build/eco/apc_top/6_final.odb"
@@ -5,9 +8,9 @@ gds = "build/eco/apc_top/6_final.gds"
 
 [[macro]]
 name = "apc_bank"
-lef = "$bank_views/apc_bank.lef"
-gds = "build/flow/apc_bank/6_final.gds"
-lib = { slow = "$bank_views/apc_bank_slow.lib", fast = "$bank_views/apc_bank_fast.lib", typical = "$bank_views/apc_bank_typical.lib" }
+lef = "$bank_b/views/apc_bank.lef"
+gds = "$bank_b/6_final.gds"
+lib = { slow = "$bank_b/views/apc_bank_slow.lib", fast = "$bank_b/views/apc_bank_fast.lib", typical = "$bank_b/views/apc_bank_typical.lib" }
 
 [frozen]
 start = "build/flow/apc_top/6_final.odb"

@@ -29,21 +29,48 @@ proc net_named {name} {
   return $net
 }
 
+proc master_of {inst} {
+  return [[$inst getMaster] getName]
+}
+
 proc pin_net {inst pin} {
-  set net [[$inst findITerm $pin] getNet]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: [$inst getName] ([master_of $inst]) has no pin $pin"
+  }
+  set net [$iterm getNet]
   if {$net eq "NULL"} {
     error "eco: [$inst getName]/$pin is unconnected"
   }
   return $net
 }
 
-proc master_of {inst} {
-  return [[$inst getMaster] getName]
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
 }
 
-proc is_register {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]}]
+proc signal_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Buffers that repair put between a register and its logic are passed.
+proc logic_driver {net} {
+  set inst [driver_of $net]
+  while {$inst ne "NULL" && [regexp {^(BUF|HB)} [master_of $inst]]} {
+    set inst [driver_of [pin_net $inst A]]
+  }
+  return $inst
 }
 
 proc center {inst} {
@@ -63,69 +90,10 @@ proc centroid {insts} {
   return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
-proc signal_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-# Loads of a net, followed through buffers of its tree.
-proc tree_loads {net} {
-  set loads {}
-  foreach iterm [signal_loads $net] {
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [master_of $inst]]} {
-      lappend loads {*}[tree_loads [output_net $inst]]
-    } else {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-# Venue ports whose registers a load reaches through logic.
-proc ports_reached {inst} {
-  set ports [dict create]
-  set seen [dict create]
-  set front [list $inst]
-  for {set depth 0} {$depth < 10 && [llength $front]} {incr depth} {
-    set next {}
-    foreach cell $front {
-      set net [output_net $cell]
-      if {$net eq "NULL"} continue
-      foreach iterm [signal_loads $net] {
-        set load [$iterm getInst]
-        if {[dict exists $seen [$load getName]]} continue
-        dict set seen [$load getName] 1
-        if {[regexp {^g_port\\\[(\d)\\\]} [$load getName] -> port]} {
-          dict set ports $port 1
-        }
-        if {![is_register $load]} {
-          lappend next $load
-        }
-      }
-    }
-    set front $next
-  }
-  return [lsort [dict keys $ports]]
-}
-
 # SPARES
-# A spare is free while every input sits on its group's tie net and its output
-# drives nothing.
+# A spare is free while every input sits on its group's tie net and a gate's
+# output drives nothing. A spare flop keeps its clock, scan enable and scan
+# chain.
 set spares [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^(spare_\d+)_} [$inst getName] -> group] && ![string match *_tie [$inst getName]]} {
@@ -154,16 +122,6 @@ proc is_free {inst} {
 }
 
 set used {}
-set gate_count 0
-set flop_count 0
-set touched [dict create]
-
-proc touch {net} {
-  global touched
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    dict set touched [$net getName] $net
-  }
-}
 
 # The nearest free spare of a type to a point (um).
 proc take_spare {type point} {
@@ -186,13 +144,57 @@ proc take_spare {type point} {
   return $inst
 }
 
-# Connects a spare's pins: a dict of pin and net, the output included. Inputs
-# leave the tie net, whose wiring is then routed again.
+# The nearest group that still holds a free spare of every type asked for, and
+# those spares, so that a port's gates come from one group.
+proc take_group {types point} {
+  global spares used
+  lassign $point x y
+  set best {}
+  set groups [lsort -unique [lmap inst [dict get $spares [lindex $types 0]] {
+    regexp {^(spare_\d+)_} [$inst getName] -> group
+    set group
+  }]]
+  foreach group $groups {
+    set taken {}
+    foreach type $types {
+      foreach inst [dict get $spares $type] {
+        if {![string match ${group}_* [$inst getName]] || [lsearch -exact $used $inst] >= 0 ||
+            [lsearch -exact $taken $inst] >= 0 || ![is_free $inst]} continue
+        lappend taken $inst
+        break
+      }
+    }
+    if {[llength $taken] != [llength $types]} continue
+    lassign [centroid $taken] gx gy
+    set distance [expr {hypot($gx - $x, $gy - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $taken]
+    }
+  }
+  if {$best eq {}} {
+    error "eco: no group holds free $types"
+  }
+  lappend used {*}[lindex $best 1]
+  return [lindex $best 1]
+}
+
+# Every net whose pins change loses its wiring and is routed again.
+set touched [dict create]
+proc touch {net} {
+  global touched
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set touched [$net getName] $net
+  }
+}
+
+# Connects a spare's pins, a dict of pin and net with the output included.
+# The tie net and the spare are dont_touch, which the connection needs lifted.
 proc wire_spare {inst pins} {
-  global block gate_count flop_count
+  global block
   regexp {^(spare_\d+)_} [$inst getName] -> group
   set tie [$block findNet ${group}_low]
   $tie setDoNotTouch 0
+  set keep [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   touch $tie
   dict for {pin net} $pins {
@@ -204,16 +206,10 @@ proc wire_spare {inst pins} {
     $iterm connect $net
     touch $net
   }
-  if {[string match SDF* [master_of $inst]]} {
-    incr flop_count
-  } else {
-    $inst setDoNotTouch 1
-    incr gate_count
-  }
+  $inst setDoNotTouch $keep
   $tie setDoNotTouch 1
 }
 
-# Moves a load pin onto another net.
 proc move_load {iterm net} {
   touch [$iterm getNet]
   $iterm disconnect
@@ -225,16 +221,14 @@ proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
-# The record of a spare: its group and, for each of its pins, the distance to
-# the nearest other cell on that pin's net.
 set roles [dict create]
 proc role {inst text} {
   global roles
   dict set roles [$inst getName] $text
 }
 
-proc record {inst} {
-  regexp {^(spare_\d+)_} [$inst getName] -> group
+# The distance from a spare to the nearest other cell on each of its pins' nets.
+proc pin_distances {inst} {
   lassign [center $inst] x y
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -255,7 +249,7 @@ proc record {inst} {
       lappend pins $pin [format %.1f $nearest]
     }
   }
-  return [list $group $pins]
+  return $pins
 }
 
 # INCREMENTAL ROUTE
@@ -267,16 +261,14 @@ global_route -start_incremental
 # and reset follow the enable register's own terms: the write select, the
 # reset and the data bit.
 set enable_flop [inst_named {u_bridge.enable$_SDFFE_PN0P_}]
-set disabled [pin_net $enable_flop QN]
-set enable_next [[pin_net $enable_flop D] getFirstOutput]
-set enable_mux [$enable_next getInst]
+set enable_mux [logic_driver [pin_net $enable_flop D]]
 if {[master_of $enable_mux] ne "OA211x2_ASAP7_75t_R"} {
   error "eco: enable register's next state is [master_of $enable_mux]"
 }
 set no_write [pin_net $enable_mux A2]
 set core_run [pin_net $enable_mux C]
 set write_bit [net_named {cf_wdata[1]}]
-set select [[$no_write getFirstOutput] getInst]
+set select [logic_driver $no_write]
 if {[master_of $select] ne "OR3x1_ASAP7_75t_R"} {
   error "eco: write select is [master_of $select]"
 }
@@ -293,6 +285,7 @@ set next_net [new_net eco_halt_next]
 wire_spare $halt_write [dict create A1 $write_bit A2 $no_write B $core_run Y $write_net]
 wire_spare $halt_next [dict create A1 $halt_low A2 $no_write B $write_net Y $next_net]
 wire_spare $halt_flop [dict create D $next_net]
+touch $halt_low
 
 # READ-BACK
 # Bit 1 of the read data is the halt bit on a read of the control register.
@@ -307,148 +300,63 @@ wire_spare $read_or [dict create A $read_old B $term_net Y $read_net]
 move_load [$read_flop findITerm D] $read_net
 
 # HALT NET
-# One BUFx4 beside the flop drives the inverted halt bit down the west strip.
+# The flop has only an inverted output, so an inverter beside it gives the true
+# halt, and a BUFx4 of the same group drives it down the west strip.
+set halt_inverter [take_spare INVx1 [center $halt_flop]]
+set halt_high [new_net eco_halt_local]
+wire_spare $halt_inverter [dict create A $halt_low Y $halt_high]
 set halt_buffer [take_spare BUFx4 [center $halt_flop]]
-set halt_net [new_net eco_halt_low]
-wire_spare $halt_buffer [dict create A $halt_low Y $halt_net]
-
-# PORT LOADS OF THE ENABLE BIT
-# The enable register's inverted output reaches every port through a buffer
-# tree, and through an inverter into a second tree of the true value. Each
-# port load is sorted by the port whose registers it reaches.
-set port_disabled [dict create]
-set port_enabled [dict create]
-set enable_tree {}
-foreach iterm [tree_loads $disabled] {
-  set inst [$iterm getInst]
-  if {[string match INV* [master_of $inst]] && $enable_tree eq {}} {
-    set enable_tree [output_net $inst]
-    continue
-  }
-  if {[is_register $inst] && [[$iterm getMTerm] getName] ne "D"} continue
-  if {[regexp {^g_port\\\[(\d)\\\]} [$inst getName] -> port] && [is_register $inst]} {
-    dict lappend port_disabled $port $iterm
-    continue
-  }
-  set ports [ports_reached $inst]
-  if {[llength $ports] == 1} {
-    dict lappend port_disabled [lindex $ports 0] $iterm
-  } elseif {[llength $ports] > 1} {
-    error "eco: [$inst getName] reaches ports $ports"
-  }
-}
-foreach iterm [tree_loads $enable_tree] {
-  set ports [ports_reached [$iterm getInst]]
-  if {[llength $ports] != 1} {
-    error "eco: [[$iterm getInst] getName] reaches ports {$ports}"
-  }
-  dict lappend port_enabled [lindex $ports 0] $iterm
-}
+set halt_net [new_net eco_halt]
+wire_spare $halt_buffer [dict create A $halt_high Y $halt_net]
 
 # PORT LOGIC
-# halted = halt & new order; the port then sees a disabled event, and reason
-# bit 0 is set on top of the disabled code. The halt net carries ~halt.
-# Where both opcode bits have a true net (an inverter on the register's QN),
-# one NOR3 gives halted, and OR2 gates add it to the inverted enable and to
-# reason bit 0. Otherwise a NAND2 of the QN outputs gives "not a new order"
-# (other). If reason bit 0 then leaves an inverter, OAI21 gates give the
-# inverted enable (~((~halt | other) & enable)) and reason bit 0
-# (~((~halt | other) & ~bit0)) without halted itself.
+# halted = halt & new order = AND3(halt, ~opcode[1], ~opcode[0]) of the stage 2
+# opcode register's inverted outputs. One OR2 adds it to the port's disabled
+# reject and takes over every load of that net, and one adds it to reason bit 0
+# at the D pin of reject_reason[0].
 for {set port 0} {$port < 8} {incr port} {
   set prefix "g_port\[$port\].u_port"
-  set reason0 [inst_named "$prefix.reject_reason\[0\]\$_DFF_P_"]
-  set loads [dict get $port_disabled $port]
-  set tree_net [[lindex $loads 0] getNet]
-  set load_cells [lmap iterm $loads {$iterm getInst}]
-  set enabled_loads {}
-  if {[dict exists $port_enabled $port]} {
-    set enabled_loads [dict get $port_enabled $port]
+  set disabled_net [net_named "$prefix.disabled_reject"]
+  set driver [driver_of $disabled_net]
+  if {$driver eq "NULL" || [string first "[escaped $prefix].u_disabled" [$driver getName]] != 0 ||
+      ![string match INV* [master_of $driver]]} {
+    error "eco: port $port disabled reject is driven by [expr {$driver eq "NULL" ? "nothing" : [$driver getName]}]"
   }
-
-  # Opcode bits at stage 2
-  set opcode_true {}
+  set loads [signal_loads $disabled_net]
+  foreach iterm $loads {
+    set name [[$iterm getInst] getName]
+    if {[regexp {^g_port\\\[(\d)\\\]} $name -> other] && $other != $port} {
+      error "eco: port $port disabled reject reaches $name"
+    }
+  }
+  set reason0 [inst_named "$prefix.reject_reason\[0\]\$_DFF_P_"]
+  set reason_old [pin_net $reason0 D]
   set opcode_low {}
   set opcode_flops {}
   foreach bit {21 22} {
     set flop [inst_named "$prefix.s2_order\[$bit\]\$_DFF_P_"]
-    set low [pin_net $flop QN]
+    if {[$flop findITerm Q] ne "NULL" || [$flop findITerm QN] eq "NULL"} {
+      error "eco: [$flop getName] ([master_of $flop]) is not a QN-only flop"
+    }
     lappend opcode_flops $flop
-    lappend opcode_low $low
-    set true NULL
-    foreach iterm [signal_loads $low] {
-      if {[string match INV* [master_of [$iterm getInst]]]} {
-        set true [output_net [$iterm getInst]]
-      }
-    }
-    lappend opcode_true $true
+    lappend opcode_low [pin_net $flop QN]
   }
-
-  # Reason bit 0 from an inverter
-  set bit0_net [pin_net $reason0 D]
-  set bit0_low NULL
-  set bit0_driver [[$bit0_net getFirstOutput] getInst]
-  if {[string match INV* [master_of $bit0_driver]]} {
-    set bit0_low [pin_net $bit0_driver A]
-  }
-
-  set disabled_net [new_net eco_port${port}_disabled]
-  set reason_net [new_net eco_port${port}_reason_bit0]
-  set enabled_net [new_net eco_port${port}_enabled]
-  if {"NULL" ni $opcode_true || $bit0_low eq "NULL" || $enabled_loads eq {}} {
-    set reason_gate [take_spare OR2x2 [center $reason0]]
-    set disabled_gate [take_spare OR2x2 [centroid $load_cells]]
-    set joined [list $reason_gate $disabled_gate {*}$opcode_flops]
-    set enabled_gate {}
-    if {$enabled_loads ne {}} {
-      set enabled_gate [take_spare NOR2x1 [centroid [lmap iterm $enabled_loads {$iterm getInst}]]]
-      lappend joined $enabled_gate
-    }
-    set halted_net [new_net eco_port${port}_halted]
-    if {"NULL" ni $opcode_true} {
-      set halted_gate [take_spare NOR3x1 [centroid $joined]]
-      wire_spare $halted_gate [dict create A $halt_net B [lindex $opcode_true 1] C [lindex $opcode_true 0] Y $halted_net]
-    } else {
-      set other_gate [take_spare NAND2x1 [centroid $opcode_flops]]
-      set other_net [new_net eco_port${port}_other]
-      wire_spare $other_gate [dict create A [lindex $opcode_low 1] B [lindex $opcode_low 0] Y $other_net]
-      role $other_gate "port $port not a new order"
-      set halted_gate [take_spare NOR2x1 [centroid $joined]]
-      wire_spare $halted_gate [dict create A $halt_net B $other_net Y $halted_net]
-    }
-    role $halted_gate "port $port halted (halt and new order)"
-    wire_spare $disabled_gate [dict create A $tree_net B $halted_net Y $disabled_net]
-    wire_spare $reason_gate [dict create A $bit0_net B $halted_net Y $reason_net]
-    if {$enabled_gate ne {}} {
-      wire_spare $enabled_gate [dict create A $tree_net B $halted_net Y $enabled_net]
-    }
-  } else {
-    set enabled_tree [[lindex $enabled_loads 0] getNet]
-    set other_gate [take_spare NAND2x1 [centroid $opcode_flops]]
-    set disabled_gate [take_spare OAI21x1 [centroid $load_cells]]
-    set reason_gate [take_spare OAI21x1 [center $reason0]]
-    set enabled_gate [take_spare INVx1 [centroid [lmap iterm $enabled_loads {$iterm getInst}]]]
-    set other_net [new_net eco_port${port}_other]
-    wire_spare $other_gate [dict create A [lindex $opcode_low 1] B [lindex $opcode_low 0] Y $other_net]
-    wire_spare $disabled_gate [dict create A1 $halt_net A2 $other_net B $enabled_tree Y $disabled_net]
-    wire_spare $reason_gate [dict create A1 $halt_net A2 $other_net B $bit0_low Y $reason_net]
-    wire_spare $enabled_gate [dict create A $disabled_net Y $enabled_net]
-    role $other_gate "port $port not a new order"
-  }
-
+  set joined [concat $opcode_flops [list $reason0] [lmap iterm $loads {$iterm getInst}]]
+  lassign [take_group {AND3x1 OR2x2 OR2x2} [centroid $joined]] halted_gate disabled_gate reason_gate
+  set halted_net [new_net eco_port${port}_halted]
+  set disabled_new [new_net eco_port${port}_disabled]
+  set reason_new [new_net eco_port${port}_reason_bit0]
+  wire_spare $halted_gate [dict create A $halt_net B [lindex $opcode_low 1] C [lindex $opcode_low 0] Y $halted_net]
+  wire_spare $disabled_gate [dict create A $disabled_net B $halted_net Y $disabled_new]
+  wire_spare $reason_gate [dict create A $reason_old B $halted_net Y $reason_new]
   foreach iterm $loads {
-    move_load $iterm $disabled_net
+    move_load $iterm $disabled_new
   }
+  move_load [$reason0 findITerm D] $reason_new
+  role $halted_gate "port $port halted"
   role $disabled_gate "port $port disabled reject ([llength $loads] loads)"
-  move_load [$reason0 findITerm D] $reason_net
   role $reason_gate "port $port reason bit 0"
-  if {$enabled_loads ne {}} {
-    foreach iterm $enabled_loads {
-      move_load $iterm $enabled_net
-    }
-    role $enabled_gate "port $port enable ([llength $enabled_loads] loads)"
-  } else {
-    odb::dbNet_destroy $enabled_net
-  }
+  puts "eco: port $port disabled reject from [$driver getName], [llength $loads] loads, reason bit 0 [$reason_old getName]"
 }
 
 role $halt_flop "control bit 1 (halt)"
@@ -456,28 +364,30 @@ role $halt_write "halt write term"
 role $halt_next "halt next state"
 role $read_term "halt read term"
 role $read_or "read data bit 1"
+role $halt_inverter "true halt"
 role $halt_buffer "halt net driver"
 
-puts "ECO GATES $gate_count"
-puts "ECO FLOPS $flop_count"
-if {$gate_count > 30 || $flop_count > 1} {
-  puts "eco: over the budget of 30 gates and one flop"
+# SPARES USED
+set report [open $stage_dir/reports/spares_used.rpt w]
+foreach inst $used {
+  regexp {^(spare_\d+)_} [$inst getName] -> group
+  set line [format "ECO SPARE %-20s %-20s %-9s %-36s pins %s" [$inst getName] [master_of $inst] $group \
+    [dict get $roles [$inst getName]] [pin_distances $inst]]
+  puts $line
+  puts $report $line
 }
+close $report
 
 # REROUTE
 # Every touched net loses its wiring and is routed again around the wiring
-# that stays. The halt net's loads are joined in a second incremental round
-# whose layers are M6 and M7 only, so that its long run lies on M7.
+# that stays. The halt net's loads are joined in a second incremental round.
 dict unset touched [$halt_net getName]
-set halt_loads {}
-foreach iterm [$halt_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend halt_loads $iterm
-  }
-}
+set halt_loads [signal_loads $halt_net]
 foreach iterm $halt_loads {
-  [$iterm getInst] setDoNotTouch 0
+  set inst [$iterm getInst]
+  $inst setDoNotTouch 0
   $iterm disconnect
+  $inst setDoNotTouch 1
 }
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -488,25 +398,73 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again, and the halt net"
 global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_eco.rpt
 
-set_routing_layers -signal M6-M7 -clock M4-M7
 global_route -start_incremental
 foreach iterm $halt_loads {
+  set inst [$iterm getInst]
+  $inst setDoNotTouch 0
   $iterm connect $halt_net
-  [$iterm getInst] setDoNotTouch 1
+  $inst setDoNotTouch 1
 }
 global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_halt.rpt
-set_routing_layers -signal M2-M7 -clock M4-M7
-set guide_layers [dict create]
+
+# HALT NET ON M7
+# The incremental router keeps the halt net's long run on M5 whatever signal
+# layers it is given, so its guides are laid again: a run of more than one
+# gcell goes to M7 if it is vertical and to M6 if not, and each one-gcell guide
+# (a pin or a junction) becomes a via stack up to M7. Runs and stack tops are
+# widened by three gcells on each side, so that the router finds a free track
+# beside the M7 and M6 supply straps.
+set tech [ord::get_db_tech]
+set gcell [expr {[lindex [[$block getGCellGrid] getGridX] 1] - [lindex [[$block getGCellGrid] getGridX] 0]}]
+set margin [expr {3 * $gcell}]
+set die [$block getDieArea]
+set boxes {}
+set terms {}
+set stacks [dict create]
 foreach guide [$halt_net getGuides] {
-  dict incr guide_layers [[$guide getLayer] getName]
+  set box [$guide getBox]
+  set level [string range [[$guide getLayer] getName] 1 end]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  if {$x1 - $x0 <= $gcell && $y1 - $y0 <= $gcell} {
+    set key [list $x0 $y0 $x1 $y1]
+    if {![dict exists $stacks $key] || [dict get $stacks $key] > $level} {
+      dict set stacks $key $level
+    }
+    if {[$guide isConnectedToTerm]} {
+      lappend terms [list $level $x0 $y0 $x1 $y1]
+    }
+  } elseif {$y1 - $y0 > $x1 - $x0} {
+    lappend boxes [list 7 [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  } else {
+    lappend boxes [list 6 [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
+}
+dict for {key lowest} $stacks {
+  lassign $key x0 y0 x1 y1
+  for {set level $lowest} {$level <= 5} {incr level} {
+    lappend boxes [list $level $x0 $y0 $x1 $y1]
+  }
+  foreach level {6 7} {
+    lappend boxes [list $level [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
+}
+$halt_net clearGuides
+set guide_layers [dict create]
+foreach entry [lsort -unique $boxes] {
+  lassign $entry level x0 y0 x1 y1
+  set layer [$tech findLayer M$level]
+  set rect [odb::Rect]
+  $rect init [expr {max($x0, [$die xMin])}] [expr {max($y0, [$die yMin])}] \
+    [expr {min($x1, [$die xMax])}] [expr {min($y1, [$die yMax])}]
+  set guide [odb::dbGuide_create $halt_net $layer $layer $rect 0]
+  if {[lsearch -exact $terms $entry] >= 0} {
+    $guide setIsConnectedToTerm 1
+  }
+  dict incr guide_layers M$level
 }
 puts "eco: halt net guides by layer: $guide_layers"
 
-puts "ECO SPARES"
-foreach inst $used {
-  lassign [record $inst] group pins
-  puts [format "ECO SPARE %-20s %-20s %-9s %-40s pins %s" [$inst getName] [master_of $inst] $group \
-    [dict get $roles [$inst getName]] $pins]
-}
-# The connected database goes to the detailed route of route.tcl.
 write_db $stage_dir/5_eco_connected.odb

@@ -1,4 +1,4 @@
-set input_db $::env(ECO_ROUTE_INPUT)
+set input_db 5_eco_connected.odb
 set clock_tree_built 1
 source flow/apc_top/load.tcl
 
@@ -6,13 +6,67 @@ set block [ord::get_db_block]
 file mkdir $stage_dir/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# NETS NAMED BY THE ROUTER
+# A pin without an access point (DRT-1231) stops the router. Each pin so named
+# in an earlier attempt (reroute_pins.txt, from the make rule) has its net's
+# wiring removed, and the net is routed with the change. Its connection is cut
+# and made again, so that the global router sees it.
+proc pin_net {name} {
+  set block [ord::get_db_block]
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst ne "NULL"} {
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  set bterm [$block findBTerm [string range $name [expr {$slash + 1}] end]]
+  if {$bterm ne "NULL"} {
+    return [$bterm getNet]
+  }
+  error "eco: the router named pin $name, which is not found"
+}
+
+set reroute {}
+if {[file exists $stage_dir/reroute_pins.txt]} {
+  set file [open $stage_dir/reroute_pins.txt]
+  foreach pin [split [string trim [read $file]] "\n"] {
+    set net [pin_net $pin]
+    if {$net eq "NULL"} {
+      error "eco: the router named pin $pin, which has no net"
+    }
+    if {[$net getWire] eq "NULL"} {
+      error "eco: the router named pin $pin of net [$net getName], which was routed with the change already"
+    }
+    lappend reroute $net
+  }
+  close $file
+}
+if {[llength $reroute]} {
+  global_route -start_incremental
+  foreach net $reroute {
+    odb::dbWire_destroy [$net getWire]
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    set keep [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch [lindex $keep 0]
+    $net setDoNotTouch [lindex $keep 1]
+  }
+  global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_reroute.rpt
+  puts "eco: [llength $reroute] nets named by the router are routed again: [lmap net $reroute {$net getName}]"
+}
+
 # HELD NETS
 # A detailed route of the whole top takes hours and over 20 GB, because the
 # router works on every net. Every net that keeps its wiring is therefore
 # held for the router's run: its wiring is copied to special wires, which the
 # router takes as fixed shapes, and the wire itself is detached. Afterwards the
-# copies go and each wire returns to its net. Only the nets that change.tcl
-# left unrouted (the new nets and the touched ones) are routed.
+# copies go and each wire returns to its net.
 proc layer_width {layer rule} {
   if {$rule ne "NULL"} {
     set layer_rule [[$rule getNonDefaultRule] getLayerRule $layer]
@@ -113,13 +167,13 @@ proc hold_net {net wire} {
 }
 
 set held {}
-set open_nets 0
+set open_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     if {[$net getITermCount] + [$net getBTermCount] > 1} {
-      incr open_nets
+      lappend open_nets [$net getName]
     }
     continue
   }
@@ -130,10 +184,10 @@ foreach net [$block getNets] {
   $net clearGuides
   lappend held [list $net $wire $swire]
 }
-puts "eco: [llength $held] nets held, $open_nets nets to route"
+puts "eco: [llength $held] nets held, [llength $open_nets] nets to route"
 
 # The router's patches (DEF RECT) of the held nets, which are the base's.
-exec python3 eco/apc_top/def_patches.py build/flow/apc_top/6_final.def $stage_dir/base_patches.txt
+exec python3 eco/apc_top/def_patches.py $stage_dir/base_6_final.def $stage_dir/base_patches.txt
 set held_swires [dict create]
 foreach entry $held {
   lassign $entry net wire swire
@@ -165,16 +219,23 @@ foreach point [$block getAccessPoints] {
 }
 
 # DETAILED ROUTE
-# The router needs most of the machine's memory on this top, so it starts only
-# with 20 GB free.
+# The router needs a large share of the machine's memory on this top, so it
+# starts only with 16 GB free.
 while 1 {
   set available [lindex [regexp -inline -line {^Mem:.*} [exec free -g]] 0 6]
-  if {$available >= 20} break
+  if {$available >= 16} break
   puts "eco: $available GB available, waiting"
   after 180000
 }
-detailed_route -droute_end_iter 64 \
-  -output_drc $stage_dir/reports/eco_drc.rpt -output_maze $stage_dir/reports/eco_maze.log -verbose 1
+# A stop of the router ends the attempt with status 3. The make rule then
+# looks for DRT-1231 in the log, lists its pin and starts the next attempt.
+if {[catch {
+  detailed_route -droute_end_iter 64 \
+    -output_drc $stage_dir/reports/eco_drc.rpt -output_maze $stage_dir/reports/eco_maze.log -verbose 1
+} message]} {
+  puts "eco: the detailed route stopped: $message"
+  exit 3
+}
 
 # VIOLATIONS
 set violations 0
@@ -194,7 +255,7 @@ foreach entry $held {
 }
 
 # HALT NET LAYERS
-set halt_net [$block findNet eco_halt_low]
+set halt_net [$block findNet eco_halt]
 set halt_layers [dict create]
 set swire [hold_net $halt_net [$halt_net getWire]]
 foreach box [$swire getWires] {
@@ -204,31 +265,20 @@ foreach box [$swire getWires] {
 }
 odb::dbSWire_destroy $swire
 puts "eco: halt net wire length by layer (dbu): $halt_layers"
+set halt_length [tcl::mathop::+ 0 {*}[dict values $halt_layers]]
+set halt_m7 [expr {[dict exists $halt_layers M7] ? [dict get $halt_layers M7] : 0}]
+if {2 * $halt_m7 < $halt_length} {
+  error "eco: the halt net has [expr {$halt_m7 / 1000.0}] um of [expr {$halt_length / 1000.0}] um on M7, less than half"
+}
 
 # DATABASE, DEF AND NETLIST
+# The database is written before extraction, which drops the router's patches.
+# A route with violations is kept apart for a look, so that no later step
+# takes it.
+if {$violations} {
+  write_db $stage_dir/6_eco_violations.odb
+  error "detailed route left $violations violations"
+}
 write_db $stage_dir/6_final.odb
 write_def $stage_dir/6_final.def
 write_verilog $stage_dir/6_final.v
-if {$violations} {
-  error "detailed route left $violations violations"
-}
-
-# GDS
-# As the base's finish stage streams it: the platform's layer map, LEF paths
-# counted from the DEF's folder, the bank's own layout merged.
-set layouts $::env(GDS_FILES)
-if {[file exists $::env(TOP_BANK_GDS)]} {
-  lappend layouts $::env(TOP_BANK_GDS)
-} else {
-  set ::env(GDS_ALLOW_EMPTY) "fake.*|apc_bank"
-}
-set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) \
-  [lsearch -all -inline -not -glob $::env(ADDITIONAL_LEFS) */apc_bank.lef] $::env(TOP_BANK_LEF)]
-set layout_tech $stage_dir/klayout.lyt
-exec python3 $::env(UTILS_DIR)/generate_klayout_tech.py \
-  --template $::env(PLATFORM_DIR)/KLayout/asap7.lyt --output $layout_tech \
-  --lef-files {*}[lmap lef $lefs {file normalize $lef}] --reference-dir $stage_dir
-exec klayout -zz -rd design_name=$design -rd in_def=$stage_dir/6_final.def \
-  -rd in_files=[join $layouts] -rd seal_file= -rd layer_map= \
-  -rd out_file=$stage_dir/6_final.gds -rd tech_file=$layout_tech \
-  -rm $::env(UTILS_DIR)/def2stream.py >@ stdout 2>@ stderr

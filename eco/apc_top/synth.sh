@@ -18,13 +18,14 @@ sources="$ECO_DIR/rtl/apc_pkg.sv $(ls $ECO_DIR/rtl/*.sv | grep -v '/apc_pkg.sv$'
 
 # SYNTHESIS
 # Same command line as TOP_ORFS in flow/apc_top/top.mk, with a work folder of
-# its own. The bank's view is the one that the base's later stages read.
-bank_lef=build/flow/apc_bank/views/apc_bank.lef
+# its own. The bank stays a black box, so its view does not change the netlist.
+bank_lef=${TOP_ECO_BANK_LEF:-build/flow/apc_bank/views/apc_bank.lef}
 orfs() {
   make --no-print-directory -f $FLOW_HOME/Makefile \
     DESIGN_CONFIG=flow/apc_top/config.mk WORK_HOME=$ECO_DIR/orfs \
     NUM_CORES=$TOP_CORES DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
     TOP_SOURCES="$sources" TOP_BANK_LEF=$bank_lef "$@"
 }
+rm -rf $ECO_DIR/orfs
 orfs synth 2>&1 | tee $ECO_DIR/logs/synth.log
 orfs vars 2>&1 | tee -a $ECO_DIR/logs/synth.log

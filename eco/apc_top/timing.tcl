@@ -1,14 +1,14 @@
-# Timing of the paths that change 2 touches, one corner a session, on a routed
-# database and its extracted SPEF. ECO_DB, ECO_SPEF, ECO_CORNER (slow or fast)
-# and ECO_LABEL come from the environment.
 source $::env(TOP_VARS)
 source $::env(PLATFORM_TCL)
 set corner $::env(ECO_CORNER)
 set label $::env(ECO_LABEL)
-set out_dir $::env(TOP_DIR)/timing
+set changed [expr {$label ne "base"}]
+set out_dir $::env(TOP_DIR)/reports
 file mkdir $out_dir
+set reserve_ps 80.0
 
 # LIBRARIES AND DESIGN
+# One corner a session, as sign-off times it.
 if {$corner eq "slow"} {
   set libs [concat $::env(SLOW_LIB_FILES) $::env(TOP_BANK_SLOW_LIB)]
 } else {
@@ -18,37 +18,33 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_db $::env(ECO_DB)
+set block [ord::get_db_block]
 
 # CONSTRAINTS AND PARASITICS
-# The functional mode as sign-off reads it: the SDC's case analysis stays.
+# The functional mode as sign-off reads it, with the SDC's case analysis.
 set ::clock_tree_built 1
 read_sdc constraints/apc_top_func.sdc
 source $::env(SET_RC_TCL)
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-# ECO_SPEF set to "placement" estimates every wire from placement instead.
-if {$::env(ECO_SPEF) eq "placement"} {
-  estimate_parasitics -placement
-  set label $label-placement
-} else {
-  read_spef $::env(ECO_SPEF)
+read_spef $::env(ECO_SPEF)
+if {[info exists ::env(ECO_TIMING_CHANGE)] && $::env(ECO_TIMING_CHANGE) ne ""} {
+  puts "timing: sourcing $::env(ECO_TIMING_CHANGE)"
+  source $::env(ECO_TIMING_CHANGE)
 }
 
-set block [ord::get_db_block]
-
 # CHANGED PINS
-# Names keep the database's escaped brackets, which the timer reads as they are.
-# On the ECO database every pin that the change moved is a load of a net named
-# eco_*. The list is written there and read for the base, where the same pins
-# sit on their old nets.
+# On the changed database every pin that the change moved is a load of a net
+# named eco_*, outside the spares. The list is written there and read for the
+# base, where the same pins sit on their old nets.
 set pin_file $out_dir/changed_pins.txt
-if {[string match eco* $label]} {
+if {$label eq "eco"} {
   set groups [dict create]
   foreach net [$block getNets] {
     set name [$net getName]
     if {![string match eco_* $name]} continue
     if {[regexp {^eco_port(\d)_} $name -> port]} {
-      set group "port $port"
+      set group "port$port"
     } else {
       set group "control"
     }
@@ -65,23 +61,33 @@ if {[string match eco* $label]} {
   }
   close $file
 }
+if {![file exists $pin_file]} {
+  error "timing: $pin_file is missing; the changed database is timed first"
+}
 set file [open $pin_file]
 set groups [dict create]
 foreach line [split [string trim [read $file]] "\n"] {
   dict set groups {*}$line
 }
 close $file
+if {[dict size $groups] != 9} {
+  error "timing: [dict size $groups] groups of changed pins, 9 expected (8 ports and the control register)"
+}
 
 # SLACK THROUGH THE CHANGED PINS
-# A register's data pin is taken as an endpoint, any other pin as a point
-# that the path passes.
+# A register's data pin is an endpoint, any other pin a point that the path
+# passes.
 proc worst {pins delay} {
   set worst {}
   foreach pin $pins {
+    set found [get_pins -quiet $pin]
+    if {$found eq ""} {
+      error "timing: no pin $pin"
+    }
     if {[string match */D $pin]} {
-      set paths [find_timing_paths -to [get_pins $pin] -path_delay $delay -group_path_count 1]
+      set paths [find_timing_paths -to $found -path_delay $delay -group_path_count 1]
     } else {
-      set paths [find_timing_paths -through [get_pins $pin] -path_delay $delay -group_path_count 1]
+      set paths [find_timing_paths -through $found -path_delay $delay -group_path_count 1]
     }
     foreach path $paths {
       set slack [get_property $path slack]
@@ -90,45 +96,99 @@ proc worst {pins delay} {
       }
     }
   }
-  if {$worst eq {}} {
-    return "none"
-  }
-  return [format %.1f $worst]
+  return $worst
 }
 
-set results [open $out_dir/${label}_${corner}.txt w]
-foreach group [lsort [dict keys $groups]] {
-  set pins [dict get $groups $group]
-  set line [format "SLACK %-5s %-6s %-9s setup %8s hold %8s  (%d pins)" $label $corner $group \
-    [worst $pins max] [worst $pins min] [llength $pins]]
+set failures 0
+set results [open $out_dir/timing_${label}_${corner}.txt w]
+proc result {line} {
+  global results
   puts $line
   puts $results $line
 }
 
-# HALT REGISTER
-# On the ECO database the halt register is the spare flop that the halt net's
-# driver reads.
-if {[string match eco* $label]} {
-  set halt_net [$block findNet eco_halt_next]
-  foreach iterm [$halt_net getITerms] {
+foreach group [lsort [dict keys $groups]] {
+  set pins [dict get $groups $group]
+  set verdicts {}
+  foreach delay {max min} {
+    set slack [worst $pins $delay]
+    if {$slack eq {}} {
+      set text none
+      set verdict FAIL
+    } else {
+      set text [format %.1f $slack]
+      set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
+    }
+    lappend verdicts $text $verdict
+  }
+  lassign $verdicts setup setup_verdict hold hold_verdict
+  if {$changed} {
+    if {$setup_verdict eq "FAIL"} { incr failures }
+    if {$hold_verdict eq "FAIL"} { incr failures }
+  } else {
+    set setup_verdict ""
+    set hold_verdict ""
+  }
+  result [format "SLACK %-4s %-4s %-8s setup %8s %-4s hold %8s %-4s (%d pins)" $label $corner $group \
+    $setup $setup_verdict $hold $hold_verdict [llength $pins]]
+}
+
+# HALT REGISTER AND RESERVE
+# The halt register is the spare flop that the halt's next-state net feeds.
+# Through each port's halted net the halt enters the disabled reject, and with
+# it the port's stall chain down to the stage 0 clock gates. At SS every such
+# path keeps the B stepping's reserve.
+if {$changed} {
+  set halt_flop {}
+  foreach iterm [[$block findNet eco_halt_next] getITerms] {
     if {[$iterm isInputSignal]} {
       set halt_flop [[$iterm getInst] getName]
     }
   }
   set cell [get_cells $halt_flop]
   foreach delay {max min} {
-    set line [format "SLACK %-5s %-6s %-9s %s from %s to %s" $label $corner halt $delay \
-      [format %.1f [get_property [lindex [find_timing_paths -from $cell -path_delay $delay -group_path_count 1] 0] slack]] \
-      [format %.1f [get_property [lindex [find_timing_paths -to $cell -path_delay $delay -group_path_count 1] 0] slack]]]
-    puts $line
-    puts $results $line
+    set from [get_property [lindex [find_timing_paths -from $cell -path_delay $delay -group_path_count 1] 0] slack]
+    set to [get_property [lindex [find_timing_paths -to $cell -path_delay $delay -group_path_count 1] 0] slack]
+    if {$from < 0 || $to < 0} {
+      incr failures
+    }
+    result [format "SLACK %-4s %-4s %-8s %s from %.1f to %.1f %s" $label $corner halt $delay $from $to \
+      [expr {$from < 0 || $to < 0 ? "FAIL" : "PASS"}]]
   }
-  report_checks -from $cell -path_delay max -fields {slew cap fanout} -digits 1 > $out_dir/${label}_${corner}_halt_path.rpt
+  report_checks -from $cell -path_delay max -fields {slew cap fanout} -digits 1 > $out_dir/timing_${label}_${corner}_halt_path.rpt
+  if {$corner eq "slow"} {
+    for {set port 0} {$port < 8} {incr port} {
+      set paths [find_timing_paths -from $cell -through [get_nets eco_port${port}_halted] -path_delay max \
+        -group_path_count 1]
+      if {![llength $paths]} {
+        incr failures
+        result "RESERVE port$port none FAIL no timed path from $halt_flop through eco_port${port}_halted"
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      set verdict [expr {$slack >= $reserve_ps ? "PASS" : "FAIL"}]
+      if {$verdict eq "FAIL"} {
+        incr failures
+      }
+      result [format "RESERVE port%d %.1f ps %s to %s" $port $slack $verdict \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
 }
 
 # WHOLE DESIGN
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+result [format "WHOLE %-4s %-4s setup %.1f hold %.1f" $label $corner \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_tns -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/${label}_${corner}_checks.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/timing_${label}_${corner}_checks.rpt
+if {!$changed} {
+  result "TIMING NOT JUDGED: the base, for comparison"
+} elseif {$failures} {
+  result "TIMING FAIL $failures"
+  close $results
+  error "timing: $failures changed path groups fail at $corner"
+} else {
+  result "TIMING PASS"
+}
 close $results
