@@ -164,3 +164,23 @@ Runs
      - 
      - 53%, spares 2.60%
      - base_change_halt
+   * - clean-3
+     - both
+     - make signoff from a clean clone of 963a729: bank SIGNOFF PASS; top cut off in detailed route
+     - +18.3 ps (top, global route)
+     - 0
+     - +15.0 ps (top, global route)
+     - 0
+     - not reached
+     - 
+     - clean_3
+   * - clean-4
+     - both
+     - make signoff from a clean clone of 8502630: bank SIGNOFF PASS; top routed, post-route repair crashed
+     - -11.5 ps (top, extracted)
+     - 
+     - -4.7 ps (top, extracted)
+     - 0
+     - 0 router violations before repair
+     - 
+     - clean_4

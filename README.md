@@ -11,18 +11,22 @@ ASAP7 at 850 MHz.
 
 ![Routed apc_top](runs/apc_top_routed.png)
 
-The bank (`apc_bank`, run bank-route-3) is signed off: its whole sign-off
-run ends in SIGNOFF PASS. The top (`apc_top`, run top-route-4) is routed
-with its GDS and is not signed off: its second whole sign-off run passes 28
-checks and fails only ir, where the static drop on VSS is 2.04% against 2%. The open items are listed below and
-in `signoff/pending`.
+The design is not signed off. The bank (`apc_bank`) ends in SIGNOFF PASS
+from a clean checkout in the clean builds clean-3 and clean-4, with the
+figures of bank-route-3. The top (`apc_top`) has not yet been signed off
+from a clean checkout. In clean-4 (commit 8502630) it was routed with no
+violations, and then its post-route repair stage crashed. With that fixed
+(684693e), the repair's detailed route had not converged when this was
+written. The top figures below are still those of top-route-4, which was
+built from the RTL before the halt base change and repaired after routing.
+The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | clk_core setup | 850 MHz (1176 ps) at SS | bank +63.1 ps, top +48.5 ps, flat across both +55.2 ps | bank-route-3, top-route-4 |
-| Hold | no violation at any corner | bank +6.5 ps, top +2.8 ps at SS (-5.3 ps before its eco stage), flat across both +2.8 ps | bank-route-3, top-route-4 |
+| Hold | no violation at any corner | bank +6.5 ps, top +2.8 ps at SS (-5.3 ps before its post-route repair), flat across both +2.8 ps | bank-route-3, top-route-4 |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass at both levels | bank-route-3, top-route-4 |
 | Static IR drop | at most 1% in the bank, 2% at the top | bank 0.62% at 42.7 mW; top VDD 1.52%, VSS 2.04% (3.70% before its grid stage) | bank-route-3, top-route-4 |
 | Clock pin slew | at most 60 ps at TT | bank 39.3 ps, top 56.7 ps | bank-route-3, top-route-4 |
@@ -42,14 +46,24 @@ in `signoff/pending`.
 
 ## Open items
 
-- The top's final database of top-route-4 was repaired after routing by the
-  eco stage (port buffers and hold) and the grid stage (M8 and M9 straps at
-  7.2 um, and the output port net names). A build from a clean checkout
-  puts the grid at 7.2 um from the start and runs the same stages, but
-  `make signoff` has not yet been run from a clean checkout, which takes
-  about four hours.
-- Hold at the top keeps +2.8 ps at SS on the core to cfg read data paths
-  (flat timing agrees), a thin margin for the B stepping's changes.
+- `make signoff` has not given SIGNOFF PASS at both levels from a clean
+  checkout (`runs/clean_4.rst`). In clean-4 the top's post-route repair
+  crashed in OpenSTA's fanout count (signal 11). The stage now counts slew
+  and capacitance only. Run again on clean-4's routed top, it inserted 15
+  cells for 2 setup and 10 hold endpoints (extracted setup -11.5 ps, hold
+  -4.7 ps at SS). Its detailed route then reworked the whole die, with 842
+  violations after the first pass.
+- The extracted timing of clean-4's top was 25 ps worse in setup and 19 ps
+  worse in hold than its global route estimate. The hold margin of 15 ps at
+  the clock tree and global route did not cover that gap.
+- The B stepping is not built by `make signoff` and not signed off at
+  either level. The top's ECO stage (`make top-eco`) connects change 2 from
+  30 spare gates and one flop, and equiv passes on clean-4's placed top. On
+  clean-4's global route, port 3 then misses setup by 27.8 ps, on the stall
+  path from the enable register through the port's disabled reject into
+  its stage 2 clock gate. The halt's reserve into port 3 is 68.0 ps against
+  80 ps. `make check-reserves` does not time that path. In the base it has
+  only 36.9 ps (global route estimate).
 - With the bank of each event drawn at random, the block sustains 3.84
   events a cycle at depth 6 (head-of-line blocking at the ports). The
   specification's 3.96 is met for evenly spread traffic only.
@@ -59,10 +73,9 @@ in `signoff/pending`.
   262,144 rejects on one account; and a malformed event that waits for a
   bank credit (bit 23 of the stage 2 order stuck at 0 in `wants_bank`), which
   changes only timing within the interface's bounds. In the bank run, bit 29
-  of the selected counter. The draw before that change also left the
-  clear's drain term alive, which no access can reach while a clear runs.
-- The B stepping ECOs are not written yet.
-- The flow's make rules follow file dates, not contents.
+  of the selected counter. On variant b, 17 of 18 mutants of the changed
+  lines are killed; the survivor is a halted order that waits for a bank
+  credit, which changes only timing within the same bounds.
 
 ## RTL freeze
 
@@ -74,7 +87,8 @@ top-route-4 took 36 gates against 30 (`runs/eco_trial_apc_top.rst`), so each
 port's disabled reject now comes from an inverter of its own and carries
 every use of the enable bit in the port, with an AND3 and a second OR2 in
 every top spare group (`runs/base_change_halt.rst`). The bank's RTL is
-unchanged; the top has not yet been built from a clean checkout with it.
+unchanged. The top was built with it from a clean checkout in clean-4,
+up to the post-route repair.
 
 ## Using the repository
 
@@ -95,6 +109,8 @@ It ends with a count of passed and failed steps. Other targets:
 | `make bank-place`, `bank-route`, `bank-final`, `bank-views` | `apc_bank` from ORFS synthesis through our own stages to GDS and its views for the top |
 | `make top-place`, `top-route-global`, `top-route`, `top-repair`, `top-final` | `apc_top` with the bank as a macro, through the post-route repair stage to GDS |
 | `make function` | the function checks of both levels |
+| `make top-eco` | the B stepping's change 2 on the routed top: spares reconnected, touched nets routed again, GDS, SPEF, spare count and changed-path timing |
+| `make -f Makefile -f eco/tb/b.mk function-b mutants-b` | the bench and the mutants of the changed lines on variant b |
 | `make check-floorplan`, `check-book-selects`, `check-reset-xcheck` | own checks on the placed bank and the RTL |
 | `make check-floorplan-final`, `check-reset-xcheck-netlist` | the floorplan and target checks on both routed levels, and the four-state reset check on their netlists |
 | `make check-scan-shift`, `check-flat-timing` | scan shift through every chain and flat timing, on the levels' databases |
