@@ -81,7 +81,8 @@ violations, 2 setup and 10 hold endpoints, and inserted 15 cells (one
 buffer for the slews, one Vt swap, 14 hold buffers). It destroyed the wires
 of the 29 nets they touch and routed them again. The router then reworked
 the whole die instead of the 29 nets: its first pass took 29 minutes and
-ended with 842 violations, and the second stood at 833 after 18 minutes.
+ended with 842 violations, and the second stood at 833 at 70% after 18
+minutes, when the run was stopped.
 Such a route does not converge in the time the session had left, so the
 top's sign-off was not run.
 
@@ -90,6 +91,9 @@ the repair should route only the touched nets with every other net's wiring
 kept, as the B stepping's ECO route does, and the hold margin at the clock
 tree and global route should grow to the 19 ps gap seen here, so that the
 repair has less to do.
+
+``runs/signoff.csv`` is kept as it stood. The bank's figures of clean-4
+equal it, and the top's failed run recorded only its function figures.
 
 What was not run
 ----------------
