@@ -204,3 +204,18 @@ forced each one.
      - minor
      - The interface allows it and requires the write to be served first.
      - ``+test=axi``, ``+test=cfg_reset``
+   * - L4
+     - In the base of clean-4, each port's credit request read the disabled
+       reject, so the halt's OR2 of change 2 would also sit on the stall
+       path from the enable register into the port's stage 2 and skid clock
+       gates. At global route that path kept 36.9 ps in port 3, and the
+       change took it to -27.8 ps. The reserve check did not time it.
+     - serious
+     - The credit request reads the enable bit itself, so the halt gates
+       stay off the stall path. A halted order then waits for a bank credit
+       like an accepted one, which the interface allows. The reserve check
+       times every path through the nets that a gate of either change joins,
+       clock gate enables included.
+     - ``make check-reserves`` and its self-test with the stall path put
+       back (``tests/cases/reserves_stall_path_top.tcl``), in the clean run
+       of ``make signoff``

@@ -698,9 +698,14 @@ The B stepping needs slack that the base reserves:
 * 80 ps at SS on the bank's booking select path, for one gate and 25 um of
   wire.
 * 80 ps at SS on each port's local-reject, bank-valid and reason paths, for
-  the halt gates.
+  the halt gates, and on every path through the nets that those gates join:
+  the disabled reject, the stage 2 opcode bits, and in the bridge the
+  control register's write terms and read data bit 1.
 
-A script checks both reserves on the placed and on the routed timing.
+Each port's credit request reads the enable bit itself, not the disabled
+reject, so the halt gates stay off the stall path into the port's clock
+gates. A script checks every reserve on the routed timing, clock gate enable
+paths included.
 
 Power
 -----

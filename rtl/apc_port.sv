@@ -254,7 +254,7 @@ module apc_port
   assign s2_bank = s2_lookup.underlying[6:5];
 
   // Disabled reject and reason bit 0 stay separate nets, so that a new-order halt can be added to them. The
-  // disabled reject comes from the port's own inverter, and every use of the enable bit in the port reads it.
+  // disabled reject comes from the port's own inverter, which every verdict use of the enable bit reads.
   apc_net_inv u_disabled (
     .a (enable),
     .y (disabled_reject)
@@ -264,7 +264,9 @@ module apc_port
   assign reason_bit0 = ~disabled_reject & ~s2_order.malformed & s2_lookup.valid & oversize;
 
   // An oversize event waits for a credit like an accepted one, which keeps the product off the stall path.
-  assign wants_bank = ~disabled_reject & s2_lookup.valid & ~s2_order.malformed;
+  // The credit request reads the enable bit itself rather than the disabled reject, so that a gate added to
+  // the reject stays off the stall path into the stage 2 and skid clock gates.
+  assign wants_bank = enable & s2_lookup.valid & ~s2_order.malformed;
   assign s3_hold = reject_valid & ~reject_grant;
   assign s2_go = s2_valid & ~s3_hold & (~wants_bank | credit_ok[s2_bank]);
   assign s2_free = ~s2_valid | s2_go;

@@ -17,7 +17,10 @@
 #   u_check.select_{new,old}_{buy,sell} of apc_bank, which the clamp drives low;
 # - change 2, top: in each of the 8 ports, the local-reject (reject_valid),
 #   bank-valid (rq_valid) and reason (reject_reason) paths into the route
-#   register, which gain the halt term.
+#   register, which gain the halt term, and every path through the nets that
+#   the change's gates join: the disabled reject (to any endpoint, clock gate
+#   enables included) and the stage 2 opcode bits; in the bridge, the control
+#   register's write terms and read data bit 1.
 # The check reads the routed database with its extracted parasitics at the
 # slow corner only, one corner a session as the flows' views do, and prints one
 # line a path group:
@@ -278,8 +281,46 @@ if {$level eq "apc_bank"} {
 } else {
   # Change 2: in each port, every D pin of the route register's group must
   # have a timed setup path, and the group's worst path is judged.
+  # Every path through a net that a gate of the change joins, to any endpoint.
+  proc judge_through {name nets} {
+    if {[llength $nets] == 0} {
+      judge $name "" "net not found"
+      return
+    }
+    set paths [find_timing_paths -through $nets -path_delay max -sort_by_slack]
+    set slack [worst_slack $paths]
+    if {$slack eq ""} {
+      judge $name "" "no timed path through [get_full_name [lindex $nets 0]]"
+      return
+    }
+    set start [get_full_name [get_property [lindex $paths 0] startpoint]]
+    set end [get_full_name [get_property [lindex $paths 0] endpoint]]
+    set bare [bare_on [lindex $paths 0]]
+    if {[llength $bare]} {
+      judge $name "" "worst path through [get_full_name [lindex $nets 0]] has drivers without parasitics: $bare"
+      return
+    }
+    judge $name $slack "from $start to $end"
+    global worst
+    lappend worst [list $slack $name $start {} $end]
+  }
+
   set groups {local-reject reject_valid 1 bank-valid rq_valid 4 reason reject_reason 3}
   for {set port 0} {$port < 8} {incr port} {
+    # The halt's OR2 takes over every load of the disabled reject, and its AND3
+    # loads the opcode register's outputs.
+    judge_through "port$port/disabled-net" [get_nets -quiet "g_port\[$port\].u_port.disabled_reject"]
+    set opcode {}
+    foreach bit {21 22} {
+      lappend opcode {*}[get_pins -quiet -of_objects [get_cells -quiet "g_port\[$port\].u_port.s2_order\[$bit\]*"] \
+        -filter "direction == output"]
+    }
+    if {[llength $opcode] != 2} {
+      judge "port$port/opcode" "" "[llength $opcode] opcode register outputs, 2 expected"
+    } else {
+      judge_through "port$port/opcode" $opcode
+    }
+
     foreach {path register count} $groups {
       set name "port$port/$path"
       set pattern "g_port\[$port\].u_port.${register}*"
@@ -317,6 +358,49 @@ if {$level eq "apc_bank"} {
       set start [get_full_name [get_property [lindex $paths 0] startpoint]]
       judge $name $slack "from $start to [lindex $ends 0], worst of $count D pins"
       lappend worst [list $slack $name $start {} [lindex $ends 0]]
+    }
+  }
+
+  # The halt register's write terms load the enable register's write select,
+  # core reset term and data bit 1, and bit 1 of the read data gains an OR2 in
+  # front of its register.
+  set enable_flop [get_cells -quiet {u_bridge.enable$*}]
+  set enable_d [get_pins -quiet -of_objects $enable_flop -filter "name == D"]
+  set write_nets {}
+  if {[llength $enable_d] == 1} {
+    set own [get_nets -of_objects [get_pins -of_objects $enable_flop -filter "direction == output"]]
+    set next_state [get_pins -of_objects [get_nets -of_objects $enable_d] -filter "direction == output"]
+    # Hold buffers in front of the register are passed over.
+    while {[llength $next_state] == 1 &&
+           [regexp {^(BUF|HB)} [get_property [get_lib_cells -of_objects [get_cells -of_objects $next_state]] name]]} {
+      set input [get_pins -of_objects [get_cells -of_objects $next_state] -filter "direction == input"]
+      set next_state [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    }
+    foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $next_state] -filter "direction == input"] {
+      set net [get_nets -of_objects $pin]
+      if {[get_full_name $net] ni [lmap item $own {get_full_name $item}]} {
+        lappend write_nets $net
+      }
+    }
+  }
+  lappend write_nets {*}[get_nets -quiet {cf_wdata[1]}]
+  if {[llength $write_nets] < 3} {
+    judge "bridge/control-write" "" "enable register or its write terms not found"
+  } else {
+    judge_through "bridge/control-write" $write_nets
+  }
+  set read_d [get_pins -quiet -of_objects [get_cells -quiet {u_bridge.core_read_data[1]$*}] -filter "name == D"]
+  if {[llength $read_d] != 1} {
+    judge "bridge/read-data-1" "" "[llength $read_d] read data bit 1 registers, 1 expected"
+  } else {
+    set paths [find_timing_paths -to $read_d -path_delay max -sort_by_slack]
+    set slack [worst_slack $paths]
+    if {$slack eq ""} {
+      judge "bridge/read-data-1" "" "no timed path to [get_full_name $read_d]"
+    } else {
+      set start [get_full_name [get_property [lindex $paths 0] startpoint]]
+      judge "bridge/read-data-1" $slack "from $start to [get_full_name $read_d]"
+      lappend worst [list $slack "bridge/read-data-1" $start {} [get_full_name $read_d]]
     }
   }
 }

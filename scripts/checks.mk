@@ -54,10 +54,12 @@ check-flat-timing-selftest:
 # B STEPPING RESERVES
 # Setup slack at SS on the routed databases with their extracted parasitics,
 # against the 80 ps that the B stepping's two changes need: the paths through
-# the bank's four booking selects, and in each of the top's 8 ports the
-# local-reject, bank-valid and reason paths into the route register. A select
-# net, register group or timed path that is not found fails. Both levels run
-# even when the first fails.
+# the bank's four booking selects; in each of the top's 8 ports the
+# local-reject, bank-valid and reason paths into the route register and every
+# path through the disabled reject and the stage 2 opcode bits, clock gate
+# enables included; and the bridge's control write terms and read data bit 1.
+# A select net, register group or timed path that is not found fails. Both
+# levels run even when the first fails.
 RESERVES_BANK_DB ?= build/flow/apc_bank/6_final.odb
 RESERVES_BANK_SPEF ?= build/flow/apc_bank/6_final.spef
 RESERVES_TOP_DB ?= build/flow/apc_top/6_final.odb
@@ -78,9 +80,11 @@ check-reserves:
 	exit $$status
 
 # The check must fail on a bank whose select u_check.select_new_buy has 250 ps
-# more wire delay and whose select u_check.select_old_buy is not found, and on a
+# more wire delay and whose select u_check.select_old_buy is not found, on a
 # top whose port 3 reason nets have 500 ps more and whose port 5 local-reject
-# register is not found, and still pass the groups left as they are.
+# register is not found, and on a top whose port 2 credit request reads the
+# disabled reject with 400 ps more, so that the stall path into a clock gate
+# fails. The groups left as they are must still pass.
 check-reserves-selftest:
 	mkdir -p $(CHECKS_DIR)
 	! CHECK_CHANGE=tests/cases/reserves_slow_select_bank.tcl \
@@ -97,6 +101,14 @@ check-reserves-selftest:
 	  | tee $(CHECKS_DIR)/reserves_selftest_apc_top.log
 	grep -Eq "^reserve: apc_top port3/reason -?[0-9.]+ ps FAIL " $(CHECKS_DIR)/reserves_selftest_apc_top.log
 	grep -q "^reserve: apc_top port5/local-reject none ps FAIL 0 registers" $(CHECKS_DIR)/reserves_selftest_apc_top.log
-	test $$(grep -Ec "^reserve: apc_top port[0-7]/[a-z-]+ [0-9.]+ ps PASS " \
-	  $(CHECKS_DIR)/reserves_selftest_apc_top.log) -eq 22
-	grep -q "^RESERVES FAIL 2$$" $(CHECKS_DIR)/reserves_selftest_apc_top.log
+	test $$(grep -Ec "^reserve: apc_top (port[0-7]|bridge)/[a-z0-9-]+ [0-9.]+ ps PASS " \
+	  $(CHECKS_DIR)/reserves_selftest_apc_top.log) -eq 39
+	grep -q "^RESERVES FAIL 3$$" $(CHECKS_DIR)/reserves_selftest_apc_top.log
+	! CHECK_CHANGE=tests/cases/reserves_stall_path_top.tcl \
+	  $(call RESERVES,apc_top,$(RESERVES_TOP_DB),$(RESERVES_TOP_SPEF),$(TOP_VARS)) \
+	  | tee $(CHECKS_DIR)/reserves_selftest_stall_apc_top.log
+	grep -Eq "^reserve: apc_top port2/disabled-net -?[0-9.]+ ps FAIL from .* to g_port\[2\]\.u_port\.[^ ]+$$" \
+	  $(CHECKS_DIR)/reserves_selftest_stall_apc_top.log
+	test $$(grep -Ec "^reserve: apc_top (port[0-7]|bridge)/[a-z0-9-]+ [0-9.]+ ps PASS " \
+	  $(CHECKS_DIR)/reserves_selftest_stall_apc_top.log) -eq 41
+	grep -q "^RESERVES FAIL 1$$" $(CHECKS_DIR)/reserves_selftest_stall_apc_top.log

@@ -52,7 +52,7 @@
    assign s2_bank = s2_lookup.underlying[6:5];
  
 -  // Disabled reject and reason bit 0 stay separate nets, so that a new-order halt can be added to them. The
--  // disabled reject comes from the port's own inverter, and every use of the enable bit in the port reads it.
+-  // disabled reject comes from the port's own inverter, which every verdict use of the enable bit reads.
 +  // A halted new order is rejected as disabled, and reason bit 0 turns that code into the halted one. The
 +  // port's own inverter of the enable bit stays; the halt joins its output.
    apc_net_inv u_disabled (
@@ -68,7 +68,7 @@
 +  assign reason_bit0 = halted | (~disabled_reject & ~s2_order.malformed & s2_lookup.valid & oversize);
  
    // An oversize event waits for a credit like an accepted one, which keeps the product off the stall path.
-   assign wants_bank = ~disabled_reject & s2_lookup.valid & ~s2_order.malformed;
+   // The credit request reads the enable bit itself rather than the disabled reject, so that a gate added to
 --- a/rtl/apc_top.sv
 +++ b/rtl/apc_top.sv
 @@ -60,6 +60,7 @@

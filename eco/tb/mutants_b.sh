@@ -31,12 +31,12 @@ mutants=(
   "apc_port.sv ::: assign halted = halt & (s2_order.opcode == OP_NEW); ::: assign halted = halt & (s2_order.opcode != OP_FILL); ::: cancels halted too"
   "apc_port.sv ::: assign disabled_reject = disabled | halted; ::: assign disabled_reject = disabled; ::: halt does not reject"
   "apc_port.sv ::: assign reason_bit0 = halted | ( ::: assign reason_bit0 = ( ::: halted order given the disabled code"
-  "apc_port.sv ::: assign wants_bank = ~disabled_reject & s2_lookup.valid & ~s2_order.malformed; ::: assign wants_bank = enable & s2_lookup.valid & ~s2_order.malformed; ::: halted order waits for a bank credit"
+  "apc_port.sv ::: assign wants_bank = enable & s2_lookup.valid & ~s2_order.malformed; ::: assign wants_bank = ~disabled_reject & s2_lookup.valid & ~s2_order.malformed; ::: halted order skips the bank credit wait"
 )
 
 # A survivor listed here, with its reason, is reported and does not fail the script.
 declare -A known_survivors=(
-  ["halted order waits for a bank credit"]="the verdict is the same, and the order only waits while its venue's earlier events hold every credit of that bank, which the interface's port reject latency rule allows"
+  ["halted order skips the bank credit wait"]="the verdict is the same, and the order differs only in not waiting while its venue's earlier events hold every credit of that bank, which the interface's port reject latency rule allows either way"
 )
 
 # Runs in the order tried; a mutant is killed by the first run that fails or hangs.
