@@ -8,6 +8,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/layer_compare.mk
 include eco/apc_top/eco.mk
+include eco/apc_bank/eco.mk
 
 SIGNOFF_CORES ?= 4
 
@@ -43,10 +44,14 @@ CHECK_BANK = CHECK_LEVEL=apc_bank CHECK_DB=$(BANK_DIR)/$(1) CHECK_FLOORPLAN_DB=$
 check-floorplan: $(BANK_DIR)/3_place_global.odb
 	$(call CHECK_BANK,3_place_global.odb)
 
-# Both levels as routed, each against its own floorplan database.
+# Both levels as routed, each against its own floorplan database. The B
+# stepping's databases are given as FINAL_BANK_DB and FINAL_TOP_DB.
+FINAL_BANK_DB ?= $(BANK_DIR)/6_final.odb
+FINAL_TOP_DB ?= $(TOP_DIR)/6_final.odb
 check-floorplan-final:
-	$(call CHECK_BANK,6_final.odb)
-	CHECK_LEVEL=apc_top CHECK_DB=$(TOP_DIR)/6_final.odb CHECK_FLOORPLAN_DB=$(TOP_DIR)/2_floorplan.odb \
+	CHECK_LEVEL=apc_bank CHECK_DB=$(FINAL_BANK_DB) CHECK_FLOORPLAN_DB=$(BANK_DIR)/2_floorplan.odb \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+	CHECK_LEVEL=apc_top CHECK_DB=$(FINAL_TOP_DB) CHECK_FLOORPLAN_DB=$(TOP_DIR)/2_floorplan.odb \
 	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
 # The check must fail on a deliberately broken floorplan.

@@ -221,8 +221,10 @@ In functional operation ``scan_en`` and ``test_mode`` must be 0.
 Hand-off views
 --------------
 
-``make views`` builds the views of both revisions from their signed-off
-databases. They land in ``build/views/base/`` and ``build/views/b/``.
+``make handoff HANDOFF_REVISIONS="base b"`` builds the views of both
+revisions from their signed-off databases, and ``make signoff`` ends with
+it. They land in ``build/handoff/base/`` and ``build/handoff/b/``, one folder
+for each level.
 
 .. list-table::
    :header-rows: 1
@@ -230,21 +232,22 @@ databases. They land in ``build/views/base/`` and ``build/views/b/``.
    * - View
      - Content
    * - GDS
-     - ``apc_top`` with the banks merged
+     - ``apc_top`` with the banks merged, and ``apc_bank`` alone
    * - LEF
-     - outline, pins, keep-out and obstructions of ``apc_top``
+     - outline, pins, keep-out and obstructions of each level
    * - Liberty
-     - one timing model of ``apc_top`` for each corner (SS, TT, FF)
+     - one timing model of each level for each corner (SS, TT, FF)
    * - netlist
      - the routed netlists of ``apc_top`` and ``apc_bank``
    * - SPEF
      - the parasitics of both levels for each corner
    * - SDC
-     - the constraints of ``apc_top`` for ``func`` and ``shift``
+     - the constraints of each level for ``func`` and ``shift`` at each
+       corner, standing alone, with clock latencies as numbers
 
 With them come the sign-off reports of both revisions, the pin order of each
-level, the spare-cell map and a note of which spares the B stepping used
-and which remain.
+level, the spare-cell map of each level and the respin note, which lists the
+spares that the B stepping used and those that remain.
 
 Note these limits of the views:
 
@@ -277,8 +280,10 @@ B stepping
 
 The B stepping changes metal and via layers only. The outline, pins, power
 pins, keep-out and every base layer stay as they are, and a layer-by-layer
-comparison of the two GDS files confirms it. The netlist, SPEF and Liberty
-change with the new connections.
+comparison of the two GDS files confirms it at both levels. The netlist,
+SPEF and Liberty change with the new connections. Change 1 is made once in
+the bank's layout and appears in all four instances, change 2 is made in the
+top.
 
 What changes at the ports and registers:
 
@@ -291,10 +296,29 @@ What changes at the ports and registers:
    * - open-quantity clamp
      - a cancel or fill larger than the open quantity of its side is
        rejected with code 4
-     - it is accepted and the open quantity is clamped at zero, so code 4 is
-       no longer given
+     - it is accepted, a fill books its position change, and the open
+       quantity is clamped at zero, so code 4 is no longer given
    * - new-order halt
-     - control bit 1 reads 0 and code 13 is never given
-     - control bit 1 is a read/write halt bit (reset 0). While it is 1 every
-       new order is rejected with code 13, ahead of every other port reason,
-       and cancels and fills pass as before
+     - control bit 1 reads 0, writes to it are ignored, and code 13 is
+       never given
+     - control bit 1 is a read/write halt bit, reset to 0 by ``rst_core_n``
+       and kept through a ``rst_cfg_n`` reset alone. While it is 1 every new
+       order is rejected with code 13, ahead of every other port reason,
+       disabled included, and cancels and fills pass as before
+
+Code 13 is the disabled code 12 with bit 0 set, and like every port reject
+it reports bank 0 and is counted by no bank. A halted order waits for a bank
+credit like an accepted one, so its verdict takes the same time as a port
+reject behind a held bank, within the latency bounds of the Aldan-APC
+interface.
+
+For the chip, revision B differs only in these points:
+
+* The block's Liberty, netlists and SPEF are those of revision B. Chip
+  timing must be rerun with them, since the changed nets change some
+  arrival times inside the block.
+* Software that uses the halt sets control bit 1 and reads it back, and
+  must write bit 1 as 0 on the base, where it reads 0. Software must no
+  longer expect code 4 for an oversized cancel or fill.
+* Clocks, resets, port budgets, power pins, the IR budget and the fuse
+  keep-out are unchanged.

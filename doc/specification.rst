@@ -707,6 +707,64 @@ reject, so the halt gates stay off the stall path into the port's clock
 gates. A script checks every reserve on the routed timing, clock gate enable
 paths included.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+The clock tree and global route stages repair timing on estimated wires, and
+sign-off times the extracted ones. We set each hold margin from the spread
+between the two, measured endpoint by endpoint on the routed databases of the
+clean-4 build (run rc-correlation), one corner a session:
+
+* the margin is the 99th percentile of the estimate's slack minus the
+  extracted slack over the 300 worst hold endpoints at FF, rounded up,
+* the bank adds 6 ps, because hold inside the bank reads 4 to 6 ps worse in
+  flat timing with the top than in the bank alone,
+* at the top only paths between two top registers count. Paths to and from
+  the banks follow the balance between the bank clock feeds and the register
+  tree, which no margin at these stages covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Spread, 99th percentile
+     - Hold margin
+     - Setup margin
+   * - clock tree (placement estimate)
+     - ``apc_bank``
+     - 8.2 ps
+     - 9 + 6 = 15 ps
+     - 80 ps
+   * - global route
+     - ``apc_bank``
+     - 5.3 ps
+     - 6 + 6 = 12 ps
+     - 80 ps
+   * - clock tree (placement estimate)
+     - ``apc_top``
+     - 13.8 ps
+     - 14 ps
+     - 10 ps
+   * - global route
+     - ``apc_top``
+     - 17.5 ps
+     - 18 ps
+     - 10 ps
+
+The bank's setup margin is the B stepping's reserve. Both levels keep the
+platform's layer values. Fitted to the bank's extraction, they would move
+the bank's global route estimate of setup at SS from pessimistic (mean
+-32.8 ps) to optimistic by up to 28.5 ps (99th percentile), so a booking
+select path left at 80 ps on the estimate could read about 52 ps extracted,
+under the reserve. At the top no layer value fits both the M5 signals
+(0.19 fF/um extracted) and the M5 clock trunks (0.10 to 0.14 fF/um). The
+top's own setup paths read worse on the global route estimate than
+extracted, and up to 7.3 ps better on the placement estimate, so 10 ps
+serves both stages. Paths between the top and the banks are left to the
+post-route repair until the bank clock feeds are fitted on extracted
+arrivals.
+
 Power
 -----
 

@@ -143,12 +143,13 @@ report_worst_slack -min -digits 1
 
 # TIMING REPAIR
 # Setup keeps the 80 ps that the B stepping's clamp needs on the booking select
-# path. Hold gets 8 ps of margin, because hold inside the bank reads 4 to 6 ps
-# worse in flat timing with the top than in the bank alone. Scan inputs, port
-# inputs at their zero minimum delay and the memory inputs take several
-# thousand hold buffers, more than the default cap of 20% of the instances.
+# path. The hold margin of 15 ps is derived in the specification's timing
+# budgets from the spread of the placement estimate against extraction. Scan
+# inputs, port inputs at their zero minimum delay and the memory inputs take
+# several thousand hold buffers, more than the default cap of 20% of the
+# instances.
 repair_timing -setup -setup_margin 80 -repair_tns 100
-repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 global_connect
 
 # DETAILED PLACEMENT

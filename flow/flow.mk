@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES := 8
+# The bank's flow runs alone on the machine, ahead of the top's.
+NUM_CORES := 12
 FLOW_BUILD := build/flow
 include flow/stamps.mk
 

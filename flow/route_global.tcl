@@ -11,9 +11,9 @@ pin_access
 global_route -congestion_iterations 30 -congestion_report_file $stage_dir/reports/congestion.rpt -verbose
 
 # REPAIR ON ROUTED PARASITICS
-# Hold is repaired again on the routed wires with 12 ps of margin, because
-# short paths read up to 7 ps faster after extraction than on the global route
-# estimate. The bank then keeps about 5 ps for the flat timing with the top.
+# Hold is repaired again on the routed wires with 12 ps of margin, derived in
+# the specification's timing budgets from the spread of this estimate against
+# extraction and the flat timing with the top.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 80 -repair_tns 100

@@ -6,8 +6,9 @@
 # The B stepping's are given as, for example:
 #   make handoff HANDOFF_REVISIONS="base b"
 # with HANDOFF_b_apc_bank_DB, _SPEF, _GDS and HANDOFF_b_apc_top_DB, _SPEF, _GDS (defaults under build/eco/).
-# The top of each revision reads the bank's Liberty views from HANDOFF_REVISION_BANK_VIEWS, by default the bank
-# flow's views, as the top's flow and its sign-off configurations do.
+# The top of each revision reads the bank's Liberty views from HANDOFF_REVISION_BANK_VIEWS, by default that
+# revision's bank views (the bank flow's for the base, the bank ECO stage's for B), as the sign-off
+# configurations do.
 HANDOFF_REVISIONS ?= base
 HANDOFF_LEVELS := apc_bank apc_top
 HANDOFF_DIR ?= build/handoff
@@ -32,7 +33,7 @@ HANDOFF_b_apc_top_GDS ?= build/eco/apc_top/6_final.gds
 HANDOFF_apc_bank_VARS ?= build/flow/orfs/objects/asap7/apc_bank/base/vars.tcl
 HANDOFF_apc_top_VARS ?= build/flow/orfs/objects/asap7/apc_top/base/vars.tcl
 HANDOFF_base_BANK_VIEWS ?= build/flow/apc_bank/views
-HANDOFF_b_BANK_VIEWS ?= build/flow/apc_bank/views
+HANDOFF_b_BANK_VIEWS ?= build/eco/apc_bank/views
 
 .PHONY: handoff
 

@@ -1,49 +1,217 @@
 #!/usr/bin/env bash
-# Builds both levels to GDS, runs the sign-off command on each and the own checks on the final databases.
+# Builds both levels to GDS with the B stepping's ECOs, runs the sign-off command on the base and on
+# revision B of each level, and the own checks on all four databases.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff_steps
-passed=0
-failed=0
+steps=build/signoff_steps
+mkdir -p "$steps"
+commit=$(git rev-parse HEAD 2>/dev/null || echo unknown)
+echo "make signoff at $commit, $(date -u +%FT%TZ)" | tee -a "$steps/times.txt"
 
+# STEPS
+# Each step logs to build/signoff_steps/NAME.log and leaves NAME.result (pass
+# or FAIL) and a line in times.txt with its start, end and minutes. A step that
+# reads a result that failed is not started.
 step() {
   local name=$1
   shift
-  if "$@" >"build/signoff_steps/$name.log" 2>&1; then
-    echo "pass $name"
-    passed=$((passed + 1))
+  local start=$SECONDS
+  local stamp
+  stamp=$(date -u +%H:%M:%S)
+  if "$@" >"$steps/$name.log" 2>&1; then
+    echo pass >"$steps/$name.result"
   else
-    echo "FAIL $name (last lines of build/signoff_steps/$name.log follow)"
-    tail -n 25 "build/signoff_steps/$name.log"
-    failed=$((failed + 1))
+    echo FAIL >"$steps/$name.result"
+  fi
+  printf '%-26s %s %s %6.1f min %s\n' "$name" "$stamp" "$(date -u +%H:%M:%S)" \
+    "$(echo "($SECONDS - $start) / 60" | bc -l)" "$(cat "$steps/$name.result")" | tee -a "$steps/times.txt"
+}
+
+passed() {
+  local name
+  for name in "$@"; do
+    [[ $(cat "$steps/$name.result" 2>/dev/null) == pass ]] || return 1
+  done
+}
+
+skip() {
+  echo "FAIL (not run: $2 failed)" >"$steps/$1.result"
+  printf '%-26s not run, %s failed\n' "$1" "$2" | tee -a "$steps/times.txt"
+}
+
+# SIGN-OFF RUNS
+# Only SIGNOFF PASS passes. A run that passed for this commit on the same
+# databases is kept when a stopped make signoff is started again.
+signoff_key() {
+  echo "$commit $(cat "$@" | md5sum | cut -d' ' -f1)"
+}
+
+run_signoff() {
+  local root=$1 config=$2 variant=$3 jobs=$4
+  shift 4
+  local key
+  key=$(signoff_key "$@")
+  if [[ -f $steps/signoff_$variant.key && $(cat "$steps/signoff_$variant.key") == "$key" ]]; then
+    echo "SIGNOFF PASS kept from an earlier run of $commit on the same databases"
+    return 0
+  fi
+  rm -f "$steps/signoff_$variant.key"
+  (cd "$root" && signoff run "$config" -D variant="${variant##*_}" -j "$jobs" --record) | tee "$steps/signoff_$variant.out"
+  if tail -n 1 "$steps/signoff_$variant.out" | grep -q "^SIGNOFF PASS "; then
+    echo "$key" >"$steps/signoff_$variant.key"
+    return 0
+  fi
+  return 1
+}
+
+# VARIANT-B TREE
+# The sign-off command runs revision B from a copy with the eco/ patches
+# applied, so that its RTL and bench checks see revision B. The copy reads and
+# writes the same build folder, and records into its own runs/signoff.csv,
+# whose B rows are merged back at the end.
+variant_tree() {
+  make -f Makefile -f eco/tb/b.mk variant-b-tree || return 1
+  cp -r runs build/variant_b/ || return 1
+  ln -sfn "$(realpath build)" build/variant_b/build
+}
+
+bank_base=(build/flow/apc_bank/6_final.odb build/flow/apc_bank/6_final.gds build/flow/apc_bank/6_final.spef)
+top_base=(build/flow/apc_top/6_final.odb build/flow/apc_top/6_final.gds build/flow/apc_top/6_final.spef)
+bank_b=(build/eco/apc_bank/6_final.odb build/eco/apc_bank/6_final.gds build/eco/apc_bank/6_final.spef)
+top_b=(build/eco/apc_top/6_final.odb build/eco/apc_top/6_final.gds build/eco/apc_top/6_final.spef)
+
+# BANK
+# The top reads the bank's views and GDS, so the bank comes first, alone.
+step bank_flow make bank-views bank-picture
+
+# BANK SIGN-OFF AND B STEPPING, BESIDE THE TOP'S FLOW
+# Four threads go to the bank's track and eleven to the top's flow.
+bank_track() {
+  if passed bank_flow; then
+    step signoff_apc_bank run_signoff . signoff/apc_bank.toml apc_bank_base 4 "${bank_base[@]}"
+    step bank_eco make bank-eco
+  else
+    skip signoff_apc_bank bank_flow
+    skip bank_eco bank_flow
+  fi
+  if passed bank_eco; then
+    step variant_b_tree variant_tree
+  else
+    skip variant_b_tree bank_eco
+  fi
+  if passed variant_b_tree; then
+    step signoff_apc_bank_b run_signoff build/variant_b signoff/apc_bank.toml apc_bank_b 4 "${bank_b[@]}"
+  else
+    skip signoff_apc_bank_b variant_b_tree
   fi
 }
 
-# LAYOUT
-# The top reads the bank's views and GDS, so the bank comes first. The bank's
-# sign-off run goes on beside the top's flow. Both sign-off runs record their
-# figures in runs/signoff.csv.
-step bank_flow make bank-views bank-picture
-( step signoff_apc_bank signoff run signoff/apc_bank.toml -j 6 --record >build/signoff_steps/bank_signoff.out ) &
-step top_flow make top-final top-picture-routed
+top_track() {
+  if passed bank_flow; then
+    step top_flow make top-final top-picture-routed
+  else
+    skip top_flow bank_flow
+  fi
+}
+
+bank_track &
+top_track &
 wait
-cat build/signoff_steps/bank_signoff.out
-if grep -q '^pass' build/signoff_steps/bank_signoff.out; then
-  passed=$((passed + 1))
+
+# TOP SIGN-OFF AND B STEPPING
+# The base's sign-off runs on eight threads beside the top's ECO and the own
+# checks of the base on four, then revision B's sign-off on eight beside the
+# own checks of revision B.
+base_checks() {
+  local final=(CHECK_BANK_DB=build/flow/apc_bank/6_final.odb CHECK_TOP_DB=build/flow/apc_top/6_final.odb)
+  step check_floorplan make check-floorplan-final
+  step check_book_selects make check-book-selects CHECK_SELECTS_DB=6_final.odb
+  step scan_shift make check-scan-shift "${final[@]}"
+  step flat_timing make check-flat-timing FLAT_SPEF=required "${final[@]}"
+  step reset_xcheck_netlist make check-reset-xcheck-netlist
+  step reserves make check-reserves
+  step reserves_selftest make check-reserves-selftest
+  step layer_compare_selftest make layer-compare-selftest
+}
+
+b_checks() {
+  local final=(CHECK_BANK_DB=build/eco/apc_bank/6_final.odb CHECK_TOP_DB=build/eco/apc_top/6_final.odb)
+  step b_check_floorplan make check-floorplan-final FINAL_BANK_DB=build/eco/apc_bank/6_final.odb \
+    FINAL_TOP_DB=build/eco/apc_top/6_final.odb
+  step b_check_book_selects env CHECK_DB=build/eco/apc_bank/6_final.odb \
+    openroad -exit -no_init -threads 1 scripts/check_book_selects.tcl
+  step b_scan_shift python3 scripts/scan_shift.py --bank-db build/eco/apc_bank/6_final.odb \
+    --top-db build/eco/apc_top/6_final.odb --threads 3 --out build/checks/scan_shift_b
+  step b_flat_timing env FLAT_BANK_DB=build/eco/apc_bank/6_final.odb FLAT_TOP_DB=build/eco/apc_top/6_final.odb \
+    FLAT_SPEF=required FLAT_BANK_SPEF=build/eco/apc_bank/6_final.spef FLAT_TOP_SPEF=build/eco/apc_top/6_final.spef \
+    FLAT_JOBS=3 FLAT_OUT=build/checks/flat_timing_b bash scripts/flat_timing.sh
+  step b_reset_xcheck_netlist env XCHECK_BANK_DB=build/eco/apc_bank/6_final.odb \
+    XCHECK_TOP_DB=build/eco/apc_top/6_final.odb bash scripts/reset_xcheck.sh netlist
+  step eco_selftests make bank-eco-count-selftest bank-eco-timing-selftest top-eco-count-selftest \
+    top-eco-timing-selftest
+  step layer_compare_apc_top make layer-compare LAYER_TOP=apc_top LAYER_BASE_GDS=build/flow/apc_top/6_final.gds \
+    LAYER_B_GDS=build/eco/apc_top/6_final.gds
+  # Revision B spends the reserves that the base keeps, so this reading is
+  # listed with the steps but not counted.
+  step b_reserves_reading make check-reserves RESERVES_BANK_DB=build/eco/apc_bank/6_final.odb \
+    RESERVES_BANK_SPEF=build/eco/apc_bank/6_final.spef RESERVES_TOP_DB=build/eco/apc_top/6_final.odb \
+    RESERVES_TOP_SPEF=build/eco/apc_top/6_final.spef RESERVES_BANK_LIB=build/eco/apc_bank/views/apc_bank_slow.lib
+}
+
+top_signoff_track() {
+  step signoff_apc_top run_signoff . signoff/apc_top.toml apc_top_base 8 "${top_base[@]}"
+}
+
+top_b_track() {
+  if passed bank_eco; then
+    step top_eco make top-eco
+  else
+    skip top_eco bank_eco
+  fi
+  base_checks
+}
+
+if passed top_flow; then
+  top_signoff_track &
+  top_b_track &
+  wait
+  if passed top_eco variant_b_tree; then
+    step signoff_apc_top_b run_signoff build/variant_b signoff/apc_top.toml apc_top_b 8 "${top_b[@]}" &
+    b_checks &
+    wait
+    step handoff make handoff HANDOFF_REVISIONS="base b"
+  else
+    skip signoff_apc_top_b top_eco
+  fi
 else
-  failed=$((failed + 1))
+  skip signoff_apc_top top_flow
+  skip top_eco top_flow
 fi
-step signoff_apc_top signoff run signoff/apc_top.toml -j 12 --record
 
-# OWN CHECKS
-final_databases=(CHECK_BANK_DB=build/flow/apc_bank/6_final.odb CHECK_TOP_DB=build/flow/apc_top/6_final.odb)
-step check_floorplan make check-floorplan-final
-step check_book_selects make check-book-selects CHECK_SELECTS_DB=6_final.odb
-step scan_shift make check-scan-shift "${final_databases[@]}"
-step flat_timing make check-flat-timing FLAT_SPEF=required "${final_databases[@]}"
-step reset_xcheck_netlist make check-reset-xcheck-netlist
-step reserves make check-reserves
-step reserves_selftest make check-reserves-selftest
+# RECORD
+# The base rows come from this tree's runs/signoff.csv, the B rows from the
+# variant-b tree's.
+if [[ -f build/variant_b/runs/signoff.csv ]]; then
+  python3 - <<'EOF'
+import csv
+rows = [r for r in csv.reader(open("runs/signoff.csv")) if not r[0].endswith("-b")]
+rows += [r for r in csv.reader(open("build/variant_b/runs/signoff.csv")) if r[0].endswith("-b")]
+header, body = rows[0], sorted(rows[1:])
+with open("build/signoff_steps/signoff.csv", "w", newline="") as out:
+    csv.writer(out, lineterminator="\n").writerows([header] + body)
+EOF
+fi
 
-echo "$passed passed, $failed failed"
+# VERDICT
+counted=(bank_flow signoff_apc_bank bank_eco variant_b_tree signoff_apc_bank_b top_flow signoff_apc_top top_eco
+  signoff_apc_top_b check_floorplan check_book_selects scan_shift flat_timing reset_xcheck_netlist reserves
+  reserves_selftest layer_compare_selftest b_check_floorplan b_check_book_selects b_scan_shift b_flat_timing
+  b_reset_xcheck_netlist eco_selftests layer_compare_apc_top handoff)
+failed=0
+for name in "${counted[@]}"; do
+  result=$(cat "$steps/$name.result" 2>/dev/null || echo "FAIL (no result)")
+  [[ $result == pass ]] || { failed=$((failed + 1)); echo "FAIL $name: $result"; }
+done
+echo "b_reserves_reading: $(cat "$steps/b_reserves_reading.result" 2>/dev/null || echo 'not run') (not counted)"
+echo "$((${#counted[@]} - failed)) passed, $failed failed" | tee -a "$steps/times.txt"
 [[ $failed == 0 ]]

@@ -165,14 +165,12 @@ report_worst_slack -min -digits 1
 
 # TIMING REPAIR
 # Setup at SS gets 10 ps of margin over the estimated wires, and hold at FF
-# 15 ps. In top-route-4, with 10 ps at this stage and at global route, the
-# worst hold read +1.6 ps at global route and -5.3 ps on the extracted routed
-# wires, so the estimate ran about 7 ps early, and flat timing across the
-# levels has read 4 to 6 ps worse than each level alone. The port reject
+# 14 ps, both derived in the specification's timing budgets from the spread of
+# the placement estimate against extraction. The port reject
 # paths keep far more than the B stepping's 80 ps, so they need no margin of
 # their own.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+repair_timing -hold -hold_margin 14 -max_buffer_percent 30
 global_connect
 
 # DETAILED PLACEMENT

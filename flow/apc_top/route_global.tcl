@@ -16,7 +16,8 @@ set_global_routing_layer_adjustment M2-M7 0.3
 global_route -congestion_iterations 30 -congestion_report_file $stage_dir/reports/congestion.rpt -verbose
 
 # REPAIR ON ROUTED PARASITICS
-# Hold keeps the 15 ps margin of the clock tree stage (see there). In
+# Hold gets 18 ps of margin, derived in the specification's timing budgets
+# from the spread of this estimate against extraction. In
 # top-route-4 the legalization after the repair took the worst hold from the
 # repair's +10 ps to +1.6 ps, so the repair runs again on the legalized
 # placement, and the worst hold on the final estimate is reported.
@@ -27,7 +28,7 @@ report_worst_slack -min -digits 1
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 foreach pass {1 2} {
-  repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+  repair_timing -hold -hold_margin 18 -max_buffer_percent 30
   global_connect
 
   # LEGALIZATION

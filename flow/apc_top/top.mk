@@ -1,10 +1,10 @@
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 # Runs repeat exactly only at one thread count, so it is pinned: 8 for every
-# stage, and 12 for detailed routing and the post-route repair, which run
-# alone on the machine.
+# stage, and 11 for detailed routing and the post-route repair, which share
+# the machine's 15 cores with the bank's sign-off and B stepping on 4.
 TOP_CORES := 8
-TOP_ROUTE_CORES := 12
+TOP_ROUTE_CORES := 11
 TOP_DIR := build/flow/apc_top
 TOP_WORK := build/flow/orfs
 
