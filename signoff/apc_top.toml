@@ -53,3 +53,14 @@ reason = "verdict bits [31:25] are reserved and zero by the interface"
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "AXI4-Lite byte address bits [1:0] select a byte within the 32-bit register, and every register access is a whole word, so the interface ignores them"
+
+# REJECT COUNTER RANGE
+# Bit 18 of a reject counter is reached only after 2^18 rejects on one account, which takes
+# 262,768 cycles and about 12 s of RTL simulation. The run is left out of gate-level simulation
+# for that time: it is kept off the bench list of the design, which gatesim repeats on every
+# netlist, so only coverage and mutants run it.
+[[extra_bench]]
+top = "apc_tb"
+files = ["tb/apc_ref_model.sv", "tb/apc_scoreboard.sv", "tb/apc_stimulus.sv", "tb/apc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=counter_range"]

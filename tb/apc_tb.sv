@@ -15,6 +15,8 @@ module apc_tb;
   localparam longint WATCHDOG_CYCLES = 30000;
   localparam longint CHECKS_WATCHDOG_CYCLES = 60000;
   localparam int CARRY_REJECTS = 16400;
+  localparam int RANGE_REJECTS = 1 << 18;
+  localparam longint RANGE_WATCHDOG_CYCLES = 300000;
   localparam int SLOT_ACCESSES = 20;
   localparam int FLOOD_UNMAPPED = 210;
   localparam int FLOOD_OVERSIZE = 211;
@@ -1410,6 +1412,60 @@ module apc_tb;
     $display("counter carry: %0d rejects counted in one account of each bank", CARRY_REJECTS);
   endtask
 
+  // REJECT COUNTER RANGE
+  // The same streams as the carry run, but 2^18 - 1 rejects long, so that bits 17 to 0 of one
+  // counter in every bank read as ones. One more reject must carry into bit 18 alone, and a
+  // clear must then zero the counter from there.
+  task automatic test_counter_range();
+    int account[BANKS] = '{6, 3, 9, 12};
+    logic [31:0] entry;
+    latency_bound_check = 1;
+    latency_exact_check = 1;
+    for (int b = 0; b < BANKS; b++) begin
+      entry = make_map(1'b1, 7'(b * LOCALS + COUNTER_LOCAL), 12'd1);
+      stim.note_map(b + BANKS, COUNTER_INSTRUMENT, entry);
+      write_register(map_address(b + BANKS, COUNTER_INSTRUMENT), entry);
+      write_register(limit_address(b, 0, account[b], COUNTER_LOCAL), 32'h0);
+      write_register(limit_address(b, 1, account[b], COUNTER_LOCAL), 32'h0);
+    end
+    position_clear(1'b1);
+    for (int b = 0; b < BANKS; b++) begin
+      write_register(counter_address(b, account[b]), 32'h0);
+    end
+
+    // Settling here leaves each record with one venue's events alone, which the scoreboard
+    // checks in their own order. With the setup's accesses among them it would search.
+    sb.settle();
+    counter_stream(account, RANGE_REJECTS - 1, 32'h0003_FFFF);
+    counter_stream(account, 1, 32'h0004_0000);
+    for (int b = 0; b < BANKS; b++) begin
+      write_register(counter_address(b, account[b]), 32'h0);
+    end
+    counter_stream(account, 3, 32'h0000_0003);
+    $display("counter range: %0d rejects counted in one account of each bank before the clear", RANGE_REJECTS);
+  endtask
+
+  // Streams the given number of rejects into each bank, then reads every counter once the
+  // verdicts are back, when no reject is in flight and the count is exact.
+  task automatic counter_stream(input int account[BANKS], input int rejects, input logic [31:0] expected);
+    logic [31:0] data;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < rejects; k++) begin
+        queue_event(b + BANKS, make_event(16'h0, 16'(1 + k % 3), 8'(COUNTER_INSTRUMENT), 4'(account[b]), 1'(k % 2),
+                                          OP_NEW), core_edge);
+      end
+    end
+    drain(rejects + 1000);
+    for (int b = 0; b < BANKS; b++) begin
+      read_register(counter_address(b, account[b]), data);
+      if (data != expected) begin
+        fail($sformatf("reject counter of bank %0d account %0d reads %08h, expected %08h", b, account[b], data,
+                       expected));
+      end
+    end
+    sb.settle();
+  endtask
+
   // FORWARDING
   task automatic test_forwarding();
     standard_setup(65535, 65535);
@@ -1987,7 +2043,11 @@ module apc_tb;
     end
     drive_ns = period_ns / 4.0;
     trace_axi = $test$plusargs("trace_axi");
-    run_limit_cycles = test_name == "checks" ? CHECKS_WATCHDOG_CYCLES : WATCHDOG_CYCLES;
+    case (test_name)
+      "checks": run_limit_cycles = CHECKS_WATCHDOG_CYCLES;
+      "counter_range": run_limit_cycles = RANGE_WATCHDOG_CYCLES;
+      default: run_limit_cycles = WATCHDOG_CYCLES;
+    endcase
     sb = new(period_ns);
     stim = new(seed, test_name);
     run_finished = 0;
@@ -2045,6 +2105,7 @@ module apc_tb;
       "latency": test_latency();
       "banked": test_banked();
       "checks": test_checks();
+      "counter_range": test_counter_range();
       "forwarding": test_forwarding();
       "config_race": test_config_race();
       "core_reset": test_core_reset();

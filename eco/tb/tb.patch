@@ -584,7 +584,7 @@
        for (int p = 0; p < PORTS; p++) begin
 --- a/tb/apc_tb.sv
 +++ b/tb/apc_tb.sv
-@@ -1933,9 +1933,10 @@
+@@ -1989,9 +1989,10 @@
          request = write_request(map_address(port, instrument), entry);
          stim.note_map(port, instrument, entry);
        end else if (operation < 65) begin
@@ -597,7 +597,7 @@
        end else if (operation < 70) begin
          request = read_request(ADDR_STATUS);
        end
-@@ -1948,6 +1949,216 @@
+@@ -2004,6 +2005,216 @@
      sb.settle();
    endtask
  
@@ -814,16 +814,16 @@
    // POWER-UP
    task automatic power_up();
      rst_core_n = 0;
-@@ -1987,6 +2198,8 @@
+@@ -2043,6 +2254,8 @@
      end
      drive_ns = period_ns / 4.0;
      trace_axi = $test$plusargs("trace_axi");
 +    read_revision();
 +    $display("revision %s", revision_b ? "B" : "base");
-     run_limit_cycles = test_name == "checks" ? CHECKS_WATCHDOG_CYCLES : WATCHDOG_CYCLES;
-     sb = new(period_ns);
-     stim = new(seed, test_name);
-@@ -2052,6 +2265,7 @@
+     case (test_name)
+       "checks": run_limit_cycles = CHECKS_WATCHDOG_CYCLES;
+       "counter_range": run_limit_cycles = RANGE_WATCHDOG_CYCLES;
+@@ -2113,6 +2326,7 @@
        "clear": test_clear();
        "axi": test_axi();
        "random": test_random();
