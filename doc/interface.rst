@@ -290,9 +290,11 @@ Throughput and latency
 * Latency counts from the clock edge at which the event is taken (edge 0)
   to the edge that drives ``vd_valid`` high. Without contention it is 10
   cycles for an event checked by a bank, against the specification's limit
-  of 13. A port reject takes at most 10 cycles unless an earlier event of its
-  venue is held back by its bank. Under contention, queueing adds to these
-  figures.
+  of 13. A port reject takes at most 10 cycles unless earlier events of its
+  venue are queued in a bank or wait for room in one. An oversize event, and
+  in revision B a halted new order, may wait for room in the bank that its
+  underlying names, as an event that a bank checks does. Under contention,
+  queueing adds to these figures.
 
 AXI4-Lite slave
 ---------------

@@ -36,7 +36,7 @@ mutants=(
 
 # A survivor listed here, with its reason, is reported and does not fail the script.
 declare -A known_survivors=(
-  ["halted order skips the bank credit wait"]="the verdict is the same, and the order differs only in not waiting while its venue's earlier events hold every credit of that bank, which the interface's port reject latency rule allows either way"
+  ["halted order skips the bank credit wait"]="equivalent under the interface (Throughput and latency): a halted new order may wait for room in its bank, and a port reject takes at most 10 cycles unless earlier events of its venue are queued in a bank or wait for room in one; the mutant differs only in not waiting while those events hold every credit of that bank"
 )
 
 # Runs in the order tried; a mutant is killed by the first run that fails or hangs.
