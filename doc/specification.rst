@@ -761,9 +761,18 @@ under the reserve. At the top no layer value fits both the M5 signals
 (0.19 fF/um extracted) and the M5 clock trunks (0.10 to 0.14 fF/um). The
 top's own setup paths read worse on the global route estimate than
 extracted, and up to 7.3 ps better on the placement estimate, so 10 ps
-serves both stages. Paths between the top and the banks are left to the
-post-route repair until the bank clock feeds are fitted on extracted
-arrivals.
+serves both stages.
+
+Paths from the top's registers into the banks are the exception at the top.
+The estimated register tree arrives 44 ps (placement) to 60 ps (global
+route) later than extracted at SS, while the bank clock pins estimate within
+10 ps, so hold into the banks reads 53 ps too optimistic at FF on average and
+78 ps at worst. The clock tree and global route stages therefore raise the
+hold uncertainty at the banks' clock pins by 60 ps while they repair hold,
+which with the 18 ps margin of global route covers the worst bias. The top's
+lanes into the banks keep over 600 ps of setup slack, so the extra hold
+buffers cost no setup. Setup out of the banks reads 22 ps optimistic on
+average, which the post-route repair covers.
 
 Power
 -----

@@ -3,7 +3,7 @@ CHECK_BANK_DB ?= build/flow/apc_bank/3_place.odb
 CHECK_TOP_DB ?= build/flow/apc_top/3_place.odb
 
 .PHONY: check-scan-shift check-scan-shift-selftest check-flat-timing check-flat-timing-selftest \
-  check-reserves check-reserves-selftest
+  check-reserves check-reserves-selftest check-route-diff-selftest
 
 # The checks read the databases as they stand and fail when one is missing,
 # rather than start the flow.
@@ -102,8 +102,8 @@ check-reserves-selftest:
 	grep -Eq "^reserve: apc_top port3/reason -?[0-9.]+ ps FAIL " $(CHECKS_DIR)/reserves_selftest_apc_top.log
 	grep -q "^reserve: apc_top port5/local-reject none ps FAIL 0 registers" $(CHECKS_DIR)/reserves_selftest_apc_top.log
 	test $$(grep -Ec "^reserve: apc_top (port[0-7]|bridge)/[a-z0-9-]+ [0-9.]+ ps PASS " \
-	  $(CHECKS_DIR)/reserves_selftest_apc_top.log) -eq 39
-	grep -q "^RESERVES FAIL 3$$" $(CHECKS_DIR)/reserves_selftest_apc_top.log
+	  $(CHECKS_DIR)/reserves_selftest_apc_top.log) -eq 40
+	grep -q "^RESERVES FAIL 2$$" $(CHECKS_DIR)/reserves_selftest_apc_top.log
 	! CHECK_CHANGE=tests/cases/reserves_stall_path_top.tcl \
 	  $(call RESERVES,apc_top,$(RESERVES_TOP_DB),$(RESERVES_TOP_SPEF),$(TOP_VARS)) \
 	  | tee $(CHECKS_DIR)/reserves_selftest_stall_apc_top.log
@@ -112,3 +112,13 @@ check-reserves-selftest:
 	test $$(grep -Ec "^reserve: apc_top (port[0-7]|bridge)/[a-z0-9-]+ [0-9.]+ ps PASS " \
 	  $(CHECKS_DIR)/reserves_selftest_stall_apc_top.log) -eq 41
 	grep -q "^RESERVES FAIL 1$$" $(CHECKS_DIR)/reserves_selftest_stall_apc_top.log
+
+# ROUTE COMPARISON
+# The comparison of a rerouted DEF with its base must fail on a net that
+# changed outside the list of rerouted nets.
+check-route-diff-selftest:
+	mkdir -p $(CHECKS_DIR)
+	! python3 flow/route_diff.py --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  --nets tests/cases/route_diff_unlisted_nets.txt tests/cases/route_diff_unlisted_base.def \
+	  tests/cases/route_diff_unlisted_new.def | tee $(CHECKS_DIR)/route_diff_selftest.log
+	grep -q "FAIL nets outside the list changed: moved_net" $(CHECKS_DIR)/route_diff_selftest.log

@@ -20,7 +20,7 @@ step() {
 }
 
 # FUNCTION AND FLOW SIDE BY SIDE
-# The function checks take three cores each and the bank flow eight.
+# The function checks take three cores each and the bank flow twelve.
 step_in_background() {
   local name=$1
   shift
@@ -30,6 +30,8 @@ step_in_background function_apc_bank signoff run signoff/apc_bank.toml --only lo
 step_in_background function_apc_top signoff run signoff/apc_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_function_apc_top
 step reset_xcheck make check-reset-xcheck
 step reset_xcheck_selftest make check-reset-xcheck-selftest
+step route_diff_selftest make check-route-diff-selftest
+step layer_share_selftest make top-eco-layer-selftest
 step bank_place_global make bank-place-global
 # REBUILDS FOLLOW CONTENT
 # With every input of the bank's stages touched and none changed, the flow

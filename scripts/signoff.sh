@@ -148,7 +148,7 @@ b_checks() {
   step b_reset_xcheck_netlist env XCHECK_BANK_DB=build/eco/apc_bank/6_final.odb \
     XCHECK_TOP_DB=build/eco/apc_top/6_final.odb bash scripts/reset_xcheck.sh netlist
   step eco_selftests make bank-eco-count-selftest bank-eco-timing-selftest top-eco-count-selftest \
-    top-eco-timing-selftest
+    top-eco-timing-selftest top-eco-layer-selftest
   step layer_compare_apc_top make layer-compare LAYER_TOP=apc_top LAYER_BASE_GDS=build/flow/apc_top/6_final.gds \
     LAYER_B_GDS=build/eco/apc_top/6_final.gds
   # Revision B spends the reserves that the base keeps, so this reading is

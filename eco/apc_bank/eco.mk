@@ -64,12 +64,12 @@ $(STAMPS)/$(1).sum: $(STAMPS)/$(2).sum $(BANK_COMMON) $(3) scripts/stamp.sh FORC
 endef
 $(eval $(call BANK_ECO_STAMP_RULE,bank_eco_change,bank_finish,eco/apc_bank/change.tcl eco/apc_bank/count.tcl \
   scripts/check_book_selects.tcl))
-$(eval $(call BANK_ECO_STAMP_RULE,bank_eco_route,bank_eco_change,flow/reroute.tcl))
+$(eval $(call BANK_ECO_STAMP_RULE,bank_eco_route,bank_eco_change,flow/reroute.tcl flow/reroute.sh flow/def_patches.py))
 $(eval $(call BANK_ECO_STAMP_RULE,bank_eco_final,bank_eco_route,eco/apc_bank/finish.tcl flow/report.tcl))
 $(eval $(call BANK_ECO_STAMP_RULE,bank_eco_views,bank_eco_final,flow/views.tcl))
 $(eval $(call BANK_ECO_STAMP_RULE,bank_eco_count,bank_eco_final,eco/apc_bank/count.tcl))
 $(eval $(call BANK_ECO_STAMP_RULE,bank_eco_timing,bank_eco_final,eco/apc_bank/timing.tcl))
-$(eval $(call BANK_ECO_STAMP_RULE,bank_eco_layers,bank_eco_final,scripts/layer_compare.py))
+$(eval $(call BANK_ECO_STAMP_RULE,bank_eco_layers,bank_eco_final,scripts/layer_compare.py flow/route_diff.py))
 
 # SYNTHESIS
 # The patched RTL, which sign-off's equivalence check compares with the layout.
@@ -118,7 +118,7 @@ $(BANK_ECO_DIR)/5_route.odb: $(STAMPS)/bank_eco_route.sum | $(BANK_ECO_DIR)/5_ec
 	mkdir -p $(BANK_ECO_DIR)/logs $(BANK_ECO_DIR)/reports/route
 	REROUTE_IN=$(BANK_ECO_DIR)/5_eco_connected.odb REROUTE_NETS=$(BANK_ECO_DIR)/changed_nets.txt REROUTE_OUT=$@ \
 	  REROUTE_REPORTS=$(BANK_ECO_DIR)/reports/route REROUTE_LAYERS=$(BANK_ECO_LAYERS) \
-	  REROUTE_CLOCK_LAYERS=$(BANK_ECO_CLOCK_LAYERS) $(BANK_ECO_ENV) $(BANK_ECO_OPENROAD) flow/reroute.tcl \
+	  REROUTE_CLOCK_LAYERS=$(BANK_ECO_CLOCK_LAYERS) THREADS=$(BANK_ECO_CORES) bash flow/reroute.sh \
 	  2>&1 | tee $(BANK_ECO_DIR)/logs/route.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
 	test -f $@
@@ -184,10 +184,14 @@ bank-eco-timing-selftest: | $(BANK_ECO_DIR)/6_final.spef
 
 # LAYER COMPARISON
 # Only metal and via layers may differ from the base, and no cell may move.
+# Only the changed nets may differ in their wiring.
 $(BANK_ECO_DIR)/reports/layer_compare.rpt: $(STAMPS)/bank_eco_layers.sum | $(BANK_ECO_DIR)/6_final.spef
 	rm -f $@
 	$(LAYER_COMPARE) --base $(BANK_ECO_DIR)/base_6_final.gds --b $(BANK_ECO_DIR)/6_final.gds --top apc_bank \
 	  --report $@.part 2>&1 | tee $(BANK_ECO_DIR)/logs/layer_compare.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	grep "differs (metal/via)" $@.part || { echo "layer compare: no metal or via layer differs from the base"; exit 1; }
+	python3 flow/route_diff.py --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  --nets $(BANK_ECO_DIR)/changed_nets.txt $(BANK_ECO_DIR)/base_6_final.def $(BANK_ECO_DIR)/6_final.def \
+	  2>&1 | tee $(BANK_ECO_DIR)/reports/route_diff.txt; test $${PIPESTATUS[0]} -eq 0
 	mv $@.part $@

@@ -467,4 +467,17 @@ foreach entry [lsort -unique $boxes] {
 }
 puts "eco: halt net guides by layer: $guide_layers"
 
+# NETS TO ROUTE
+# Every touched net is routed again by the reroute stage. The halt net keeps
+# the guides laid here, which the stage routes without a global route of its
+# own.
+set listing [open $stage_dir/changed_nets.txt w]
+foreach name [lsort [concat [dict keys $touched] [list [$halt_net getName]]]] {
+  puts $listing $name
+}
+close $listing
+set listing [open $stage_dir/guided_nets.txt w]
+puts $listing [$halt_net getName]
+close $listing
+
 write_db $stage_dir/5_eco_connected.odb

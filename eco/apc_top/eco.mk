@@ -38,7 +38,7 @@ TOP_ECO_TIMING = $(TOP_ECO_B_ENV) ECO_LABEL=$(1) ECO_CORNER=$(2) ECO_DB=$(TOP_EC
   TOP_BANK_SLOW_LIB=$(5) TOP_BANK_FAST_LIB=$(6) $(TOP_ECO_OPENROAD) eco/apc_top/timing.tcl
 
 .PHONY: top-eco top-eco-synth top-eco-change top-eco-route top-eco-gds top-eco-extract top-eco-count \
-  top-eco-timing top-eco-count-selftest top-eco-timing-selftest
+  top-eco-timing top-eco-count-selftest top-eco-timing-selftest top-eco-layer-selftest
 top-eco: top-eco-synth top-eco-gds top-eco-extract top-eco-count top-eco-timing
 top-eco-synth: $(TOP_ECO_SYNTH)/1_2_yosys.v
 top-eco-change: $(TOP_ECO_DIR)/5_eco_connected.odb
@@ -64,7 +64,7 @@ $(STAMPS)/$(1).sum: $(2) $(TOP_COMMON) $(3) scripts/stamp.sh FORCE
 	$$(STAMP) $$(TOP_ECO_SETTINGS)
 endef
 $(eval $(call TOP_ECO_STAMP_RULE,top_eco_change,$(STAMPS)/top_finish.sum,eco/apc_top/change.tcl eco/apc_top/count.tcl))
-$(eval $(call TOP_ECO_STAMP_RULE,top_eco_route,$(STAMPS)/top_eco_change.sum,eco/apc_top/route.tcl eco/apc_top/def_patches.py))
+$(eval $(call TOP_ECO_STAMP_RULE,top_eco_route,$(STAMPS)/top_eco_change.sum,flow/reroute.tcl flow/reroute.sh flow/def_patches.py))
 $(eval $(call TOP_ECO_STAMP_RULE,top_eco_gds,$(STAMPS)/top_eco_route.sum,eco/apc_top/gds.tcl $(TOP_ECO_BANK_LEF) $(TOP_ECO_BANK_GDS)))
 $(eval $(call TOP_ECO_STAMP_RULE,top_eco_extract,$(STAMPS)/top_eco_route.sum,eco/apc_top/extract.tcl))
 $(eval $(call TOP_ECO_STAMP_RULE,top_eco_count,$(STAMPS)/top_eco_route.sum,eco/apc_top/count.tcl))
@@ -88,24 +88,25 @@ $(TOP_ECO_DIR)/5_eco_connected.odb: $(STAMPS)/top_eco_change.sum | $(TOP_DIR)/6_
 	  test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
 
 # DETAILED ROUTE
-# A stop of the router ends an attempt with status 3. If it named a pin
-# without an access point (DRT-1231), the pin is listed, and the next attempt
-# routes that pin's net again with the change. Any other stop fails.
+# The reroute stage routes the touched nets, and the halt net on the M7 guides
+# that the change laid, while every other net keeps its wiring. Any violation
+# left fails the step, as does a net changed outside the list, or a halt net
+# with less than half its length on M7.
+ECO_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 $(TOP_ECO_DIR)/6_final.odb: $(STAMPS)/top_eco_route.sum | $(TOP_ECO_DIR)/5_eco_connected.odb
-	rm -f $(TOP_ECO_DIR)/reroute_pins.txt $(TOP_ECO_DIR)/6_eco_violations.odb
-	mkdir -p $(TOP_ECO_DIR)/logs
-	for attempt in 1 2 3 4 5; do \
-	  log=$(TOP_ECO_DIR)/logs/route_$$attempt.log; \
-	  $(TOP_ECO_ENV) $(TOP_ECO_OPENROAD) eco/apc_top/route.tcl 2>&1 | tee $$log; \
-	  status=$${PIPESTATUS[0]}; \
-	  test $$status -eq 0 && exit 0; \
-	  test $$status -eq 3 || exit 1; \
-	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | tail -n 1); \
-	  test -n "$$pin" || { echo "eco: the router stopped without DRT-1231"; exit 1; }; \
-	  echo "$$pin" >> $(TOP_ECO_DIR)/reroute_pins.txt; \
-	done; \
-	echo "eco: the router still names pins without access points after 5 attempts"; \
-	exit 1
+	rm -f $@ $(TOP_ECO_DIR)/6_final.def
+	mkdir -p $(TOP_ECO_DIR)/logs $(TOP_ECO_DIR)/reports/route
+	REROUTE_IN=$(TOP_ECO_DIR)/5_eco_connected.odb REROUTE_NETS=$(TOP_ECO_DIR)/changed_nets.txt \
+	  REROUTE_GUIDED=$(TOP_ECO_DIR)/guided_nets.txt REROUTE_OUT=$@ REROUTE_DEF=$(TOP_ECO_DIR)/6_final.def \
+	  REROUTE_REPORTS=$(TOP_ECO_DIR)/reports/route REROUTE_LAYERS=M2-M7 REROUTE_CLOCK_LAYERS=M4-M7 \
+	  THREADS=$(TOP_ECO_CORES) bash flow/reroute.sh 2>&1 | tee $(TOP_ECO_DIR)/logs/route.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
+	test -f $@
+	python3 flow/route_diff.py --lef $(ECO_TECH_LEF) --nets $(TOP_ECO_DIR)/changed_nets.txt \
+	  $(TOP_ECO_DIR)/base_6_final.def $(TOP_ECO_DIR)/6_final.def 2>&1 | tee $(TOP_ECO_DIR)/reports/route_diff.txt; \
+	  test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
+	python3 flow/layer_share.py $(TOP_ECO_DIR)/reports/route/layers.txt eco_halt M7 0.5 \
+	  | tee $(TOP_ECO_DIR)/reports/halt_layers.txt; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
 
 $(TOP_ECO_DIR)/6_final.gds: $(STAMPS)/top_eco_gds.sum | $(TOP_ECO_DIR)/6_final.odb
 	$(call TOP_ECO_STAGE,gds,$(TOP_ECO_B_ENV))
@@ -120,6 +121,14 @@ $(TOP_ECO_DIR)/6_final.spef: $(STAMPS)/top_eco_extract.sum | $(TOP_ECO_DIR)/6_fi
 $(TOP_ECO_DIR)/reports/count.rpt: $(STAMPS)/top_eco_count.sum | $(TOP_ECO_DIR)/6_final.odb
 	$(call TOP_ECO_COUNT,6_final.odb,count.rpt) 2>&1 | tee $(TOP_ECO_DIR)/logs/count.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
+
+# The M7 check of the halt net must fail on a halt net with a quarter of its
+# length on M7.
+top-eco-layer-selftest:
+	mkdir -p $(TOP_ECO_DIR)/logs
+	! python3 flow/layer_share.py tests/cases/layer_share_low_m7.txt eco_halt M7 0.5 \
+	  | tee $(TOP_ECO_DIR)/logs/layer_share_selftest.log
+	grep -q "^LAYER SHARE FAIL: eco_halt has less than 50% of its length on M7$$" $(TOP_ECO_DIR)/logs/layer_share_selftest.log
 
 # The count must fail once 31 more gates and 2 more flops are connected.
 top-eco-count-selftest: | $(TOP_ECO_DIR)/6_final.odb

@@ -135,9 +135,9 @@ foreach group [lsort [dict keys $groups]] {
 
 # HALT REGISTER AND RESERVE
 # The halt register is the spare flop that the halt's next-state net feeds.
-# Through each port's halted net the halt enters the disabled reject, and with
-# it the port's stall chain down to the stage 0 clock gates. At SS every such
-# path keeps the B stepping's reserve.
+# Through each port's halted net the halt enters the disabled reject and reason
+# bit 0, and from them the route register's reject, bank-valid and reason
+# inputs. At SS every such path keeps the B stepping's reserve.
 if {$changed} {
   set halt_flop {}
   foreach iterm [[$block findNet eco_halt_next] getITerms] {

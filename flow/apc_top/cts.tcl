@@ -168,9 +168,12 @@ report_worst_slack -min -digits 1
 # 14 ps, both derived in the specification's timing budgets from the spread of
 # the placement estimate against extraction. The port reject
 # paths keep far more than the B stepping's 80 ps, so they need no margin of
-# their own.
+# their own. Hold into the banks gets 60 ps more at the banks' clock pins, as
+# at global route.
 repair_timing -setup -setup_margin 10 -repair_tns 100
+set_clock_uncertainty -hold 68 [get_pins u_bank*/clk_core]
 repair_timing -hold -hold_margin 14 -max_buffer_percent 30
+set_clock_uncertainty -hold 8 [get_pins u_bank*/clk_core]
 global_connect
 
 # DETAILED PLACEMENT

@@ -4,13 +4,14 @@ source flow/apc_top/load.tcl
 
 set block [ord::get_db_block]
 file mkdir $stage_dir/reports
-set_routing_layers -signal M2-M7 -clock M4-M7
 
 # POST-ROUTE REPAIR
 # Only what the extracted wires still show is repaired here: setup and hold
 # misses, and slew or capacitance violations. Port buffers, the grid and the port
 # net names are built in their own stages before routing. With nothing to
-# repair, the routed database passes through unchanged.
+# repair, the routed database passes through unchanged. Otherwise the changed
+# database and its changed nets are written, and flow/reroute.tcl routes those
+# nets in a session of its own.
 #
 # The repair reads the extracted wires of the extraction stage, through a SPEF
 # for each corner. An extraction in this session would drop the router's
@@ -42,11 +43,23 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# CONNECTIONS BEFORE THE REPAIR
+proc connections {net} {
+  set pins [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+
 set old_insts [dict create]
 foreach inst [$block getInsts] {
-  dict set old_insts [$inst getName] 1
+  dict set old_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-global_route -start_incremental
+set old_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set old_nets [$net getName] [connections $net]
+  }
+}
 
 # REPAIR
 # Hold gets 6 ps of margin on the extracted wires, the part of the gap to flat
@@ -73,39 +86,33 @@ foreach inst $locked {
 }
 puts "repair: [llength $new_insts] new cells"
 
-# REROUTE
-# The wires of every net that a new buffer touches are removed, and the router
-# routes them again around the wiring that stays.
-
-set touched [dict create]
-foreach inst $new_insts {
+# CHANGED NETS
+# A net is routed again when its connections changed, or when one of its cells
+# is new, resized or moved.
+set changed [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [connections $net]} {
+    dict set changed $name 1
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_insts $name] &&
+      [dict get $old_insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+      dict set changed [$net getName] 1
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "repair: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_repair_route.rpt
-detailed_route -droute_end_iter 64 \
-  -output_drc $stage_dir/reports/repair_drc.rpt -output_maze $stage_dir/reports/repair_maze.log -verbose 1
+puts "repair: [dict size $changed] nets to route again"
 
-# VIOLATIONS
-set violations 0
-if {[file exists $stage_dir/reports/repair_drc.rpt]} {
-  set report [open $stage_dir/reports/repair_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-}
-puts "repair: $violations violations left by the detailed router"
-write_db $stage_dir/5_route_repair.odb
-if {$violations} {
-  error "detailed route left $violations violations"
-}
+set listing [open $stage_dir/5_repair_nets.txt w]
+puts $listing [join [lsort [dict keys $changed]] \n]
+close $listing
+write_db $stage_dir/5_repair_placed.odb

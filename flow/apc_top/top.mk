@@ -110,7 +110,7 @@ $(eval $(call TOP_STAMP_RULE,top_cts,$(STAMPS)/top_place_detail.sum,flow/apc_top
 $(eval $(call TOP_STAMP_RULE,top_route_global,$(STAMPS)/top_cts.sum,flow/apc_top/route_global.tcl flow/apc_top/m7_use.tcl flow/apc_top/clock_report.tcl flow/apc_top/report.tcl))
 $(eval $(call TOP_STAMP_RULE,top_route_detail,$(STAMPS)/top_route_global.sum,flow/apc_top/route_detail.tcl flow/apc_top/clock_report.tcl flow/apc_top/report.tcl))
 $(eval $(call TOP_STAMP_RULE,top_extract,$(STAMPS)/top_route_detail.sum,flow/apc_top/extract.tcl))
-$(eval $(call TOP_STAMP_RULE,top_repair,$(STAMPS)/top_extract.sum,flow/apc_top/repair.tcl))
+$(eval $(call TOP_STAMP_RULE,top_repair,$(STAMPS)/top_extract.sum,flow/apc_top/repair.tcl flow/reroute.tcl flow/reroute.sh flow/def_patches.py))
 $(eval $(call TOP_STAMP_RULE,top_finish,$(STAMPS)/top_repair.sum $(wildcard $(STAMPS)/bank_finish.sum),flow/apc_top/finish.tcl flow/apc_top/clock_report.tcl flow/apc_top/report.tcl))
 $(eval $(call TOP_STAMP_RULE,top_picture_place,$(STAMPS)/top_place_detail.sum,flow/apc_top/picture.tcl))
 $(eval $(call TOP_STAMP_RULE,top_picture_routed,$(STAMPS)/top_finish.sum,flow/apc_top/picture.tcl))
@@ -145,10 +145,19 @@ $(TOP_DIR)/5_route.odb: $(STAMPS)/top_route_detail.sum | $(TOP_DIR)/5_route_glob
 $(TOP_DIR)/5_route.spef: $(STAMPS)/top_extract.sum | $(TOP_DIR)/5_route.odb
 	$(call TOP_STAGE,extract)
 
-# Only what the extracted wires still show is repaired, with an incremental
-# route; with nothing to repair the database passes through.
+# Only what the extracted wires still show is repaired; with nothing to repair
+# the database passes through. Otherwise the repair writes its changed
+# database and the nets whose connections changed, and flow/reroute.sh routes
+# those nets in a session of its own, with every other net's wiring kept.
 $(TOP_DIR)/5_route_repair.odb: $(STAMPS)/top_repair.sum | $(TOP_DIR)/5_route.spef
+	rm -f $(TOP_DIR)/5_repair_placed.odb $(TOP_DIR)/5_repair_nets.txt
 	$(call TOP_STAGE,repair,$(TOP_ROUTE_CORES))
+	if [ -f $(TOP_DIR)/5_repair_nets.txt ]; then \
+	  REROUTE_IN=$(TOP_DIR)/5_repair_placed.odb REROUTE_NETS=$(TOP_DIR)/5_repair_nets.txt REROUTE_OUT=$@ \
+	    REROUTE_REPORTS=$(TOP_DIR)/reports/reroute REROUTE_LAYERS=M2-M7 REROUTE_CLOCK_LAYERS=M4-M7 \
+	    THREADS=$(TOP_ROUTE_CORES) bash flow/reroute.sh 2>&1 | tee $(TOP_DIR)/logs/reroute.log; \
+	  test $${PIPESTATUS[0]} -eq 0; \
+	fi
 
 $(TOP_DIR)/6_final.gds: $(STAMPS)/top_finish.sum | $(TOP_DIR)/5_route_repair.odb
 	$(call TOP_STAGE,finish)

@@ -1,0 +1,30 @@
+#!/usr/bin/env bash
+# Runs flow/reroute.tcl until the listed nets route clean. A stop of the router
+# names a pin without an access point (DRT-1231), whose net is then routed with
+# the listed nets in the next attempt, and so are the held nets that met a
+# routed net in a violation. THREADS and the REROUTE_ variables of
+# flow/reroute.tcl come from the environment.
+set -uo pipefail
+mkdir -p "$REROUTE_REPORTS"
+export REROUTE_PINS=$REROUTE_REPORTS/router_pins.txt
+export REROUTE_EXTRA=$REROUTE_REPORTS/extra_nets.txt
+rm -f "$REROUTE_PINS" "$REROUTE_EXTRA" "$REROUTE_OUT"
+for attempt in 1 2 3 4 5; do
+  log=$REROUTE_REPORTS/attempt_$attempt.log
+  openroad -exit -no_init -threads "${THREADS:-4}" flow/reroute.tcl 2>&1 | tee "$log"
+  status=${PIPESTATUS[0]}
+  [[ $status == 0 ]] && exit 0
+  if [[ $status == 4 ]]; then
+    cat "$REROUTE_REPORTS/violation_nets.txt" >>"$REROUTE_EXTRA"
+    continue
+  fi
+  [[ $status == 3 ]] || exit 1
+  pin=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | tail -n 1)
+  if [[ -z $pin ]]; then
+    echo "reroute: the router stopped without DRT-1231"
+    exit 1
+  fi
+  echo "$pin" >>"$REROUTE_PINS"
+done
+echo "reroute: violations or pins without access points remain after 5 attempts"
+exit 1

@@ -14,12 +14,14 @@ ASAP7 at 850 MHz.
 The design is not signed off. The bank (`apc_bank`) ends in SIGNOFF PASS
 from a clean checkout in the clean builds clean-3 and clean-4, with the
 figures of bank-route-3. The top (`apc_top`) has not yet been signed off
-from a clean checkout. In clean-4 (commit 8502630) it was routed with no
-violations, and then its post-route repair stage crashed. With that fixed
-(684693e), the repair's detailed route had not converged when this was
-written. The top figures below are still those of top-route-4, which was
-built from the RTL before the halt base change and repaired after routing.
-The open items are listed below and in `signoff/pending`.
+from a clean checkout: in clean-4 (commit 8502630) it was routed with no
+violations, and its post-route repair then did not converge. Since then the
+port's credit request reads the enable bit itself (the stall path fix below),
+the repair margins come from an estimate-to-extraction comparison, and
+`make signoff` builds and signs off the B stepping too. The top figures
+below are still those of top-route-4, which was built from the RTL before
+the halt base change and repaired after routing. The open items are listed
+below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -48,47 +50,49 @@ The open items are listed below and in `signoff/pending`.
 
 - `make signoff` has not given SIGNOFF PASS at both levels from a clean
   checkout (`runs/clean_4.rst`). In clean-4 the top's post-route repair
-  crashed in OpenSTA's fanout count (signal 11). The stage now counts slew
-  and capacitance only. Run again on clean-4's routed top, it inserted 15
-  cells for 2 setup and 10 hold endpoints (extracted setup -11.5 ps, hold
-  -4.7 ps at SS). Its detailed route then reworked the whole die, with 842
-  violations after the first pass.
-- The extracted timing of clean-4's top was 25 ps worse in setup and 19 ps
-  worse in hold than its global route estimate. The hold margin of 15 ps at
-  the clock tree and global route did not cover that gap.
-- The B stepping is not built by `make signoff` and not signed off at
-  either level. The top's ECO stage (`make top-eco`) connects change 2 from
-  30 spare gates and one flop, and equiv passes on clean-4's placed top. On
-  clean-4's global route, port 3 then misses setup by 27.8 ps, on the stall
-  path from the enable register through the port's disabled reject into
-  its stage 2 clock gate. The halt's reserve into port 3 is 68.0 ps against
-  80 ps. `make check-reserves` does not time that path. In the base it has
-  only 36.9 ps (global route estimate).
+  inserted 15 cells for 2 setup and 10 hold endpoints (extracted setup
+  -11.5 ps, hold -4.7 ps at SS), and its detailed route reworked the whole
+  die. The repair and both ECO stages now route only the nets that they
+  change (`flow/reroute.tcl`).
+- The top's extracted timing on paths between the banks and the top's
+  registers differs from the global route estimate: the estimated register
+  tree arrives 60 ps late at SS against extraction while the bank clock pins
+  estimate within 10 ps, so paths into the banks read 53 ps too optimistic
+  for hold at FF on average (`runs/rc_correlation.rst`). No layer value fixes
+  it, and the bank clock feeds are still fitted on the placement estimate.
+  The post-route repair covers these endpoints.
+- The B stepping has not been signed off at either level. `make signoff`
+  now builds both ECO stages (`make bank-eco`, `make top-eco`) and runs the
+  sign-off command on revision B from a patched copy of the tree.
 - With the bank of each event drawn at random, the block sustains 3.84
   events a cycle at depth 6 (head-of-line blocking at the ports). The
   specification's 3.96 is met for evenly spread traffic only.
-- Mutants left alive by the bench, in the function checks run on the RTL
-  with the halt base change: in the top run, a regfile read enable held
-  high, which only costs power; bit 18 of a reject counter, which would take
-  262,144 rejects on one account; and a malformed event that waits for a
-  bank credit (bit 23 of the stage 2 order stuck at 0 in `wants_bank`), which
-  changes only timing within the interface's bounds. In the bank run, bit 29
-  of the selected counter. On variant b, 17 of 18 mutants of the changed
-  lines are killed; the survivor is a halted order that waits for a bank
-  credit, which changes only timing within the same bounds.
+- Mutants left alive by the bench on the base RTL: in the top run, a
+  regfile read enable held high, which only costs power, and a malformed
+  event that waits for a bank credit (bit 23 of the stage 2 order stuck at
+  0 in `wants_bank`), which is equivalent under the interface (a port reject
+  takes at most 10 cycles unless earlier events of its venue are queued in a
+  bank or wait for room in one). In the bank run, bit 29 of the selected
+  counter, which needs 2^29 events on one account and is out of reach of
+  simulation. Bit 18 of a reject counter is killed by the run
+  `+test=counter_range`. On variant b, 17 of 18 mutants of the changed
+  lines are killed; the survivor, a halted order that skips the bank credit
+  wait, is equivalent under the same sentence.
 
 ## RTL freeze
 
 The RTL was frozen at commit dcd35c3, which the layouts of bank-route-3,
 top-route-4 and the clean build clean-3 were built from. From there on, an
 RTL change needs a reason from a report, a review or a failing test, named in
-its commit. One such change followed: the trial of the B stepping's halt on
-top-route-4 took 36 gates against 30 (`runs/eco_trial_apc_top.rst`), so each
-port's disabled reject now comes from an inverter of its own and carries
-every use of the enable bit in the port, with an AND3 and a second OR2 in
-every top spare group (`runs/base_change_halt.rst`). The bank's RTL is
-unchanged. The top was built with it from a clean checkout in clean-4,
-up to the post-route repair.
+its commit. Two such changes followed, both in the top's port. The trial of
+the B stepping's halt on top-route-4 took 36 gates against 30
+(`runs/eco_trial_apc_top.rst`), so each port's disabled reject comes from an
+inverter of its own, with an AND3 and a second OR2 in every top spare group
+(`runs/base_change_halt.rst`). Then clean-4's global route showed the stall
+path from the enable register through that disabled reject into the port's
+clock gates at 36.9 ps, and at -27.8 ps once change 2 joins it, so the port's
+credit request reads the enable bit itself (8786123, review case L4). The
+bank's RTL is unchanged.
 
 ## Using the repository
 
@@ -105,11 +109,13 @@ It ends with a count of passed and failed steps. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from the committed files to GDS, the sign-off command on each, and the own checks on the final databases |
+| `make signoff` | both levels from the committed files to GDS with the B stepping's ECOs, the sign-off command on the base and on revision B of each level, the own checks on all four databases and the hand-off; `build/signoff_steps/times.txt` lists each step's start, end and result |
 | `make bank-place`, `bank-route`, `bank-final`, `bank-views` | `apc_bank` from ORFS synthesis through our own stages to GDS and its views for the top |
 | `make top-place`, `top-route-global`, `top-route`, `top-repair`, `top-final` | `apc_top` with the bank as a macro, through the post-route repair stage to GDS |
 | `make function` | the function checks of both levels |
-| `make top-eco` | the B stepping's change 2 on the routed top: spares reconnected, touched nets routed again, GDS, SPEF, spare count and changed-path timing |
+| `make bank-eco` | the B stepping's change 1 on the routed bank: spares reconnected, changed nets routed again, GDS, SPEF, views, spare count, changed-path timing and layer comparison |
+| `make top-eco` | the B stepping's change 2 on the routed top with the bank's B layout: spares reconnected, changed nets routed again, GDS, SPEF, spare count and changed-path timing |
+| `make handoff HANDOFF_REVISIONS="base b"` | GDS, LEF, Liberty per corner, netlists, SPEF, stand-alone SDC per mode and corner, pin orders and spare maps of both revisions |
 | `make -f Makefile -f eco/tb/b.mk function-b mutants-b` | the bench and the mutants of the changed lines on variant b |
 | `make check-floorplan`, `check-book-selects`, `check-reset-xcheck` | own checks on the placed bank and the RTL |
 | `make check-floorplan-final`, `check-reset-xcheck-netlist` | the floorplan and target checks on both routed levels, and the four-state reset check on their netlists |
