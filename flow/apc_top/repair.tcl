@@ -67,6 +67,57 @@ foreach net [$block getNets] {
 if {$electrical} {
   repair_design
 }
+
+# repair_design sizes by wire-load estimates in a routed session (EST-0027),
+# and left a driver into a bank input at 343.7 ps against its 320 ps limit on
+# the extracted wires of trial-top-6. Each driver that the extracted wires
+# still show over its slew limit is therefore upsized, one drive strength at a
+# time, for up to three rounds.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+proc next_size {master} {
+  if {![regexp {^([A-Za-z0-9]+?)x(\d+)(f?)(_ASAP7_75t_.*)$} $master -> base drive flag flavor]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach cell [get_lib_cells -quiet */${base}x*${flavor}] {
+    set name [get_property $cell name]
+    if {[regexp "^${base}x(\\d+)${flag}${flavor}\$" $name -> other] && $other > $drive &&
+        ($best eq "" || $other < $best_drive) && ![get_property $cell dont_use]} {
+      set best $cell
+      set best_drive $other
+    }
+  }
+  return $best
+}
+
+foreach round {1 2 3} {
+  set violators [slew_violators]
+  if {![llength $violators]} break
+  foreach pin $violators {
+    set inst [get_cells -of_objects [get_pins $pin]]
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    set larger [next_size $master]
+    if {$larger eq ""} {
+      puts "repair: no larger size of $master for $pin"
+      continue
+    }
+    replace_cell $inst $larger
+    puts "repair: $pin over its slew limit, [get_full_name $inst] from $master to [get_property $larger name]"
+  }
+}
+puts "repair: [llength [slew_violators]] slew violations left on the extracted wires"
+
 if {$setup_wns < 0} {
   repair_timing -setup -setup_margin 5 -repair_tns 100
 }

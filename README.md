@@ -122,6 +122,11 @@ It ends with a count of passed and failed steps. Other targets:
 | `make check-scan-shift`, `check-flat-timing` | scan shift through every chain and flat timing, on the levels' databases |
 | `make model` | the protocol models, outside CI |
 
+Revision B's sign-off runs from `build/variant_b`, a copy of the tree with
+the `eco/` patches applied, so that its RTL and bench checks see revision B.
+That copy has no locked files beside it, so its `lock` item reads N/A; the
+same limits files are compared by the base's runs.
+
 Build products go to `build/`. Every result is rebuilt from the committed
 files. Each flow stage reruns when the content of its inputs changes
 (scripts, RTL, constraints, configuration, thread counts and the stage it
