@@ -184,3 +184,13 @@ Runs
      - 0 router violations before repair
      - 
      - clean_4
+   * - trial-top-6
+     - apc_top
+     - top of 8786123 with clean-4's bank: routed, repaired with the incremental route, finished, sign-off run (electrical failed on one slew)
+     - +55.6 ps (extracted)
+     - 0
+     - -19.5 ps before the repair, +6.2 ps after (extracted)
+     - 0
+     - 0 router violations; reroute 0 after 2 attempts
+     - 43,045 um\ :sup:`2`, 54%
+     - trial_top_6
