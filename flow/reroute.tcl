@@ -38,6 +38,9 @@ foreach pin $pins {
   lappend names [$net getName]
 }
 set names [lsort -unique $names]
+set file [open $reports/listed_nets.txt w]
+puts $file [join $names \n]
+close $file
 
 # Each listed net loses its wiring. Its guides are laid again by a global route
 # of the listed nets alone, so that every other net keeps its own; a net whose

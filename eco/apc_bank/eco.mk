@@ -192,6 +192,6 @@ $(BANK_ECO_DIR)/reports/layer_compare.rpt: $(STAMPS)/bank_eco_layers.sum | $(BAN
 	  test $${PIPESTATUS[0]} -eq 0
 	grep "differs (metal/via)" $@.part || { echo "layer compare: no metal or via layer differs from the base"; exit 1; }
 	python3 flow/route_diff.py --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	  --nets $(BANK_ECO_DIR)/changed_nets.txt $(BANK_ECO_DIR)/base_6_final.def $(BANK_ECO_DIR)/6_final.def \
+	  --nets $(BANK_ECO_DIR)/reports/route/listed_nets.txt $(BANK_ECO_DIR)/base_6_final.def $(BANK_ECO_DIR)/6_final.def \
 	  2>&1 | tee $(BANK_ECO_DIR)/reports/route_diff.txt; test $${PIPESTATUS[0]} -eq 0
 	mv $@.part $@

@@ -102,7 +102,7 @@ $(TOP_ECO_DIR)/6_final.odb: $(STAMPS)/top_eco_route.sum | $(TOP_ECO_DIR)/5_eco_c
 	  THREADS=$(TOP_ECO_CORES) bash flow/reroute.sh 2>&1 | tee $(TOP_ECO_DIR)/logs/route.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
 	test -f $@
-	python3 flow/route_diff.py --lef $(ECO_TECH_LEF) --nets $(TOP_ECO_DIR)/changed_nets.txt \
+	python3 flow/route_diff.py --lef $(ECO_TECH_LEF) --nets $(TOP_ECO_DIR)/reports/route/listed_nets.txt \
 	  $(TOP_ECO_DIR)/base_6_final.def $(TOP_ECO_DIR)/6_final.def 2>&1 | tee $(TOP_ECO_DIR)/reports/route_diff.txt; \
 	  test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
 	python3 flow/layer_share.py $(TOP_ECO_DIR)/reports/route/layers.txt eco_halt M7 0.5 \
