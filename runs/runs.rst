@@ -186,7 +186,7 @@ Runs
      - clean_4
    * - trial-top-6
      - apc_top
-     - top of 8786123 with clean-4's bank: routed, repaired with the incremental route, finished, sign-off run (electrical failed on one slew)
+     - top of 8786123 with clean-4's bank: routed, repaired with the incremental route, finished, sign-off FAIL on electrical (one slew, since fixed) and levels; change 2 routed and timed
      - +55.6 ps (extracted)
      - 0
      - -19.5 ps before the repair, +6.2 ps after (extracted)

@@ -71,33 +71,69 @@ Sign-off
 --------
 
 ``signoff run signoff/apc_top.toml -j 8 --record`` on the finished top
-(before the slew fix) passed lock, design, structure, equiv, placement,
-bench, coverage, gatesim, crossings, parasitics, slack (42 of 42),
-corners, grid, power, lvs, exceptions, clocks, constrained, sdc, macros and
-ir, and failed electrical on the slew violation above. The remaining checks
-had not ended when this was written.
+(before the slew fix) took 73 min, most of it in drc, beside the ECO stage's
+route on 4 threads:
+
+.. code-block:: text
+
+   SIGNOFF FAIL apc_top-base (not signed off): 27 passed; failed: electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+   fail slew/func/SS: 1 pins over; worst _20355_/Y 0.3437 ns (at most 0.32)
+   fail apc_bank: no run of its own has judged this GDS; see 'signoff help levels'
+
+Slack (42 of 42), drc, lvs, routing, ir, equiv, gatesim and mutants passed.
+The slew is the one above, which the repair now fixes. The levels item fails
+because the bank's GDS came from clean-4's build and no sign-off run of the
+bank was made in this build folder; ``make signoff`` runs the bank's
+sign-off first.
 
 ECO stage of change 2
 ---------------------
 
 The change script connected 30 gates and one flop on the new structure (each
-port's disabled reject now has three or four loads), and the count passed:
+port's disabled reject now has three or four loads). The incremental route
+of its 78 nets, the halt net on its M7 guides, left one violation with a
+held net (``_15264_``) after the first attempt and none after the second,
+23.3 min of routing at 4 threads in all. The route comparison first failed,
+because it was given the change's list without the held net that joined the
+second attempt; it now takes the route's final list:
 
 .. code-block:: text
 
-   ECO GATES 30
-   ECO FLOPS 1
+   reroute: 79 nets listed, 0 violations
+   route_diff: metal layers M1:78 M2:79 M3:79 M4:61 M5:29 M6:14 M7:2
+   route_diff: via layers V1:78 V2:79 V3:61 V4:29 V5:14 V6:2
+   route_diff: 79 of 79 listed nets changed, 0 other nets changed
+   eco_halt: 196.3 of 292.5 um on M7; M2 0.7, M3 0.6, M4 0.8, M5 33.3, M6 60.7, M7 196.3
    COUNT PASS: 30 gates and 1 flops, within 30 and 1
 
-The incremental route of its 78 nets (the halt net on its M7 guides) left
-one violation with a held net after the first attempt at 4 threads, which
-joined the second attempt.
+On the extracted change, with clean-4's bank B views, every changed path met
+setup and hold at SS and FF, and the halt's paths into each port kept far
+more than the 80 ps reserve (clean-4's base, before the credit request
+change, had left 68.0 ps on port 3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst changed-path setup
+     - Worst changed-path hold
+     - Halt reserve, worst port
+     - Whole top
+   * - SS
+     - 145.7 ps (control register)
+     - 71.2 ps (port 4)
+     - 463.0 ps (port 7)
+     - setup 54.8 ps, hold 6.1 ps
+   * - FF
+     - 537.6 ps (control register)
+     - 29.0 ps (port 4)
+     -
+     - setup 288.9 ps, hold 5.1 ps
 
 Not done
 --------
 
 * The repaired top was not extracted and timed again after the slew fix.
-* The ECO stage's route, GDS, extraction and timing had not ended when
-  this was written, so the halt net's share of M7 and the changed paths'
-  slack are not known from this run.
+* The ECO stage ran by hand with clean-4's B bank; its synthesis of the
+  patched RTL and revision B's sign-off were not run on this top.
 * The bank was clean-4's, not a bank of the stages of this commit.

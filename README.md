@@ -63,7 +63,15 @@ below and in `signoff/pending`.
   The post-route repair covers these endpoints.
 - The B stepping has not been signed off at either level. `make signoff`
   now builds both ECO stages (`make bank-eco`, `make top-eco`) and runs the
-  sign-off command on revision B from a patched copy of the tree.
+  sign-off command on revision B from a patched copy of the tree. On
+  trial-top-6 (`runs/trial_top_6.rst`, not a clean run) change 2 took 30
+  gates and one flop, routed with 0 violations, ran 67% of the halt net on
+  M7 and met setup and hold on every changed path at SS and FF.
+- trial-top-6's sign-off of the base top failed electrical on one slew of
+  343.7 ps against 320 ps, which the post-route repair now fixes, and levels,
+  because its bank came from another build. Every other check passed,
+  slack, drc and lvs among them. The sign-off run took 73 minutes, so one
+  `make signoff` is estimated at over five hours.
 - With the bank of each event drawn at random, the block sustains 3.84
   events a cycle at depth 6 (head-of-line blocking at the ports). The
   specification's 3.96 is met for evenly spread traffic only.
