@@ -194,3 +194,13 @@ Runs
      - 0 router violations; reroute 0 after 2 attempts
      - 43,045 um\ :sup:`2`, 54%
      - trial_top_6
+   * - clean-5
+     - both
+     - make signoff from a clean clone of c3b2514: started, the bank in detailed route at the time of writing
+     - +64.2 ps (bank, global route estimate)
+     - 
+     - +10.2 ps (bank, global route estimate)
+     - 
+     - 
+     - 
+     - clean_5
