@@ -3,8 +3,10 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 mode=${1:-rtl}
-mkdir -p build/xcheck
-rm -f "build/xcheck/$mode.vvp" "build/xcheck/$mode.compile.log" "build/xcheck/$mode.log"
+# XCHECK_DIR keeps the runs of another revision apart.
+dir=${XCHECK_DIR:-build/xcheck}
+mkdir -p "$dir"
+rm -f "$dir/$mode.vvp" "$dir/$mode.compile.log" "$dir/$mode.log"
 stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 change=
 
@@ -30,7 +32,7 @@ esac
 # Both levels are written from their databases, the top with its apc_bank
 # instances left as modules that the bank's netlist fills in.
 if [[ $mode == netlist* ]]; then
-  out=build/xcheck/$mode
+  out=$dir/$mode
   mkdir -p "$out"
   declare -A databases=(
     [apc_bank]=${XCHECK_BANK_DB:-build/flow/apc_bank/6_final.odb}
@@ -68,11 +70,11 @@ fi
 
 # SIMULATION
 # The kit's cell models use specify constructs that Icarus only warns about.
-if ! iverilog -g2012 -o "build/xcheck/$mode.vvp" -s apc_reset_xcheck_tb "${sources[@]}" \
-    tests/xcheck/apc_reset_xcheck_tb.sv 2>"build/xcheck/$mode.compile.log"; then
-  grep -v "sorry: ifnone" "build/xcheck/$mode.compile.log" | head -20 >&2
-  echo "reset xcheck: compile failed, see build/xcheck/$mode.compile.log" >&2
+if ! iverilog -g2012 -o "$dir/$mode.vvp" -s apc_reset_xcheck_tb "${sources[@]}" \
+    tests/xcheck/apc_reset_xcheck_tb.sv 2>"$dir/$mode.compile.log"; then
+  grep -v "sorry: ifnone" "$dir/$mode.compile.log" | head -20 >&2
+  echo "reset xcheck: compile failed, see $dir/$mode.compile.log" >&2
   exit 1
 fi
-vvp -n "build/xcheck/$mode.vvp" | tee "build/xcheck/$mode.log"
-grep -q "^X-CHECK PASS" "build/xcheck/$mode.log"
+vvp -n "$dir/$mode.vvp" | tee "$dir/$mode.log"
+grep -q "^X-CHECK PASS" "$dir/$mode.log"

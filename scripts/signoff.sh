@@ -145,7 +145,7 @@ b_checks() {
   step b_flat_timing env FLAT_BANK_DB=build/eco/apc_bank/6_final.odb FLAT_TOP_DB=build/eco/apc_top/6_final.odb \
     FLAT_SPEF=required FLAT_BANK_SPEF=build/eco/apc_bank/6_final.spef FLAT_TOP_SPEF=build/eco/apc_top/6_final.spef \
     FLAT_JOBS=3 FLAT_OUT=build/checks/flat_timing_b bash scripts/flat_timing.sh
-  step b_reset_xcheck_netlist env XCHECK_BANK_DB=build/eco/apc_bank/6_final.odb \
+  step b_reset_xcheck_netlist env XCHECK_DIR=build/xcheck/b XCHECK_BANK_DB=build/eco/apc_bank/6_final.odb \
     XCHECK_TOP_DB=build/eco/apc_top/6_final.odb bash scripts/reset_xcheck.sh netlist
   step eco_selftests make bank-eco-count-selftest bank-eco-timing-selftest top-eco-count-selftest \
     top-eco-timing-selftest top-eco-layer-selftest
@@ -153,35 +153,49 @@ b_checks() {
     LAYER_B_GDS=build/eco/apc_top/6_final.gds
   # Revision B spends the reserves that the base keeps, so this reading is
   # listed with the steps but not counted.
-  step b_reserves_reading make check-reserves RESERVES_BANK_DB=build/eco/apc_bank/6_final.odb \
+  step b_reserves_reading make check-reserves CHECKS_DIR=build/checks/b RESERVES_BANK_DB=build/eco/apc_bank/6_final.odb \
     RESERVES_BANK_SPEF=build/eco/apc_bank/6_final.spef RESERVES_TOP_DB=build/eco/apc_top/6_final.odb \
     RESERVES_TOP_SPEF=build/eco/apc_top/6_final.spef RESERVES_BANK_LIB=build/eco/apc_bank/views/apc_bank_slow.lib
 }
 
-top_signoff_track() {
-  step signoff_apc_top run_signoff . signoff/apc_top.toml apc_top_base 8 "${top_base[@]}"
-}
-
+# The base's sign-off runs on eight threads. Beside it, the top's ECO (four
+# threads) and then the own checks of revision B, and the own checks of the
+# base and then its hand-off (three threads each). Revision B's sign-off then
+# takes twelve threads beside revision B's hand-off on three: the sign-off's
+# DRC runs in windows, one a thread, and is most of a top run.
 top_b_track() {
   if passed bank_eco; then
     step top_eco make top-eco
   else
     skip top_eco bank_eco
   fi
+  if passed top_eco; then
+    b_checks
+  else
+    for name in b_check_floorplan b_check_book_selects b_scan_shift b_flat_timing b_reset_xcheck_netlist \
+      eco_selftests layer_compare_apc_top b_reserves_reading; do
+      skip $name top_eco
+    done
+  fi
+}
+
+base_track() {
   base_checks
+  step handoff_base make handoff HANDOFF_REVISIONS=base HANDOFF_THREADS=3
 }
 
 if passed top_flow; then
-  top_signoff_track &
+  step signoff_apc_top run_signoff . signoff/apc_top.toml apc_top_base 8 "${top_base[@]}" &
   top_b_track &
+  base_track &
   wait
   if passed top_eco variant_b_tree; then
-    step signoff_apc_top_b run_signoff build/variant_b signoff/apc_top.toml apc_top_b 8 "${top_b[@]}" &
-    b_checks &
+    step signoff_apc_top_b run_signoff build/variant_b signoff/apc_top.toml apc_top_b 12 "${top_b[@]}" &
+    step handoff_b make handoff HANDOFF_REVISIONS=b HANDOFF_THREADS=3 &
     wait
-    step handoff make handoff HANDOFF_REVISIONS="base b"
   else
     skip signoff_apc_top_b top_eco
+    skip handoff_b top_eco
   fi
 else
   skip signoff_apc_top top_flow
@@ -206,7 +220,7 @@ fi
 counted=(bank_flow signoff_apc_bank bank_eco variant_b_tree signoff_apc_bank_b top_flow signoff_apc_top top_eco
   signoff_apc_top_b check_floorplan check_book_selects scan_shift flat_timing reset_xcheck_netlist reserves
   reserves_selftest layer_compare_selftest b_check_floorplan b_check_book_selects b_scan_shift b_flat_timing
-  b_reset_xcheck_netlist eco_selftests layer_compare_apc_top handoff)
+  b_reset_xcheck_netlist eco_selftests layer_compare_apc_top handoff_base handoff_b)
 failed=0
 for name in "${counted[@]}"; do
   result=$(cat "$steps/$name.result" 2>/dev/null || echo "FAIL (no result)")

@@ -12,10 +12,13 @@
 #   tied     a gate whose every input is on the group's tie net and whose output drives nothing, or a flop
 #            whose D pin is on the group's tie net (its clock, scan enable and scan chain pins are joined as
 #            the flow placed them)
-#   used     anything else: the cell has been taken into the logic
-# and one 'group' row for each group: its cell count, tied and used counts and the centre of its cells.
+#   used     anything else: the cell has been taken into the logic; a tie cell whose net also feeds logic
+# a 'load' row for each logic cell input that an ECO has put on a group's tie net as a constant low (instance/pin,
+# master, location), and one 'group' row for each group: its cell count, tied and used counts and the centre of
+# its cells.
 #
-# An instance named spare_* that belongs to no group, a cell on another group's tie net, a group without
+# An instance named spare_* that belongs to no group, a spare cell on another group's tie net, a logic cell that
+# drives a tie net, a group without
 # cells, without its tie net or without its tie cell, stops the script with an error, and no map is written.
 
 proc fail {message} {
@@ -73,13 +76,23 @@ if {![dict size $groups]} {
   lappend errors "no spare group found in $design"
 }
 
-# A cell whose input sits on a group's tie net belongs to that group.
+# A spare cell whose input sits on a group's tie net belongs to that group. A
+# logic cell's input on it takes the group's tie cell as a constant low, as an
+# ECO may do: it is listed as a 'load' row, and the tie cell counts as used.
+set loads {}
 dict for {group net} $tie_nets {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set name [$inst getName]
-    if {![string match ${group}_* $name]} {
-      lappend errors "[$inst getName]/[[$iterm getMTerm] getName] is on the tie net of $group but is not in that group"
+    if {[string match ${group}_* $name]} {
+      continue
+    }
+    if {[string match spare* $name]} {
+      lappend errors "$name/[[$iterm getMTerm] getName] is on the tie net of $group but is not in that group"
+    } elseif {[$iterm isInputSignal]} {
+      dict lappend loads $group $iterm
+    } else {
+      lappend errors "$name/[[$iterm getMTerm] getName] drives the tie net of $group"
     }
   }
 }
@@ -134,6 +147,9 @@ foreach group [lsort -dictionary [dict keys $groups]] {
     if {[string match ${group}_tie $name]} {
       set has_tie 1
       set state [expr {[llength $outputs] && [net_name [lindex $outputs 0]] eq $tie_net ? "tie" : "used"}]
+      if {$state eq "tie" && [dict exists $loads $group]} {
+        set state used
+      }
     } elseif {[string match ${group}_flop_* $name]} {
       set d [lsearch -all -inline -glob [lmap iterm $inputs { list [[$iterm getMTerm] getName] [net_name $iterm] }] {D *}]
       if {![llength $d]} {
@@ -171,6 +187,15 @@ foreach group [lsort -dictionary [dict keys $groups]] {
   }
   set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  if {[dict exists $loads $group]} {
+    foreach iterm [lsort -dictionary -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} \
+      [dict get $loads $group]] {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      lappend rows [list load $group "[$inst getName]/[[$iterm getMTerm] getName]" [[$inst getMaster] getName] \
+        [um $x] [um $y] "tied low"]
+    }
+  }
   lappend rows [list group $group "" "" [um $cx] [um $cy] "" [llength $insts] $tied $used]
   dict incr totals cells [llength $insts]
   dict incr totals tied $tied
