@@ -196,7 +196,7 @@ Runs
      - trial_top_6
    * - clean-5
      - both
-     - make signoff from a clean clone of c3b2514: started, the bank in detailed route at the time of writing
+     - make signoff from a clean clone of c3b2514: stopped in the bank's detailed route, superseded by clean-6
      - +64.2 ps (bank, global route estimate)
      - 
      - +10.2 ps (bank, global route estimate)
@@ -204,3 +204,13 @@ Runs
      - 
      - 
      - clean_5
+   * - clean-6
+     - both
+     - make signoff from a clean clone of 3761042: started
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clean_6
