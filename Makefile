@@ -99,3 +99,23 @@ check-reset-xcheck-netlist:
 check-reset-xcheck-netlist-selftest:
 	! $(XCHECK_NETLIST) netlist-bad
 	grep -q "^X-CHECK FAIL after reset .* ar x r [01]$$" build/xcheck/netlist-bad.log
+
+# SPARE MAP SELF-TEST
+# The map must list a logic input that is tied low on a group's tie net, and
+# stop on a spare gate of another group on that net.
+.PHONY: spare-map-selftest
+spare-map-selftest: $(BANK_DIR)/3_place_global.odb
+	mkdir -p build/spare_map_selftest
+	rm -f build/spare_map_selftest/*
+	SPARE_MAP_DB=$(BANK_DIR)/3_place_global.odb SPARE_MAP_CSV=build/spare_map_selftest/load.csv \
+	  SPARE_MAP_CHANGE=tests/cases/spare_map_logic_load.tcl openroad -exit -no_init -threads 1 scripts/spare_map.tcl \
+	  | tee build/spare_map_selftest/load.log
+	test $$(grep -c "^load,spare_00,.*/A,NAND2x.*,tied low,,,$$" build/spare_map_selftest/load.csv) -eq 1
+	grep -q "^cell,spare_00,spare_00_tie,.*,used,,,$$" build/spare_map_selftest/load.csv
+	! SPARE_MAP_DB=$(BANK_DIR)/3_place_global.odb SPARE_MAP_CSV=build/spare_map_selftest/bad.csv \
+	  SPARE_MAP_CHANGE=tests/cases/spare_map_cross_group.tcl openroad -exit -no_init -threads 1 scripts/spare_map.tcl \
+	  | tee build/spare_map_selftest/bad.log
+	grep -q "^SPARE MAP FAIL spare_01_nand2_0/A is on the tie net of spare_00 but is not in that group$$" \
+	  build/spare_map_selftest/bad.log
+	test $$(grep -c "^SPARE MAP FAIL" build/spare_map_selftest/bad.log) -eq 1
+	test ! -e build/spare_map_selftest/bad.csv

@@ -246,8 +246,11 @@ for each level.
        corner, standing alone, with clock latencies as numbers
 
 With them come the sign-off reports of both revisions, the pin order of each
-level, the spare-cell map of each level and the respin note, which lists the
-spares that the B stepping used and those that remain.
+level and the spare-cell map of each level. ``make handoff-notes`` copies the
+pin orders and spare maps of both revisions into ``doc/handoff/`` and writes
+the respin note, ``doc/handoff/respin.rst``: which spares each change used, by
+group and type, what remains in each group, and how many tied spares lie
+within 25 um of the bank loop and of each port's verdict logic.
 
 Note these limits of the views:
 

@@ -44,6 +44,7 @@ step check_floorplan make check-floorplan
 step check_floorplan_selftest make check-floorplan-selftest
 step check_book_selects make check-book-selects
 step check_book_selects_selftest make check-book-selects-selftest
+step spare_map_selftest make spare-map-selftest
 step top_synth make top-synth
 step early_apc_top signoff run signoff/apc_top.toml --early build/flow/orfs/results/asap7/apc_top/base/1_2_yosys.v --out build/signoff/ci_early_apc_top
 wait

@@ -75,3 +75,36 @@ handoff-$(1)-$(2):
 	$$(HANDOFF_ENV) HANDOFF_STEP=check $$(HANDOFF_RUN) scripts/handoff.tcl 2>&1 | tee $$(HANDOFF_LOG)/check.log
 endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call HANDOFF_RULE,$(revision),$(level)))))
+
+# HAND-OFF NOTES
+# The committed notes under doc/handoff/: the pin orders and spare-cell maps of both revisions, copied from
+# $(HANDOFF_DIR), and the respin note (scripts/respin_note.py) from the spare maps, the ECO stages' reports and
+# the logic regions of revision B's databases (scripts/logic_regions.tcl). Run after
+# make handoff HANDOFF_REVISIONS="base b"; NOTES_SOURCE names the run that the databases come from.
+NOTES_DIR ?= doc/handoff
+NOTES_SOURCE ?= the databases under build/ at commit $(shell git rev-parse --short HEAD 2>/dev/null)
+NOTES_BANK_REGIONS := bank_loop=^(check_(record|long_term|short_term)|result_(record|accepted|reason)|u_check\.)
+NOTES_TOP_REGIONS := $(foreach port,0 1 2 3 4 5 6 7,port$(port)_verdict=^g_port.$(port).\.u_port\.u_verdict\.)
+
+.PHONY: handoff-notes
+handoff-notes:
+	@for revision in base b; do for level in $(HANDOFF_LEVELS); do \
+	  for file in $${level}_pins.csv $${level}_pins.rst $${level}_spares.csv; do \
+	    test -s $(HANDOFF_DIR)/$$revision/$$level/$$file || { echo "NOTES FAIL $(HANDOFF_DIR)/$$revision/$$level/$$file is missing"; exit 1; }; \
+	  done; done; done
+	mkdir -p $(NOTES_DIR)/base $(NOTES_DIR)/b $(HANDOFF_DIR)/notes
+	for revision in base b; do for level in $(HANDOFF_LEVELS); do \
+	  cp $(HANDOFF_DIR)/$$revision/$$level/$${level}_pins.csv $(HANDOFF_DIR)/$$revision/$$level/$${level}_pins.rst \
+	    $(HANDOFF_DIR)/$$revision/$$level/$${level}_spares.csv $(NOTES_DIR)/$$revision/; \
+	done; done
+	REGIONS_DB=$(HANDOFF_b_apc_bank_DB) REGIONS_CSV=$(HANDOFF_DIR)/notes/apc_bank_regions.csv \
+	  REGIONS='$(NOTES_BANK_REGIONS)' openroad -exit -no_init -threads 1 scripts/logic_regions.tcl
+	REGIONS_DB=$(HANDOFF_b_apc_top_DB) REGIONS_CSV=$(HANDOFF_DIR)/notes/apc_top_regions.csv \
+	  REGIONS='$(NOTES_TOP_REGIONS)' openroad -exit -no_init -threads 1 scripts/logic_regions.tcl
+	python3 scripts/respin_note.py --out $(NOTES_DIR)/respin.rst --source "$(NOTES_SOURCE)" \
+	  --level apc_bank $(HANDOFF_DIR)/base/apc_bank/apc_bank_spares.csv $(HANDOFF_DIR)/b/apc_bank/apc_bank_spares.csv \
+	    build/eco/apc_bank/reports/spares_used.rpt build/eco/apc_bank/reports/count.rpt \
+	    $(HANDOFF_DIR)/notes/apc_bank_regions.csv \
+	  --level apc_top $(HANDOFF_DIR)/base/apc_top/apc_top_spares.csv $(HANDOFF_DIR)/b/apc_top/apc_top_spares.csv \
+	    build/eco/apc_top/reports/spares_used.rpt build/eco/apc_top/reports/count.rpt \
+	    $(HANDOFF_DIR)/notes/apc_top_regions.csv

@@ -36,6 +36,10 @@ if {![file exists $::env(SPARE_MAP_DB)]} {
 }
 read_db $::env(SPARE_MAP_DB)
 set block [ord::get_db_block]
+# SPARE_MAP_CHANGE names a script that edits the database first, for the self-test.
+if {[info exists ::env(SPARE_MAP_CHANGE)] && $::env(SPARE_MAP_CHANGE) ne ""} {
+  source $::env(SPARE_MAP_CHANGE)
+}
 set dbu [$block getDefUnits]
 set design [$block getName]
 

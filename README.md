@@ -111,7 +111,7 @@ The test command, which CI runs, is
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the bank flow through global placement, an early sign-off run
 (`--early`) on the placed bank and on the top's synthesized netlist, and the
-project's own checks with their self-tests: the floorplan and scan targets,
+project's own checks with their self-tests: the floorplan and scan targets, the spare map,
 the separation of the booking selects, and the four-state reset simulation.
 It ends with a count of passed and failed steps. Other targets:
 
@@ -124,6 +124,7 @@ It ends with a count of passed and failed steps. Other targets:
 | `make bank-eco` | the B stepping's change 1 on the routed bank: spares reconnected, changed nets routed again, GDS, SPEF, views, spare count, changed-path timing and layer comparison |
 | `make top-eco` | the B stepping's change 2 on the routed top with the bank's B layout: spares reconnected, changed nets routed again, GDS, SPEF, spare count and changed-path timing |
 | `make handoff HANDOFF_REVISIONS="base b"` | GDS, LEF, Liberty per corner, netlists, SPEF, stand-alone SDC per mode and corner, pin orders and spare maps of both revisions |
+| `make handoff-notes` | after the hand-off of both revisions: copies their pin orders and spare maps into `doc/handoff/` and writes the respin note `doc/handoff/respin.rst` |
 | `make -f Makefile -f eco/tb/b.mk function-b mutants-b` | the bench and the mutants of the changed lines on variant b |
 | `make check-floorplan`, `check-book-selects`, `check-reset-xcheck` | own checks on the placed bank and the RTL |
 | `make check-floorplan-final`, `check-reset-xcheck-netlist` | the floorplan and target checks on both routed levels, and the four-state reset check on their netlists |
