@@ -774,6 +774,13 @@ lanes into the banks keep over 600 ps of setup slack, so the extra hold
 buffers cost no setup. Setup out of the banks reads 22 ps optimistic on
 average, which the post-route repair covers.
 
+Both levels end their flow with the same post-route repair. It reads the
+extracted wires of the routed database at SS and FF and repairs only what
+they still show: setup below 0, hold below 6 ps (the gap to flat timing
+across the levels), and slew or capacitance over the limits, with each
+driver still over its slew limit upsized. The changed nets alone are routed
+again, with every other net's wiring held.
+
 Power
 -----
 

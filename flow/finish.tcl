@@ -1,4 +1,4 @@
-set input_db 5_route.odb
+set input_db 5_route_repair.odb
 set clock_tree_built 1
 source flow/load.tcl
 

@@ -29,7 +29,7 @@ BANK_STAGE = mkdir -p $(BANK_DIR)/logs && \
   2>&1 | tee $(BANK_DIR)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
 
 # TARGETS
-.PHONY: bank-synth bank-floorplan bank-pdn bank-place-global bank-place bank-cts bank-route-global bank-route \
+.PHONY: bank-synth bank-floorplan bank-pdn bank-place-global bank-place bank-cts bank-route-global bank-route bank-repair \
   bank-final bank-views bank-picture bank-ci bank-clean
 bank-synth: $(BANK_SYNTH)/1_2_yosys.v
 bank-floorplan: $(BANK_DIR)/2_floorplan.odb
@@ -39,6 +39,7 @@ bank-place: $(BANK_DIR)/3_place.odb
 bank-cts: $(BANK_DIR)/4_cts.odb
 bank-route-global: $(BANK_DIR)/5_route_global.odb
 bank-route: $(BANK_DIR)/5_route.odb
+bank-repair: $(BANK_DIR)/5_route_repair.odb
 bank-final: $(BANK_DIR)/6_final.gds
 bank-views: $(BANK_VIEWS)/apc_bank.lef
 bank-picture: $(BANK_DIR)/apc_bank_routed.png
@@ -77,7 +78,8 @@ $(eval $(call BANK_STAMP_RULE,bank_place_detail,bank_place_global,flow/place_det
 $(eval $(call BANK_STAMP_RULE,bank_cts,bank_place_detail,flow/cts.tcl flow/report.tcl))
 $(eval $(call BANK_STAMP_RULE,bank_route_global,bank_cts,flow/route_global.tcl flow/report.tcl))
 $(eval $(call BANK_STAMP_RULE,bank_route_detail,bank_route_global,flow/route_detail.tcl flow/report.tcl))
-$(eval $(call BANK_STAMP_RULE,bank_finish,bank_route_detail,flow/finish.tcl flow/report.tcl))
+$(eval $(call BANK_STAMP_RULE,bank_repair,bank_route_detail,flow/repair.tcl flow/post_route_repair.tcl flow/reroute.tcl flow/reroute.sh))
+$(eval $(call BANK_STAMP_RULE,bank_finish,bank_repair,flow/finish.tcl flow/report.tcl))
 $(eval $(call BANK_STAMP_RULE,bank_views,bank_finish,flow/views.tcl))
 $(eval $(call BANK_STAMP_RULE,bank_picture,bank_finish,flow/picture.tcl))
 
@@ -102,8 +104,22 @@ $(BANK_DIR)/5_route_global.odb: $(STAMPS)/bank_route_global.sum | $(BANK_DIR)/4_
 $(BANK_DIR)/5_route.odb: $(STAMPS)/bank_route_detail.sum | $(BANK_DIR)/5_route_global.odb
 	$(call BANK_STAGE,route_detail)
 
+# Only what the extracted wires of the route stage still show is repaired
+# (flow/post_route_repair.tcl); with nothing to repair the database passes
+# through. Otherwise flow/reroute.sh routes the changed nets in a session of its
+# own, with every other net's wiring kept.
+$(BANK_DIR)/5_route_repair.odb: $(STAMPS)/bank_repair.sum | $(BANK_DIR)/5_route.odb
+	rm -f $(BANK_DIR)/5_repair_placed.odb $(BANK_DIR)/5_repair_nets.txt
+	$(call BANK_STAGE,repair)
+	if [ -f $(BANK_DIR)/5_repair_nets.txt ]; then \
+	  REROUTE_IN=$(BANK_DIR)/5_repair_placed.odb REROUTE_NETS=$(BANK_DIR)/5_repair_nets.txt REROUTE_OUT=$@ \
+	    REROUTE_REPORTS=$(BANK_DIR)/reports/reroute REROUTE_LAYERS=M2-M6 REROUTE_CLOCK_LAYERS=M4-M6 \
+	    THREADS=$(NUM_CORES) bash flow/reroute.sh 2>&1 | tee $(BANK_DIR)/logs/reroute.log; \
+	  test $${PIPESTATUS[0]} -eq 0; \
+	fi
+
 # The final stage writes 6_final.odb and 6_final.def and streams the GDS.
-$(BANK_DIR)/6_final.gds: $(STAMPS)/bank_finish.sum | $(BANK_DIR)/5_route.odb
+$(BANK_DIR)/6_final.gds: $(STAMPS)/bank_finish.sum | $(BANK_DIR)/5_route_repair.odb
 	$(call BANK_STAGE,finish)
 
 # VIEWS

@@ -206,11 +206,11 @@ Runs
      - clean_5
    * - clean-6
      - both
-     - make signoff from a clean clone of 3761042: started
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - make signoff from a clean clone of 3761042: bank flow passed, bank sign-off FAIL on electrical (two slews of 325.0 and 329.7 ps against 320); stopped
+     - +78.1 ps (bank, extracted)
+     - 0
+     - +8.6 ps (bank, extracted)
+     - 0
+     - 0 router violations (bank)
+     - 5,205 um\ :sup:`2`, 63% (bank)
      - clean_6

@@ -177,8 +177,9 @@ if {[llength $tied_pins] != 4} {
 # term, which gives position overflow (5) only above the open quantity. In B
 # the borrow pin takes the new-order flag. Tied low, it would also clear the
 # bit of a new order with the fill flag set, a state that the equivalence
-# proof counts although the opcode decode never makes it.
-set reason0_gate [[driver [pin_net [$block findInst {result_reason\[0\]$_DFF_P_}] D]] getInst]
+# proof counts although the opcode decode never makes it. The post-route
+# repair may have buffered the gate's output on its way to the register.
+set reason0_gate [[driver [source_net [pin_net [$block findInst {result_reason\[0\]$_DFF_P_}] D]]] getInst]
 expect_master $reason0_gate OAI21*
 if {[source_net [pin_net $reason0_gate A1]] ne $borrow_net || [pin_net $reason0_gate A2] ne $unblocked_net} {
   error "eco: reason bit 0 is not the OAI21 of the borrow and the fill without overflow"

@@ -118,7 +118,7 @@ It ends with a count of passed and failed steps. Other targets:
 | Target | What it does |
 |---|---|
 | `make signoff` | both levels from the committed files to GDS with the B stepping's ECOs, the sign-off command on the base and on revision B of each level, the own checks on all four databases and the hand-off; `build/signoff_steps/times.txt` lists each step's start, end and result |
-| `make bank-place`, `bank-route`, `bank-final`, `bank-views` | `apc_bank` from ORFS synthesis through our own stages to GDS and its views for the top |
+| `make bank-place`, `bank-route`, `bank-repair`, `bank-final`, `bank-views` | `apc_bank` from ORFS synthesis through our own stages and its post-route repair to GDS and its views for the top |
 | `make top-place`, `top-route-global`, `top-route`, `top-repair`, `top-final` | `apc_top` with the bank as a macro, through the post-route repair stage to GDS |
 | `make function` | the function checks of both levels |
 | `make bank-eco` | the B stepping's change 1 on the routed bank: spares reconnected, changed nets routed again, GDS, SPEF, views, spare count, changed-path timing and layer comparison |
@@ -142,8 +142,8 @@ files. Each flow stage reruns when the content of its inputs changes
 reads), not their dates: `scripts/stamp.sh` keeps a stamp of that content
 for each stage under `build/stamps/`, and CI checks that a touched input
 reruns nothing. In this repository "ECO" means the metal-only changes of the
-B stepping only; the base flow's last stage on the routed top is its
-post-route repair.
+B stepping only; the base flow's last stage on the routed database of
+either level is its post-route repair (`flow/post_route_repair.tcl`).
 
 ## Tools
 
