@@ -776,10 +776,13 @@ average, which the post-route repair covers.
 
 Both levels end their flow with the same post-route repair. It reads the
 extracted wires of the routed database at SS and FF and repairs only what
-they still show: setup below 0, hold below 6 ps (the gap to flat timing
-across the levels), and slew or capacitance over the limits, with each
-driver still over its slew limit upsized. The changed nets alone are routed
-again, with every other net's wiring held.
+they still show: setup below the level's floor (80 ps in the bank, the B
+stepping's reserve; 0 at the top), hold below 6 ps (the gap to flat timing
+across the levels), and slew over the limit. Slew and setup are repaired
+first by threshold-voltage swaps, which keep each cell's footprint and pins
+and so need no new wiring; only what the swaps leave is resized or buffered.
+The nets of such cells alone are routed again, with every other net's wiring
+held, and the router's DRC is then run around them in a session of its own.
 
 Power
 -----

@@ -2,8 +2,9 @@
 # Sourced by flow/repair.tcl (apc_bank) and flow/apc_top/repair.tcl (apc_top)
 # once the level's routed database 5_route.odb is loaded with its constraints,
 # in $stage_dir beside 5_route.spef. It writes 5_route_repair.odb when there is
-# nothing to repair, and otherwise 5_repair_placed.odb with the list of nets to
-# route again, 5_repair_nets.txt, for flow/reroute.sh.
+# nothing to repair or when every change kept its cells' footprints, and
+# otherwise 5_repair_placed.odb with the list of nets to route again,
+# 5_repair_nets.txt, for flow/reroute.sh.
 #
 # The level sets repair_setup_below, the setup slack at SS below which setup is
 # repaired, and repair_setup_margin, the margin that the repair then aims at.
@@ -68,18 +69,56 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Hold gets 6 ps of margin on the extracted wires, the part of the gap to flat
-# timing across the levels that a level alone does not see.
-if {$electrical} {
-  repair_design
+# A threshold-voltage swap keeps a cell's layout and pins, so its wiring stays
+# valid and nothing is routed again. Slew and setup are therefore repaired by
+# swaps first, and only what they leave by resizing or buffers, whose nets are
+# then routed again. Hold gets 6 ps of margin on the extracted wires, the part
+# of the gap to flat timing across the levels that a level alone does not see.
+
+# Two masters share a footprint when their sizes and every pin's shapes match.
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+proc same_footprint {first second} {
+  set db [ord::get_db]
+  set a [$db findMaster $first]
+  set b [$db findMaster $second]
+  expr {$a ne "NULL" && $b ne "NULL" && [$a getWidth] == [$b getWidth] && [$a getHeight] == [$b getHeight] &&
+        [pin_shapes $a] eq [pin_shapes $b]}
+}
+
+# The next faster threshold voltage of a master (R, then L, then SL), with
+# the same footprint and not barred.
+proc faster_flavor {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavor]} {
+    return ""
+  }
+  set order {R L SL}
+  foreach faster [lrange $order [expr {[lsearch $order $flavor] + 1}] end] {
+    set cell [get_lib_cells -quiet */${stem}${faster}]
+    if {[llength $cell] && ![get_property [lindex $cell 0] dont_use] && [same_footprint $master ${stem}${faster}]} {
+      return [lindex $cell 0]
+    }
+  }
+  return ""
 }
 
 # repair_design sizes by wire-load estimates in a routed session (EST-0027),
 # and left a driver into a bank input at 343.7 ps against its 320 ps limit on
 # the extracted wires of trial-top-6; the bank, which had no post-route repair,
-# kept a driver at 325 ps in clean-6. Each driver that the extracted wires
-# still show over its slew limit is therefore upsized, one drive strength at a
-# time, for up to three rounds.
+# kept a driver at 325 ps in clean-6. The driver of each pin that the extracted
+# wires still show over its slew limit is therefore made faster, one step a
+# round for up to three rounds: a faster threshold voltage where there is one,
+# else the next drive strength.
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -89,6 +128,20 @@ proc slew_violators {} {
     lappend pins $pin
   }
   return [lsort -unique $pins]
+}
+
+proc slew_drivers {} {
+  set drivers {}
+  foreach pin [slew_violators] {
+    set pin [get_pins $pin]
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  return [lsort -unique $drivers]
 }
 
 proc next_size {master} {
@@ -109,23 +162,57 @@ proc next_size {master} {
 }
 
 foreach round {1 2 3} {
-  set violators [slew_violators]
-  if {![llength $violators]} break
-  foreach pin $violators {
-    set inst [get_cells -of_objects [get_pins $pin]]
+  set drivers [slew_drivers]
+  if {![llength $drivers]} break
+  foreach name $drivers {
+    set inst [get_cells $name]
     set master [get_property [get_lib_cells -of_objects $inst] name]
-    set larger [next_size $master]
-    if {$larger eq ""} {
-      puts "repair: no larger size of $master for $pin"
+    set faster [faster_flavor $master]
+    if {$faster eq ""} {
+      set faster [next_size $master]
+    }
+    if {$faster eq ""} {
+      puts "repair: no faster master than $master for $name"
       continue
     }
-    replace_cell $inst $larger
-    puts "repair: $pin over its slew limit, [get_full_name $inst] from $master to [get_property $larger name]"
+    replace_cell $inst $faster
+    puts "repair: a pin of $name's net over its slew limit, from $master to [get_property $faster name]"
   }
 }
 puts "repair: [llength [slew_violators]] slew violations left on the extracted wires"
 
-if {$setup_wns < $repair_setup_below} {
+# Setup: every driver on the worst path takes the next faster threshold
+# voltage, one path at a time, until the worst slack reaches the margin or the
+# path has no faster cell left. repair_timing's own swap (-sequence vt_swap)
+# stopped with signal 11 in GlobalRouter::addDirtyNet on clean-6's routed bank.
+proc worst_setup {} {
+  sta::time_sta_ui [sta::worst_slack_cmd max]
+}
+
+proc swap_worst_path {} {
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  set swapped 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set inst [get_cells -of_objects $pin]
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    set faster [faster_flavor $master]
+    if {$faster eq ""} continue
+    replace_cell $inst $faster
+    puts "repair: setup, [get_full_name $inst] from $master to [get_property $faster name]"
+    incr swapped
+  }
+  return $swapped
+}
+
+set round 0
+while {[worst_setup] < $repair_setup_margin && $round < 20} {
+  incr round
+  if {![swap_worst_path]} break
+}
+puts [format "repair: setup WNS %.1f ps after threshold-voltage swaps in %d rounds" [worst_setup] $round]
+if {[worst_setup] < $repair_setup_below} {
   repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 }
 if {$hold_wns < 6} {
@@ -155,11 +242,20 @@ foreach net [$block getNets] {
     dict set changed $name 1
   }
 }
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $old_insts $name] &&
       [dict get $old_insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
+  }
+  # A swap to a master of the same footprint, in place, keeps its wiring.
+  if {[dict exists $old_insts $name]} {
+    lassign [dict get $old_insts $name] old_master old_location
+    if {$old_location eq [$inst getLocation] && [same_footprint $old_master [[$inst getMaster] getName]]} {
+      incr swapped
+      continue
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -168,7 +264,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "repair: [dict size $changed] nets to route again"
+puts "repair: $swapped cells swapped in place to a master of the same footprint, [dict size $changed] nets to route again"
+if {![dict size $changed]} {
+  write_db $stage_dir/5_route_repair.odb
+  return
+}
 
 set listing [open $stage_dir/5_repair_nets.txt w]
 puts $listing [join [lsort [dict keys $changed]] \n]

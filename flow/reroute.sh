@@ -1,9 +1,19 @@
 #!/usr/bin/env bash
-# Runs flow/reroute.tcl until the listed nets route clean. A stop of the router
-# names a pin without an access point (DRT-1231), whose net is then routed with
-# the listed nets in the next attempt, and so are the held nets that met a
-# routed net in a violation. THREADS and the REROUTE_ variables of
-# flow/reroute.tcl come from the environment.
+# Runs flow/reroute.tcl until the listed nets route clean, in up to 5 attempts.
+# A stop of the router names a pin without an access point (DRT-1231), whose
+# net is then routed with the listed nets in the next attempt, and so are the
+# held nets that met a routed net in a violation of the router's report.
+#
+# Once an attempt routes clean, the router's DRC runs around its nets in a
+# session of its own (flow/route_check_run.tcl) and writes what it finds to
+# route_check.txt. The router checks some rules (corner spacing among them)
+# only between the nets that it routes, so a routed wire can break one against
+# held wiring; rerouting the nets of such markers in further rounds made as
+# many new markers as it removed on clean-6's bank (4, then 4, then 7), so
+# the markers are reported and left to the sign-off's routing check.
+#
+# THREADS and the REROUTE_ variables of flow/reroute.tcl come from the
+# environment.
 set -uo pipefail
 mkdir -p "$REROUTE_REPORTS"
 export REROUTE_PINS=$REROUTE_REPORTS/router_pins.txt
@@ -13,7 +23,11 @@ for attempt in 1 2 3 4 5; do
   log=$REROUTE_REPORTS/attempt_$attempt.log
   openroad -exit -no_init -threads "${THREADS:-4}" flow/reroute.tcl 2>&1 | tee "$log"
   status=${PIPESTATUS[0]}
-  [[ $status == 0 ]] && exit 0
+  if [[ $status == 0 ]]; then
+    openroad -exit -no_init -threads "${THREADS:-4}" flow/route_check_run.tcl 2>&1 \
+      | tee "$REROUTE_REPORTS/route_check.log"
+    exit "${PIPESTATUS[0]}"
+  fi
   if [[ $status == 4 ]]; then
     cat "$REROUTE_REPORTS/violation_nets.txt" >>"$REROUTE_EXTRA"
     continue

@@ -42,23 +42,43 @@ requires for change 1 (read afterwards on clean-6's final bank): the
 estimate's 80 ps margin at the clock tree and global route did not hold on
 every path once extracted (the bank's worst setup slack was 78.1 ps).
 
-Fix (next commit): the top's post-route repair is now shared by both levels
-(``flow/post_route_repair.tcl``), and the bank gets the stage between its
-detailed route and its final stage, with setup repaired below 80 ps to
-80 ps. Run on a copy of clean-6's routed bank, it inserted one buffer on
-``reason[0]`` and swapped the threshold voltage of two cells, left 0 slew
-violations on the extracted wires, and rerouted the 9 changed nets with 0
-violations while holding the other 23,815. The final stage then read setup
-+83.3 ps (from +78.1) and hold +8.6 ps at SS, and ``check-reserves`` on the
-bank passed with 83.3 ps or more on all four select paths. Repair, reroute
-and final stage took 4.8 minutes.
+Fixes (the next commits): the top's post-route repair is now shared by
+both levels (``flow/post_route_repair.tcl``), and the bank gets the stage
+between its detailed route and its final stage, with setup repaired below
+80 ps. A first version repaired as the top's did: on a copy of clean-6's
+routed bank it inserted one buffer on ``reason[0]`` and swapped two cells,
+and rerouted 9 nets with 0 router violations; the router's DRC run around
+those nets afterwards in a fresh session (``flow/route_check_run.tcl``)
+found 4 corner spacing markers on M2 and M3 between rerouted and held wires,
+the kind that failed revision B's routing check on the top (below). The
+repair therefore now swaps threshold voltages first, which keeps every
+cell's footprint and pins and needs no new wiring: the slow driver
+``_15897_`` went from RVT to LVT, and the worst setup paths took faster
+cells (35 swaps in 2 rounds). On the same copy that left 0 slew violations,
+setup +90.3 ps and hold +8.6 ps at SS, and 0 nets to route again, in 2.0
+minutes for repair and final stage.
 
 Change 1's script looked for reason bit 0's OAI21 as the direct driver of
-its register, and stopped on the repair's buffer between them; it now looks
-through buffers. On the bank of the first version of the repair (one
-buffer, no setup repair), ``make bank-eco`` then passed: 2 gates, 0 flops,
-10 nets changed and rerouted, layer comparison PASS, changed paths met at
-SS and FF.
+its register, and stopped on the first version's buffer between them; it
+now looks through buffers. On the bank of that version, ``make bank-eco``
+then passed: 2 gates, 0 flops, 10 nets changed and rerouted, layer
+comparison PASS, changed paths met at SS and FF.
+
+Revision B's routing on the top
+-------------------------------
+
+Revision B's top sign-off was run from a patched copy (commit 69fa2d7) on
+the databases of trial-top-6 and its change 2, with ``-j 3``, and stopped
+after its routing check. It failed routing on 15 corner spacing markers (5
+on M2, 10 on M3), each between a net that change 2 rerouted and a held net,
+for example ``_00149_`` and ``eco_halt``. The incremental route holds
+unchanged wiring as fixed shapes, and the router does not check that rule
+against them. The route check, run on the same database with the 79
+rerouted nets, found the same 15 markers, and found none around the 68 nets
+of trial-top-6's post-route repair, whose base sign-off passed routing.
+Frozen, equiv, lvs, slack, gatesim, rtl and the other checks that had
+finished passed; electrical failed on the base's known slew of trial-top-6,
+which the repair has fixed since.
 
 Revision B from the base tree
 -----------------------------

@@ -64,7 +64,7 @@ $(STAMPS)/$(1).sum: $(STAMPS)/$(2).sum $(BANK_COMMON) $(3) scripts/stamp.sh FORC
 endef
 $(eval $(call BANK_ECO_STAMP_RULE,bank_eco_change,bank_finish,eco/apc_bank/change.tcl eco/apc_bank/count.tcl \
   scripts/check_book_selects.tcl))
-$(eval $(call BANK_ECO_STAMP_RULE,bank_eco_route,bank_eco_change,flow/reroute.tcl flow/reroute.sh flow/def_patches.py))
+$(eval $(call BANK_ECO_STAMP_RULE,bank_eco_route,bank_eco_change,flow/reroute.tcl flow/reroute.sh flow/route_check.tcl flow/route_check_run.tcl flow/def_patches.py))
 $(eval $(call BANK_ECO_STAMP_RULE,bank_eco_final,bank_eco_route,eco/apc_bank/finish.tcl flow/report.tcl))
 $(eval $(call BANK_ECO_STAMP_RULE,bank_eco_views,bank_eco_final,flow/views.tcl))
 $(eval $(call BANK_ECO_STAMP_RULE,bank_eco_count,bank_eco_final,eco/apc_bank/count.tcl))

@@ -64,7 +64,7 @@ $(STAMPS)/$(1).sum: $(2) $(TOP_COMMON) $(3) scripts/stamp.sh FORCE
 	$$(STAMP) $$(TOP_ECO_SETTINGS)
 endef
 $(eval $(call TOP_ECO_STAMP_RULE,top_eco_change,$(STAMPS)/top_finish.sum,eco/apc_top/change.tcl eco/apc_top/count.tcl))
-$(eval $(call TOP_ECO_STAMP_RULE,top_eco_route,$(STAMPS)/top_eco_change.sum,flow/reroute.tcl flow/reroute.sh flow/def_patches.py))
+$(eval $(call TOP_ECO_STAMP_RULE,top_eco_route,$(STAMPS)/top_eco_change.sum,flow/reroute.tcl flow/reroute.sh flow/route_check.tcl flow/route_check_run.tcl flow/def_patches.py))
 $(eval $(call TOP_ECO_STAMP_RULE,top_eco_gds,$(STAMPS)/top_eco_route.sum,eco/apc_top/gds.tcl $(TOP_ECO_BANK_LEF) $(TOP_ECO_BANK_GDS)))
 $(eval $(call TOP_ECO_STAMP_RULE,top_eco_extract,$(STAMPS)/top_eco_route.sum,eco/apc_top/extract.tcl))
 $(eval $(call TOP_ECO_STAMP_RULE,top_eco_count,$(STAMPS)/top_eco_route.sum,eco/apc_top/count.tcl))

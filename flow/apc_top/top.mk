@@ -110,7 +110,7 @@ $(eval $(call TOP_STAMP_RULE,top_cts,$(STAMPS)/top_place_detail.sum,flow/apc_top
 $(eval $(call TOP_STAMP_RULE,top_route_global,$(STAMPS)/top_cts.sum,flow/apc_top/route_global.tcl flow/apc_top/m7_use.tcl flow/apc_top/clock_report.tcl flow/apc_top/report.tcl))
 $(eval $(call TOP_STAMP_RULE,top_route_detail,$(STAMPS)/top_route_global.sum,flow/apc_top/route_detail.tcl flow/apc_top/clock_report.tcl flow/apc_top/report.tcl))
 $(eval $(call TOP_STAMP_RULE,top_extract,$(STAMPS)/top_route_detail.sum,flow/apc_top/extract.tcl))
-$(eval $(call TOP_STAMP_RULE,top_repair,$(STAMPS)/top_extract.sum,flow/apc_top/repair.tcl flow/post_route_repair.tcl flow/reroute.tcl flow/reroute.sh flow/def_patches.py))
+$(eval $(call TOP_STAMP_RULE,top_repair,$(STAMPS)/top_extract.sum,flow/apc_top/repair.tcl flow/post_route_repair.tcl flow/reroute.tcl flow/reroute.sh flow/route_check.tcl flow/route_check_run.tcl flow/def_patches.py))
 $(eval $(call TOP_STAMP_RULE,top_finish,$(STAMPS)/top_repair.sum $(wildcard $(STAMPS)/bank_finish.sum),flow/apc_top/finish.tcl flow/apc_top/clock_report.tcl flow/apc_top/report.tcl))
 $(eval $(call TOP_STAMP_RULE,top_picture_place,$(STAMPS)/top_place_detail.sum,flow/apc_top/picture.tcl))
 $(eval $(call TOP_STAMP_RULE,top_picture_routed,$(STAMPS)/top_finish.sum,flow/apc_top/picture.tcl))
