@@ -6,11 +6,12 @@
 #
 # Once an attempt routes clean, the router's DRC runs around its nets in a
 # session of its own (flow/route_check_run.tcl) and writes what it finds to
-# route_check.txt. The router checks some rules (corner spacing among them)
-# only between the nets that it routes, so a routed wire can break one against
-# held wiring; rerouting the nets of such markers in further rounds made as
-# many new markers as it removed on clean-6's bank (4, then 4, then 7), so
-# the markers are reported and left to the sign-off's routing check.
+# route_check.txt. The router does not check corner spacing against special
+# wiring, so flow/reroute.tcl also lays each held shape as a blockage during
+# the route; the check shows what is left, for the sign-off's routing check.
+# (Rerouting the nets of such markers in further rounds, without the
+# blockages, made as many new markers as it removed on clean-6's bank: 4,
+# then 4, then 7.)
 #
 # THREADS and the REROUTE_ variables of flow/reroute.tcl come from the
 # environment.

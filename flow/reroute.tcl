@@ -99,6 +99,20 @@ proc other_layer {via layer} {
   return [$via getBottomLayer]
 }
 
+# Each held shape on a routing layer also stands as a blockage while the
+# router runs. The router checks corner spacing between the wires that it
+# routes and blockages, but not against special wiring: on a trial of change
+# 1, holding by special wiring alone left 5 corner spacing markers on M2 and M3
+# between routed and held wires (15 on the top's change 2), and with the
+# blockages none.
+set ::blockages {}
+set ::blocking 0
+proc block_shape {layer x1 y1 x2 y2} {
+  if {$::blocking && [$layer getType] eq "ROUTING"} {
+    lappend ::blockages [odb::dbObstruction_create [ord::get_db_block] $layer $x1 $y1 $x2 $y2]
+  }
+}
+
 # A path segment as the DEF reader draws it: the width across, and half the
 # width (or the given extension) past each end.
 proc add_segment {swire layer width from to} {
@@ -113,11 +127,13 @@ proc add_segment {swire layer width from to} {
       lassign [list $x2 $e2 $x1 $e1] x1 e1 x2 e2
     }
     odb::dbSBox_create $swire $layer [expr {$x1 - $e1}] [expr {$y1 - $half}] [expr {$x2 + $e2}] [expr {$y1 + $half}] NONE
+    block_shape $layer [expr {$x1 - $e1}] [expr {$y1 - $half}] [expr {$x2 + $e2}] [expr {$y1 + $half}]
   } else {
     if {$y1 > $y2} {
       lassign [list $y2 $e2 $y1 $e1] y1 e1 y2 e2
     }
     odb::dbSBox_create $swire $layer [expr {$x1 - $half}] [expr {$y1 - $e1}] [expr {$x1 + $half}] [expr {$y2 + $e2}] NONE
+    block_shape $layer [expr {$x1 - $half}] [expr {$y1 - $e1}] [expr {$x1 + $half}] [expr {$y2 + $e2}]
   }
 }
 
@@ -169,6 +185,10 @@ proc hold_net {net wire} {
         }
         lassign $last x y
         odb::dbSBox_create $swire $via $x $y NONE
+        foreach box [$via getBoxes] {
+          block_shape [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+        }
         set points([$decoder getJunctionId]) [list $x $y]
         set layer [other_layer $via $layer]
         set width [layer_width $layer $rule]
@@ -183,6 +203,7 @@ proc hold_net {net wire} {
 
 # The router's patches (DEF RECT) of the held nets.
 write_def $reports/held.def
+set ::blocking 1
 set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -207,6 +228,7 @@ while {[gets $file line] >= 0} {
   lassign $line name layer_name x1 y1 x2 y2
   if {![dict exists $held_swires $name]} continue
   odb::dbSBox_create [dict get $held_swires $name] [$tech findLayer $layer_name] $x1 $y1 $x2 $y2 NONE
+  block_shape [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
   incr patches
 }
 close $file
@@ -252,6 +274,11 @@ if {[file exists $reports/route_drc.rpt]} {
 }
 
 # RELEASE
+set ::blocking 0
+foreach blockage $::blockages {
+  odb::dbObstruction_destroy $blockage
+}
+set ::blockages {}
 foreach entry $held {
   lassign $entry net wire swire
   odb::dbSWire_destroy $swire

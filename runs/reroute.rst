@@ -153,3 +153,29 @@ Not done
   measured.
 * The loss of TAPER flags on read (above) no longer matters to the held
   route, whose special wires take the rules' widths, but was not fixed.
+
+Corner spacing against held wiring
+----------------------------------
+
+Revision B's top sign-off on trial-top-6's change 2 failed routing on 15
+corner spacing markers on M2 and M3, each between a rerouted net and a held
+one: the router does not check that rule (``CORNERSPACING CONVEXCORNER ...
+SPACING 0.02`` on M2 and M3) against special wiring. The router's DRC
+(``drt::check_drc``), run in a session of its own around the rerouted nets
+(``flow/route_check.tcl``, ``flow/route_check_run.tcl``), finds the same 15
+markers; run in the routing session, it finds none, since the router's own
+model still holds the held wiring as special. The same check found 5 such
+markers around change 1's 10 nets on a copy of clean-6's bank, 4 around the
+9 nets of a first version of the bank's post-route repair, and none around
+the 68 nets of trial-top-6's post-route repair.
+
+Rerouting the nets of each marker in a further round, from the clean
+attempt's database, did not converge on the bank's repair (4, 4, then 7
+markers in three rounds). ``flow/reroute.tcl`` instead lays every held
+shape on a routing layer also as a blockage (``dbObstruction``) while the
+router runs, and removes the blockages before the held wiring returns to its
+nets. On change 1 of the same bank the check then found no marker between a
+rerouted and a held net (from 5), in one attempt of 5.0 minutes at 3
+threads; it listed one end-of-line spacing marker of a rerouted net on M4
+(``Lef58SpacingEndOfLine``, ``net5686``), a rule that the base's own route
+also leaves in places.
