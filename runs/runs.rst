@@ -214,3 +214,33 @@ Runs
      - 0 router violations (bank)
      - 5,205 um\ :sup:`2`, 63% (bank)
      - clean_6
+   * - clean-7
+     - both
+     - make signoff from a clean clone of f3fbfc9: stopped in the bank's detailed route (the repair's reroute would leave corner spacing markers)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clean_7
+   * - clean-8
+     - both
+     - make signoff from a clean clone of a33e0d0: stopped in the bank's detailed route (the ECO routes would leave corner spacing markers)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clean_8
+   * - clean-9
+     - both
+     - make signoff from a clean clone of 08aadbd: started
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clean_9

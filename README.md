@@ -11,17 +11,19 @@ ASAP7 at 850 MHz.
 
 ![Routed apc_top](runs/apc_top_routed.png)
 
-The design is not signed off. The bank (`apc_bank`) ends in SIGNOFF PASS
-from a clean checkout in the clean builds clean-3 and clean-4, with the
-figures of bank-route-3. The top (`apc_top`) has not yet been signed off
-from a clean checkout: in clean-4 (commit 8502630) it was routed with no
-violations, and its post-route repair then did not converge. Since then the
-port's credit request reads the enable bit itself (the stall path fix below),
-the repair margins come from an estimate-to-extraction comparison, and
-`make signoff` builds and signs off the B stepping too. The top figures
-below are still those of top-route-4, which was built from the RTL before
-the halt base change and repaired after routing. The open items are listed
-below and in `signoff/pending`.
+The design is not signed off. No clean `make signoff` has yet given SIGNOFF
+PASS at both levels. The bank (`apc_bank`) ended in SIGNOFF PASS from clean
+checkouts in clean-3 and clean-4; in clean-6 (commit 3761042) its sign-off
+failed electrical on two slews of 325.0 and 329.7 ps against 320 ps, which
+nothing after its detailed route repaired. Both levels now end with the same
+post-route repair, which swaps threshold voltages before it resizes or
+buffers, so that most repairs need no new wiring, and the incremental route
+of the repair and of both ECO stages holds unchanged wiring with blockages
+under it, so that the router also keeps corner spacing to it. The clean run
+clean-9 (commit 08aadbd) was started from these fixes. The top figures below
+are still those of top-route-4, which was built from the RTL before the halt
+base change and repaired after routing, and the bank's those of
+bank-route-3. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -49,11 +51,26 @@ below and in `signoff/pending`.
 ## Open items
 
 - `make signoff` has not given SIGNOFF PASS at both levels from a clean
-  checkout (`runs/clean_4.rst`). In clean-4 the top's post-route repair
-  inserted 15 cells for 2 setup and 10 hold endpoints (extracted setup
-  -11.5 ps, hold -4.7 ps at SS), and its detailed route reworked the whole
-  die. The repair and both ECO stages now route only the nets that they
-  change (`flow/reroute.tcl`).
+  checkout. clean-6 (`runs/clean_6.rst`) stopped after the bank's sign-off
+  failed electrical; the same bank kept 79.3 ps of setup on a booking select
+  path, under the 80 ps reserve of change 1. The bank's new post-route repair
+  took a copy of that bank to setup +90.3 ps, hold +8.6 ps and no slew
+  violation by 35 threshold-voltage swaps, with no net routed again. clean-7
+  and clean-8 were stopped early for the fixes below; clean-9 is the run of
+  the current flow.
+- The detailed router does not check corner spacing (M2, M3) between the
+  wires it routes and special wiring, which is how the incremental route
+  holds unchanged nets. Revision B's top sign-off on trial-top-6's change 2
+  failed routing on 15 such markers, and change 1 left 5 on a copy of
+  clean-6's bank. The held wiring now also stands as blockages during the
+  route: on the same inputs no marker against held wiring was left (change 2
+  in two attempts, 34 minutes at 12 threads). A route check
+  (`flow/route_check_run.tcl`) runs the router's DRC around the rerouted nets
+  after each incremental route and lists what it finds.
+- The detailed router's result differs between runs of the same inputs and
+  thread count under a different machine load (clean-6 and clean-7: 7,153
+  and 7,205 violations after the bank's first pass), so a resumed or
+  repeated run is not an exact copy.
 - The top's extracted timing on paths between the banks and the top's
   registers differs from the global route estimate: the estimated register
   tree arrives 60 ps late at SS against extraction while the bank clock pins
@@ -62,16 +79,17 @@ below and in `signoff/pending`.
   it, and the bank clock feeds are still fitted on the placement estimate.
   The post-route repair covers these endpoints.
 - The B stepping has not been signed off at either level. `make signoff`
-  now builds both ECO stages (`make bank-eco`, `make top-eco`) and runs the
-  sign-off command on revision B from a patched copy of the tree. On
-  trial-top-6 (`runs/trial_top_6.rst`, not a clean run) change 2 took 30
-  gates and one flop, routed with 0 violations, ran 67% of the halt net on
-  M7 and met setup and hold on every changed path at SS and FF.
-- trial-top-6's sign-off of the base top failed electrical on one slew of
-  343.7 ps against 320 ps, which the post-route repair now fixes, and levels,
-  because its bank came from another build. Every other check passed,
-  slack, drc and lvs among them. The sign-off run took 73 minutes, so one
-  `make signoff` is estimated at over five hours.
+  builds both ECO stages (`make bank-eco`, `make top-eco`) and runs the
+  sign-off command on revision B from a patched copy of the tree. Run from
+  the base tree instead, revision B's bank sign-off failed gatesim on 14 of
+  24 items, since the base bench expects the base's rejects. On trial-top-6
+  (`runs/trial_top_6.rst`, not a clean run) change 2 took 30 gates and one
+  flop, ran 66 to 67% of the halt net on M7 and met setup and hold on every
+  changed path at SS and FF; its revision B sign-off passed frozen, equiv,
+  lvs, slack, gatesim and rtl, and failed routing on the markers above.
+- One `make signoff` is estimated at about six hours on this machine (bank
+  flow 56 minutes in clean-6, the top's flow about 150 minutes, each top
+  sign-off over an hour, most of it DRC), over the five hours aimed at.
 - With the bank of each event drawn at random, the block sustains 3.84
   events a cycle at depth 6 (head-of-line blocking at the ports). The
   specification's 3.96 is met for evenly spread traffic only.
