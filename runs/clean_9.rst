@@ -8,6 +8,76 @@ for its detailed route and post-route repair, 4 for the bank's sign-off
 track and for each ECO stage, 8 for the base top's sign-off and 12 for
 revision B's. The clone and its build folder are kept, so that a stopped run
 continues on the same commit, where the content stamps rerun only the
-stages that had not finished.
+stages that had not finished. CI ran beside it from 04:28 to 04:41 (16 of
+16 steps passed on d15935e).
 
-No sign-off verdict, figure or stage time of this run is final yet.
+Steps so far
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - End
+     - Minutes
+     - Result
+   * - bank_flow
+     - 04:25:44
+     - 05:33:47
+     - 68.1
+     - pass
+   * - signoff_apc_bank
+     - 05:33:47
+     - 05:54:32
+     - 20.8
+     - SIGNOFF PASS, 28 passed
+
+The bank's flow
+---------------
+
+Global route estimated setup +64.2 ps and hold +10.2 ps, as in clean-6.
+Detailed route took 5 passes (7,153, 885, 494, 8, 0 violations), the same
+counts as clean-6's, in longer passes (12.0, 17.1 and 12.4 minutes for the
+first three against 10.5, 13.2 and 8.6). The post-route repair read setup
++78.1 ps, hold +8.6 ps and 2 slew violations on the extracted wires, swapped
+``_15897_`` from RVT to LVT for the slew and 34 cells on the worst setup
+paths to a faster threshold voltage in 2 rounds, and routed no net again
+(35 swaps in place, 0 new cells). The final stage read setup +90.3 ps and
+hold +8.6 ps at SS.
+
+The bank's sign-off
+-------------------
+
+SIGNOFF PASS, 28 passed; frozen, antenna, rebuilt, levels, faults and record
+not applicable. Figures of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup at SS
+     - +81.9 ps (``rst_core_n`` to a counter's clock gate enable)
+   * - hold at FF / SS
+     - +8.6 ps / +22.9 ps
+   * - slew at SS (limit 320 ps)
+     - 265.6 ps worst, at ``result_reason[0]``
+   * - clock pin slew at TT (limit 60 ps)
+     - 39.9 ps
+   * - static IR drop (limit 1%)
+     - VDD 0.62%, VSS 0.62%
+   * - power at TT, workload run
+     - 42.75 mW
+   * - cells, buffers and ties aside
+     - 14,624 (15,720 at synthesis)
+   * - die and cell area
+     - 8,700.4 um\ :sup:`2` and 3,332 um\ :sup:`2`
+   * - coverage
+     - lines 100% (253), branches 100% (124)
+   * - throughput, latency
+     - 3.999 events a cycle (3.842 with random bank choice), 10 cycles
+
+The rest of the run (the bank's ECO and revision B's bank sign-off beside
+the top's flow, then the top's sign-offs, the own checks and the hand-off)
+had not ended when this was written.

@@ -236,11 +236,11 @@ Runs
      - clean_8
    * - clean-9
      - both
-     - make signoff from a clean clone of 08aadbd: started
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - make signoff from a clean clone of 08aadbd: bank SIGNOFF PASS (28 passed); the rest running
+     - +81.9 ps (bank, sign-off)
+     - 0
+     - +8.6 ps (bank, sign-off, FF)
+     - 0
+     - 0 router violations (bank)
+     - 8,700.4 um\ :sup:`2` die (bank)
      - clean_9
