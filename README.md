@@ -20,25 +20,27 @@ post-route repair, which swaps threshold voltages before it resizes or
 buffers, so that most repairs need no new wiring, and the incremental route
 of the repair and of both ECO stages holds unchanged wiring with blockages
 under it, so that the router also keeps corner spacing to it. The clean run
-clean-9 (commit 08aadbd) was started from these fixes. The top figures below
+clean-9 (commit 08aadbd) was started from these fixes, and its bank ended in
+SIGNOFF PASS (28 passed, `runs/clean_9.rst`); its top had not been signed off
+when this was written. The bank figures below are clean-9's; the top figures
 are still those of top-route-4, which was built from the RTL before the halt
-base change and repaired after routing, and the bank's those of
-bank-route-3. The open items are listed below and in `signoff/pending`.
+base change and repaired after routing. The open items are listed below and
+in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup | 850 MHz (1176 ps) at SS | bank +63.1 ps, top +48.5 ps, flat across both +55.2 ps | bank-route-3, top-route-4 |
-| Hold | no violation at any corner | bank +6.5 ps, top +2.8 ps at SS (-5.3 ps before its post-route repair), flat across both +2.8 ps | bank-route-3, top-route-4 |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass at both levels | bank-route-3, top-route-4 |
-| Static IR drop | at most 1% in the bank, 2% at the top | bank 0.62% at 42.7 mW; top VDD 1.52%, VSS 2.04% (3.70% before its grid stage) | bank-route-3, top-route-4 |
-| Clock pin slew | at most 60 ps at TT | bank 39.3 ps, top 56.7 ps | bank-route-3, top-route-4 |
+| clk_core setup | 850 MHz (1176 ps) at SS | bank +81.9 ps (sign-off); top +48.5 ps, flat across both +55.2 ps | bank: clean-9; top and flat: top-route-4 with bank-route-3 |
+| Hold | no violation at any corner | bank +8.6 ps at FF (sign-off); top +2.8 ps at SS (-5.3 ps before its post-route repair), flat across both +2.8 ps | bank: clean-9; top and flat: top-route-4 with bank-route-3 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass at both levels | bank: clean-9; top: top-route-4 |
+| Static IR drop | at most 1% in the bank, 2% at the top | bank 0.62% on each rail at 42.75 mW; top VDD 1.52%, VSS 2.04% (3.70% before its grid stage) | bank: clean-9; top: top-route-4 |
+| Clock pin slew | at most 60 ps at TT | bank 39.9 ps, top 56.7 ps | bank: clean-9; top: top-route-4 |
 | Port registers | within 5% of the period of the mean arrival | top 37.7 ps at SS against 58.8 ps | top-route-4 |
 | Sustained throughput | at least 3.96 events per cycle | 3.999 (evenly spread traffic), 3.842 with random bank choice | bench `+test=workload` |
 | Event-to-verdict latency | at most 13 cycles | 10 | bench `+test=latency` |
 | One venue per bank | 4.0 events per cycle | 4.000 | bench `+test=banked` |
-| Bank size | about 24,000 cells (estimate) | 15,720 at synthesis, 23,110 placed with fill and taps | bank-route-3 |
+| Bank size | about 24,000 cells (estimate) | 15,720 at synthesis, 14,624 routed without buffers and ties (sign-off count) | clean-9 |
 | Bank utilization | 54% at start | 53.2% at floorplan, 62.1% routed | bank-route-3 |
 | Top size | about 18,000 cells of its own (estimate) | 22,798 at synthesis | top-route-4 |
 | Top outline | 1.6 tall to 1 wide, 52% | 224.6 x 360.7 um (1.61), 53.7% routed | top-route-4 |
@@ -46,7 +48,7 @@ bank-route-3. The open items are listed below and in `signoff/pending`.
 | Spares | at least 2% of cell area, every cell within 25 um | bank 2.35%, top 2.18%, every cell within reach | bank-route-3, top-route-4 |
 | Keep-out | 30 x 30 um northeast, no cells, no routing below M5 | no rows or cells, M1 to M4 obstructed | top-route-4 |
 | Bank channels | at most 10 um | 5.04 um | top-route-4 |
-| Coverage | at least 90% of lines and branches | top 98.9% and 98.3%, bank 100% and 100% | sign-off runs of both levels |
+| Coverage | at least 90% of lines and branches | top 98.9% and 98.3%, bank 100% and 100% | bank: clean-9; top: sign-off runs of the top |
 
 ## Open items
 
