@@ -32,6 +32,21 @@ Steps so far
      - 05:54:32
      - 20.8
      - SIGNOFF PASS, 28 passed
+   * - bank_eco
+     - 05:54:32
+     - 06:05:58
+     - 11.4
+     - pass
+   * - variant_b_tree
+     - 06:05:58
+     - 06:05:59
+     - 0.0
+     - pass
+   * - signoff_apc_bank_b
+     - 06:05:59
+     - 06:24:41
+     - 18.7
+     - SIGNOFF PASS, 28 passed
 
 The bank's flow
 ---------------
@@ -78,6 +93,31 @@ not applicable. Figures of this run:
    * - throughput, latency
      - 3.999 events a cycle (3.842 with random bank choice), 10 cycles
 
-The rest of the run (the bank's ECO and revision B's bank sign-off beside
-the top's flow, then the top's sign-offs, the own checks and the hand-off)
-had not ended when this was written.
+Change 1 in the bank
+--------------------
+
+``make bank-eco`` took 11.4 minutes at 4 threads. It reconnected two spares
+of group spare_21 (an AND2 for "change within range" and an OR2 for the B
+accept term) and tied four borrow pins low on that group's tie net: 2 gates
+and 0 flops, no cell added, removed, resized or moved. The incremental route
+changed 10 nets in one attempt with 0 violations, and the route check found
+no marker around them (the held wiring stood as blockages). The route
+comparison found 10 of 10 listed nets changed and no other, on M1 to M5 and
+V1 to V4, and the layer comparison passed with 0 base layers and 0
+placements different and 9 metal and via layers changed. The changed paths
+met setup and hold at SS and FF; the booking select reserves of revision B
+read 59.1 to 117.3 ps (the base's 90.3 to 109.7 ps), which revision B
+spends by design.
+
+Revision B's bank sign-off, run from the patched copy, ended in SIGNOFF
+PASS, 28 passed (lock not applicable in the copy, whose locked files are
+compared by the base's run). Frozen found 0 changes in ports, clock tree,
+placement, base layers, pins, pin order and outline; the goals read 0 cells
+added, removed, resized and moved; equivalence to the patched RTL's
+synthesis proved all 69 outputs and 4,108 registers; setup +59.1 ps at SS
+(``select_d3`` to ``result_record[3]``) and hold +8.6 ps at FF. The end time
+of this step is read from its log, since the step line of ``times.txt`` is
+written only when the bank's track ends.
+
+The rest of the run (the top's flow, its two sign-offs, the own checks and
+the hand-off) had not ended when this was written.

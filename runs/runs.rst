@@ -236,7 +236,7 @@ Runs
      - clean_8
    * - clean-9
      - both
-     - make signoff from a clean clone of 08aadbd: bank SIGNOFF PASS (28 passed); the rest running
+     - make signoff from a clean clone of 08aadbd: bank SIGNOFF PASS and revision B's bank SIGNOFF PASS (28 passed each); the top running
      - +81.9 ps (bank, sign-off)
      - 0
      - +8.6 ps (bank, sign-off, FF)

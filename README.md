@@ -21,8 +21,8 @@ buffers, so that most repairs need no new wiring, and the incremental route
 of the repair and of both ECO stages holds unchanged wiring with blockages
 under it, so that the router also keeps corner spacing to it. The clean run
 clean-9 (commit 08aadbd) was started from these fixes, and its bank ended in
-SIGNOFF PASS (28 passed, `runs/clean_9.rst`); its top had not been signed off
-when this was written. The bank figures below are clean-9's; the top figures
+SIGNOFF PASS (28 passed, `runs/clean_9.rst`), as did revision B's bank; its
+top had not been signed off when this was written. The bank figures below are clean-9's; the top figures
 are still those of top-route-4, which was built from the RTL before the halt
 base change and repaired after routing. The open items are listed below and
 in `signoff/pending`.
@@ -80,7 +80,10 @@ in `signoff/pending`.
   for hold at FF on average (`runs/rc_correlation.rst`). No layer value fixes
   it, and the bank clock feeds are still fitted on the placement estimate.
   The post-route repair covers these endpoints.
-- The B stepping has not been signed off at either level. `make signoff`
+- The B stepping is signed off at the bank only: in clean-9 change 1 took
+  2 gates, routed 10 nets with no route check marker and passed the layer
+  comparison, and revision B's bank sign-off gave SIGNOFF PASS (28 passed).
+  Revision B's top has not been signed off. `make signoff`
   builds both ECO stages (`make bank-eco`, `make top-eco`) and runs the
   sign-off command on revision B from a patched copy of the tree. Run from
   the base tree instead, revision B's bank sign-off failed gatesim on 14 of
