@@ -179,3 +179,18 @@ rerouted and a held net (from 5), in one attempt of 5.0 minutes at 3
 threads; it listed one end-of-line spacing marker of a rerouted net on M4
 (``Lef58SpacingEndOfLine``, ``net5686``), a rule that the base's own route
 also leaves in places.
+
+The top's post-route repair with the swaps and the blockages
+------------------------------------------------------------
+
+The post-route repair of 08aadbd was run on trial-top-6's routed top
+(``5_route.odb`` and its SPEF; not a clean run) at 4 threads in a scratch
+folder. It read setup +55.6 ps, hold -19.5 ps (at ``u_bank1/rs_credit[2]``)
+and 10 slew or capacitance violations; 8 drivers (7 INVx1, one OR3x1) went
+from RVT to LVT and left no slew violation, and the hold repair took hold to
++6.2 ps with 5 buffers, so 8 cells were swapped in place and 47 nets were
+listed for the incremental route (the repair of trial-top-6 itself had
+listed 66). The route's first attempt, with the held wiring as blockages,
+ended with 4 violations against two held nets (``clknet_leaf_8_clk_core_regs``
+and ``net6809``), which joined the second attempt; that attempt had not
+ended when the session closed, so its result and route check are not known.
