@@ -119,5 +119,20 @@ synthesis proved all 69 outputs and 4,108 registers; setup +59.1 ps at SS
 of this step is read from its log, since the step line of ``times.txt`` is
 written only when the bank's track ends.
 
-The rest of the run (the top's flow, its two sign-offs, the own checks and
-the hand-off) had not ended when this was written.
+The top's flow
+--------------
+
+The top's flow started at 05:33, beside the bank's track. Its global route
+stage read setup -32.3 ps and hold -0.3 ps on the estimate before repair,
+then inserted 12 buffers and resized 7 cells for 5 setup endpoints and 2,691
+hold buffers (hold +17.9 ps on the estimate, no setup violation left); the
+clock tree stage had inserted 6,135 hold buffers. At 06:50 its detailed
+route had ended its first pass with 8,225 violations.
+
+Where the run stands
+--------------------
+
+The session ended with the top's detailed route in progress. The run is to
+continue in the same clone and build folder on the same commit; the top's
+detailed route then starts again, and the top's repair, final stage,
+sign-offs, change 2, the own checks and the hand-off follow.
