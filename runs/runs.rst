@@ -236,7 +236,7 @@ Runs
      - clean_8
    * - clean-9
      - both
-     - make signoff from a clean clone of 08aadbd: bank SIGNOFF PASS and revision B's bank SIGNOFF PASS (28 passed each); the top running
+     - make signoff from a clean clone of 08aadbd: bank SIGNOFF PASS and revision B's bank SIGNOFF PASS (28 passed each); ended with the session on a machine that was then replaced, the top in detailed route
      - +81.9 ps (bank, sign-off)
      - 0
      - +8.6 ps (bank, sign-off, FF)
@@ -244,3 +244,13 @@ Runs
      - 0 router violations (bank)
      - 8,700.4 um\ :sup:`2` die (bank)
      - clean_9
+   * - clean-10
+     - both
+     - make signoff from a clean clone of bc32270 (flow of 08aadbd): SIGNOFF PASS for the base and revision B at both levels, 26 of 26 steps passed, 128 minutes
+     - +18.0 ps (top), +81.9 ps (bank)
+     - 0
+     - +6.0 ps (top, FF), +8.6 ps (bank, FF)
+     - 0
+     - 0 router violations
+     - 81,032.1 um\ :sup:`2` die (top)
+     - clean_10
