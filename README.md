@@ -11,38 +11,30 @@ ASAP7 at 850 MHz.
 
 ![Routed apc_top](runs/apc_top_routed.png)
 
-The design is not signed off. No clean `make signoff` has yet given SIGNOFF
-PASS at both levels. The bank (`apc_bank`) ended in SIGNOFF PASS from clean
-checkouts in clean-3 and clean-4; in clean-6 (commit 3761042) its sign-off
-failed electrical on two slews of 325.0 and 329.7 ps against 320 ps, which
-nothing after its detailed route repaired. Both levels now end with the same
-post-route repair, which swaps threshold voltages before it resizes or
-buffers, so that most repairs need no new wiring, and the incremental route
-of the repair and of both ECO stages holds unchanged wiring with blockages
-under it, so that the router also keeps corner spacing to it. The clean run
-clean-9 (commit 08aadbd) was started from these fixes, and its bank ended in
-SIGNOFF PASS (28 passed, `runs/clean_9.rst`), as did revision B's bank; its
-top had not been signed off when this was written. The bank figures below are clean-9's; the top figures
-are still those of top-route-4, which was built from the RTL before the halt
-base change and repaired after routing. The open items are listed below and
-in `signoff/pending`.
+Release 1.0 is commit bc32270, from the clean run clean-10
+(`runs/clean_10.rst`): one `make signoff` from a fresh clone with an empty
+build folder gave SIGNOFF PASS for the base and for revision B (the B
+stepping's metal-only change) at both levels, `apc_bank` and `apc_top`, and
+every own check on the four databases passed (26 of 26 steps, 128 minutes).
+Each figure below names its run. `signoff/pending` is empty. The release
+bars of the sign-off command (`signoff run --release`) were not run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup | 850 MHz (1176 ps) at SS | bank +81.9 ps (sign-off); top +48.5 ps, flat across both +55.2 ps | bank: clean-9; top and flat: top-route-4 with bank-route-3 |
-| Hold | no violation at any corner | bank +8.6 ps at FF (sign-off); top +2.8 ps at SS (-5.3 ps before its post-route repair), flat across both +2.8 ps | bank: clean-9; top and flat: top-route-4 with bank-route-3 |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass at both levels | bank: clean-9; top: top-route-4 |
-| Static IR drop | at most 1% in the bank, 2% at the top | bank 0.62% on each rail at 42.75 mW; top VDD 1.52%, VSS 2.04% (3.70% before its grid stage) | bank: clean-9; top: top-route-4 |
-| Clock pin slew | at most 60 ps at TT | bank 39.9 ps, top 56.7 ps | bank: clean-9; top: top-route-4 |
-| Port registers | within 5% of the period of the mean arrival | top 37.7 ps at SS against 58.8 ps | top-route-4 |
+| clk_core setup | 850 MHz (1176 ps) at SS | bank +81.9 ps, top +18.0 ps (sign-off, flat across both levels); revision B bank +59.1 ps, top +18.0 ps | clean-10 |
+| Hold | no violation at any corner | bank +8.6 ps, top +6.0 ps at FF (sign-off); revision B +8.6 and +5.9 ps | clean-10 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass at both levels and both revisions | clean-10 |
+| Static IR drop | at most 1% in the bank, 2% at the top | bank 0.62% at 42.75 mW, top 1.42% at 213.0 mW (sign-off) | clean-10 |
+| Clock pin slew | at most 60 ps at TT | bank 39.9 ps, top 46.6 ps | clean-10 |
+| Port registers | within 5% of the period of the mean arrival | top 30.5 ps, bank 39.0 ps (sign-off port skew) against 58.8 ps | clean-10 |
 | Sustained throughput | at least 3.96 events per cycle | 3.999 (evenly spread traffic), 3.842 with random bank choice | bench `+test=workload` |
 | Event-to-verdict latency | at most 13 cycles | 10 | bench `+test=latency` |
 | One venue per bank | 4.0 events per cycle | 4.000 | bench `+test=banked` |
-| Bank size | about 24,000 cells (estimate) | 15,720 at synthesis, 14,624 routed without buffers and ties (sign-off count) | clean-9 |
-| Bank utilization | 54% at start | 53.2% at floorplan, 62.1% routed | bank-route-3 |
-| Top size | about 18,000 cells of its own (estimate) | 22,798 at synthesis | top-route-4 |
+| Bank size | about 24,000 cells (estimate) | 15,720 at synthesis, 14,624 routed without buffers and ties (sign-off count) | clean-10 |
+| Bank utilization | 54% at start | 53.2% at floorplan (bank-route-3), 62.7% routed (clean-10) | bank-route-3, clean-10 |
+| Top size | about 18,000 cells of its own (estimate) | 22,626 at synthesis, 21,450 routed without buffers and ties; 79,946 at all levels | clean-10 |
 | Top outline | 1.6 tall to 1 wide, 52% | 224.6 x 360.7 um (1.61), 53.7% routed | top-route-4 |
 | SLVT share | at most 32% of cells | bank 0.9%, top 5.2% | bank-route-3, top-route-4 |
 | Spares | at least 2% of cell area, every cell within 25 um | bank 2.35%, top 2.18%, every cell within reach | bank-route-3, top-route-4 |
@@ -52,49 +44,27 @@ in `signoff/pending`.
 
 ## Open items
 
-- `make signoff` has not given SIGNOFF PASS at both levels from a clean
-  checkout. clean-6 (`runs/clean_6.rst`) stopped after the bank's sign-off
-  failed electrical; the same bank kept 79.3 ps of setup on a booking select
-  path, under the 80 ps reserve of change 1. The bank's new post-route repair
-  took a copy of that bank to setup +90.3 ps, hold +8.6 ps and no slew
-  violation by 35 threshold-voltage swaps, with no net routed again. clean-7
-  and clean-8 were stopped early for the fixes below; clean-9 is the run of
-  the current flow.
-- The detailed router does not check corner spacing (M2, M3) between the
-  wires it routes and special wiring, which is how the incremental route
-  holds unchanged nets. Revision B's top sign-off on trial-top-6's change 2
-  failed routing on 15 such markers, and change 1 left 5 on a copy of
-  clean-6's bank. The held wiring now also stands as blockages during the
-  route: on the same inputs no marker against held wiring was left (change 2
-  in two attempts, 34 minutes at 12 threads). A route check
-  (`flow/route_check_run.tcl`) runs the router's DRC around the rerouted nets
-  after each incremental route and lists what it finds.
+- The release bars of the sign-off command (`signoff run --release`) have
+  not been run on clean-10's databases.
+- Revision B spends reserves that the base keeps: on clean-10's revision B
+  the bank's `select_old_sell` path keeps 59.1 ps against the 80 ps that the
+  base must keep (the base keeps 80 ps or more on every such path; `make
+  check-reserves` passed on the base). This reading is listed by `make
+  signoff` and not counted.
+- The top's extracted timing on paths between the banks and the top's
+  registers differs from the global route estimate
+  (`runs/rc_correlation.rst`); no layer value fixes it. In clean-10 the
+  post-route repair still found a hold miss of 0.7 ps and 10 slew
+  violations, mended by 9 buffers and 8 threshold-voltage swaps with 18
+  nets routed again.
 - The detailed router's result differs between runs of the same inputs and
   thread count under a different machine load (clean-6 and clean-7: 7,153
   and 7,205 violations after the bank's first pass), so a resumed or
   repeated run is not an exact copy.
-- The top's extracted timing on paths between the banks and the top's
-  registers differs from the global route estimate: the estimated register
-  tree arrives 60 ps late at SS against extraction while the bank clock pins
-  estimate within 10 ps, so paths into the banks read 53 ps too optimistic
-  for hold at FF on average (`runs/rc_correlation.rst`). No layer value fixes
-  it, and the bank clock feeds are still fitted on the placement estimate.
-  The post-route repair covers these endpoints.
-- The B stepping is signed off at the bank only: in clean-9 change 1 took
-  2 gates, routed 10 nets with no route check marker and passed the layer
-  comparison, and revision B's bank sign-off gave SIGNOFF PASS (28 passed).
-  Revision B's top has not been signed off. `make signoff`
-  builds both ECO stages (`make bank-eco`, `make top-eco`) and runs the
-  sign-off command on revision B from a patched copy of the tree. Run from
-  the base tree instead, revision B's bank sign-off failed gatesim on 14 of
-  24 items, since the base bench expects the base's rejects. On trial-top-6
-  (`runs/trial_top_6.rst`, not a clean run) change 2 took 30 gates and one
-  flop, ran 66 to 67% of the halt net on M7 and met setup and hold on every
-  changed path at SS and FF; its revision B sign-off passed frozen, equiv,
-  lvs, slack, gatesim and rtl, and failed routing on the markers above.
-- One `make signoff` is estimated at about six hours on this machine (bank
-  flow 56 minutes in clean-6, the top's flow about 150 minutes, each top
-  sign-off over an hour, most of it DRC), over the five hours aimed at.
+- The run time of clean-10 (128 minutes) is that of a freshly set-up
+  machine; on the earlier machine one `make signoff` was estimated at about
+  six hours (the bank's flow alone took 68 minutes in clean-9, 22.7 in
+  clean-10).
 - With the bank of each event drawn at random, the block sustains 3.84
   events a cycle at depth 6 (head-of-line blocking at the ports). The
   specification's 3.96 is met for evenly spread traffic only.
