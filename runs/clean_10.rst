@@ -227,7 +227,11 @@ Hand-off
 Not done in this run
 --------------------
 
-* ``signoff run --release`` was not run.
+* ``signoff run --release`` (the release bars) was run after the run on
+  clean-10's databases, from the tree of commit 09cee0c (``signoff/pending``
+  empty), with its own output folder: for the bank base it gave
+  ``SIGNOFF PASS apc_bank-base: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults``. It was not run for revision B.
 * The estimate-to-extraction gap at the top stays as in
   ``runs/rc_correlation.rst``: the repair still found a hold miss of 0.7 ps
   and 10 slews, mended by 9 buffers and 8 swaps.

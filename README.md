@@ -17,7 +17,9 @@ build folder gave SIGNOFF PASS for the base and for revision B (the B
 stepping's metal-only change) at both levels, `apc_bank` and `apc_top`, and
 every own check on the four databases passed (26 of 26 steps, 128 minutes).
 Each figure below names its run. `signoff/pending` is empty. The release
-bars of the sign-off command (`signoff run --release`) were not run.
+bars of the sign-off command (`signoff run --release`), run on clean-10's
+databases from the tree of 09cee0c, passed for the bank's base (29 passed);
+they were not run for revision B.
 
 ## Targets and results
 
@@ -45,7 +47,7 @@ bars of the sign-off command (`signoff run --release`) were not run.
 ## Open items
 
 - The release bars of the sign-off command (`signoff run --release`) have
-  not been run on clean-10's databases.
+  been run on clean-10's bank base only (SIGNOFF PASS, 29 passed).
 - Revision B spends reserves that the base keeps: on clean-10's revision B
   the bank's `select_old_sell` path keeps 59.1 ps against the 80 ps that the
   base must keep (the base keeps 80 ps or more on every such path; `make
