@@ -231,7 +231,9 @@ Not done in this run
   clean-10's databases, from the tree of commit 09cee0c (``signoff/pending``
   empty), with its own output folder: for the bank base it gave
   ``SIGNOFF PASS apc_bank-base: 29 passed; not applicable: frozen, antenna,
-  rebuilt, levels, faults``. It was not run for revision B.
+  rebuilt, levels, faults``, and for the top base ``SIGNOFF PASS
+  apc_top-base: 30 passed; not applicable: frozen, antenna, rebuilt,
+  faults``. It was not run for revision B.
 * The estimate-to-extraction gap at the top stays as in
   ``runs/rc_correlation.rst``: the repair still found a hold miss of 0.7 ps
   and 10 slews, mended by 9 buffers and 8 swaps.

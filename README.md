@@ -18,8 +18,8 @@ stepping's metal-only change) at both levels, `apc_bank` and `apc_top`, and
 every own check on the four databases passed (26 of 26 steps, 128 minutes).
 Each figure below names its run. `signoff/pending` is empty. The release
 bars of the sign-off command (`signoff run --release`), run on clean-10's
-databases from the tree of 09cee0c, passed for the bank's base (29 passed);
-they were not run for revision B.
+databases from the tree of 09cee0c, passed for the base at both levels
+(bank 29 passed, top 30 passed); they were not run for revision B.
 
 ## Targets and results
 
@@ -47,7 +47,8 @@ they were not run for revision B.
 ## Open items
 
 - The release bars of the sign-off command (`signoff run --release`) have
-  been run on clean-10's bank base only (SIGNOFF PASS, 29 passed).
+  been run on clean-10's base only (SIGNOFF PASS at both levels), not on
+  revision B.
 - Revision B spends reserves that the base keeps: on clean-10's revision B
   the bank's `select_old_sell` path keeps 59.1 ps against the 80 ps that the
   base must keep (the base keeps 80 ps or more on every such path; `make
