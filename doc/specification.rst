@@ -763,16 +763,31 @@ top's own setup paths read worse on the global route estimate than
 extracted, and up to 7.3 ps better on the placement estimate, so 10 ps
 serves both stages.
 
-Paths from the top's registers into the banks are the exception at the top.
-The estimated register tree arrives 44 ps (placement) to 60 ps (global
+Paths between the top's registers and the banks are the exception at the
+top. The estimated register tree arrives 44 ps (placement) to 60 ps (global
 route) later than extracted at SS, while the bank clock pins estimate within
-10 ps, so hold into the banks reads 53 ps too optimistic at FF on average and
-78 ps at worst. The clock tree and global route stages therefore raise the
-hold uncertainty at the banks' clock pins by 60 ps while they repair hold,
-which with the 18 ps margin of global route covers the worst bias. The top's
-lanes into the banks keep over 600 ps of setup slack, so the extra hold
-buffers cost no setup. Setup out of the banks reads 22 ps optimistic on
-average, which the post-route repair covers.
+10 ps of extraction at global route and 20 to 27 ps early on the placement
+estimate. After extraction, the banks are therefore clocked about 60 ps
+later against the top's registers than the clock tree stage fitted them. No
+margin at the clock tree and global route stages covers that without cost:
+release 1.0 raised the hold uncertainty at the banks' clock pins by 60 ps
+while those stages repaired hold, which bought hold cells on every bank
+input and left the top's setup at +18.0 ps with 81.7 ps of clock skew
+(clean-10). From release 1.1 the balance is restored where it is measured,
+on the extracted wires of the routed top (clock tree, "Bank feeds"). The
+clock tree and global route stages repair paths into the banks with the
+common margins, since the balance that they see is the one that the routed
+top is brought back to.
+
+Hold is repaired with delay cells. HB4xp67 (RVT) adds 34 ps at FF in
+0.102 um\ :sup:`2`, against 12.8 ps in 0.073 um\ :sup:`2` for BUFx2 (RVT),
+the stock choice, so a hold path needs about a third of the cells and half
+of the area for the same delay. HB1xp67 to HB4xp67 in RVT are freed for the
+hold repair alone; every other repair keeps the platform's list, which bars
+them. An HB4 costs 67 ps at SS, so every hold repair keeps the level's setup
+margin (80 ps in the bank, 10 ps at the top). The delay cells are placed and
+routed like any other cell, and the routed databases of each release show
+that they route (run record of release 1.1).
 
 Both levels end their flow with the same post-route repair. It reads the
 extracted wires of the routed database at SS and FF and repairs only what
@@ -836,6 +851,8 @@ Clock tree
 
 * The tree builder builds only the register trees. Macro clock pins are
   held back and fed afterwards.
+* Once the tree is built, each scan chain is ordered along the clock tree
+  (Test).
 * Each map SRAM gets a buffer of its own beside its clock pin, fed from the
   net above its nearest leaf, so that it is clocked with the port's flops
   without loading a leaf.
@@ -850,12 +867,108 @@ Clock tree
 * Flat timing across both levels checks the balance, because the top's
   sign-off sees only its own registers.
 
+Bank feeds
+~~~~~~~~~~
+
+The clock tree stage fits the bank feeds on the placement estimate, which
+puts the top's register tree 44 ps late and banks 0 and 1 20 to 27 ps early
+at SS against extraction (repair margins). Two corrections were weighed:
+
+* Fit on clock estimates that agree with extraction. ``set_wire_rc -clock``
+  acts on the placement estimate only. A clock wire of 0.145 fF/um brought
+  the register tree to 25 ps late but banks 0 and 1 to 34 to 37 ps early,
+  an offset of 59 ps instead of 64 ps (run rc-correlation), since the bank
+  feeds are long BUFx12 chains whose error is not the register tree's. The
+  global route estimate, on which the next repair runs, has no clock wire
+  value at all. This cannot bring the routed banks within the hold spread.
+* Measure the offset on the routed and extracted top and correct the feeds
+  there. This is what the release uses: the top's post-route repair
+  (``flow/apc_top/clock_balance.tcl``) reads both corners' extracted wires,
+  measures each bank's pin arrival plus its insertion delay (the middle of
+  the clock tree paths of its slow and fast views) against the mean arrival
+  at the top's ``clk_core`` registers, and
+  (1) delays the ``clk_core`` register tree by a chain of BUFx2 stages
+  between the first two stages of its delay chain, of the length that brings
+  every bank nearest the mean at SS and FF; (2) delays the ``clk_cfg`` tree
+  by a chain of its own, so that its mean follows; and (3) gives any bank
+  that is then still more than 8 ps early a chain beside its clock pin. Each
+  chain sits on a net a few microns long, so that the fit reads the other
+  nets' extracted wires. The chains' nets are routed with the repair's other
+  nets.
+
+Target: after extraction, every bank's clock pin arrival plus its insertion
+lies within 15 ps of the top's register mean at SS and FF, the spread from
+which the top's global route hold margin is derived (18 ps, repair
+margins). The shift moves all the top's registers alike, so paths between
+two top registers and the port budgets, which count from the mean, do not
+change. The balance is checked once more by flat timing across both levels.
+
+Port registers in the clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input delays count from the mean register arrival M, with a minimum of
+0 ps, and the 5% derates act on the whole clock insertion, on the launch
+side through the reference register and on the capture side at the port
+register. A port input register clocked e before the mean (arrival M - e)
+has, at FF,
+
+    hold slack = -0.1 M + 1.05 e + d - t_hold - u_hold
+
+and, at SS,
+
+    setup slack = (T - u_setup - d_in) - 0.1 M - 0.95 e - d - t_setup,
+
+with d the port-to-register delay, T the period, d_in the budgeted input
+delay and u the clock uncertainty. With M at 142 ps at FF in the bank and
+294 ps at the top, the derate alone costs 14 and 29 ps of hold, and the
+0 ps minimum, the 7 ps hold time, the 8 ps uncertainty and the repair margin
+add the rest. Each picosecond of e buys 1.05 ps of hold and costs 0.95 ps of
+setup, of which port paths have hundreds to spare. The window of the port
+register skew is 58.8 ps (5% of the period) at every corner, and the delays
+of the tree's stages at SS are about 1.8 times those at FF, so the most
+that e can be is about 50 ps at SS and 28 ps at FF, leaving about 9 ps for
+the estimate's spread.
+
+That gain is real only if the port input registers can move alone. In the
+bank every port input register sits behind one of nine boundary clock gates
+(420 registers), and each boundary register feeds entry registers with no
+logic between them. A trial on the bank's clock tree stage (run
+bank-cts-trials) moved the boundary gates up the tree by two stages,
+24 ps at SS and 14 ps at FF: the port inputs' hold cells fell by 341, and
+the paths from the boundary registers to the entry registers took 289 more.
+Moving every register that the port registers feed directly as well
+(2,717 registers under 13 gates) left setup at 55.8 ps after repair,
+against the 80 ps reserve, and shift paths at -114.6 ps. The port
+registers therefore stay at the mean at both levels (e = 0), and the
+derate's cost at the ports is paid by delay cells (repair margins). At the
+top the venue inputs enter each port's main and skid registers, and the
+main register drives stage 1 and the map SRAM's address, which needs 50 ps
+of hold at every corner, so moving those registers earlier would move the
+same cost to the SRAM's inputs. This was reasoned from the RTL and not tried
+at the top. Output registers stay at the mean:
+with a 0 ps minimum output delay their hold costs -0.1 M + clock-to-output
++ d - u_hold, which the clock-to-output covers (no bank output needed a
+hold cell in release 1.0's clock tree stage).
+
 Test
 ----
 
 The design is full scan. Flops are swapped to SDFH after floorplan and
 stitched by location after global placement. No chain crosses a clock
 domain, and no chain ends on a synchronizer's first stage.
+
+Once the clock tree is built, each chain keeps its flops, spare flops
+included, its scan input and its scan output, and is ordered again along
+the tree: the flops of one clock net follow each other in their placement
+order, and the nets follow each other in the order of their flops' mean
+place in the chain, each net's flops run forward or backward, whichever
+starts nearer the flop before. A shift path between two flops on one clock
+net has no skew beyond the net's own wire, and kept 13 ps of hold or more
+at FF on the bank's placement estimate (run bank-cts-trials), so only the
+paths where one net's flops end and the next net's begin, and the paths
+into flops behind another clock gate, need hold cells. Spare flops stay on
+their chains and on the clock leaves that the tree gave them. A chain's
+length and its inversion (SDFH has only QN) do not change.
 
 .. list-table::
    :header-rows: 1

@@ -132,9 +132,17 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# SCAN ORDER
+# Each chain's flops are ordered by clock net (flow/scan_order.tcl), so that
+# shift paths between two clock nets are few.
+source flow/scan_order.tcl
+scan_order::run $block {0 1 2 3} {}
+estimate_parasitics -placement
+
 # PORT BUDGETS ON THE BUILT TREE
 # The port delays count from the mean clock arrival at the registers, which
 # exists only now, so the constraints are read again with propagated clocks.
+# The port registers stay at the mean (specification, clock tree).
 set ::clock_tree_built 1
 read_constraints
 report_clock_skew -digits 1
@@ -143,13 +151,14 @@ report_worst_slack -min -digits 1
 
 # TIMING REPAIR
 # Setup keeps the 80 ps that the B stepping's clamp needs on the booking select
-# path. The hold margin of 15 ps is derived in the specification's timing
-# budgets from the spread of the placement estimate against extraction. Scan
-# inputs, port inputs at their zero minimum delay and the memory inputs take
-# several thousand hold buffers, more than the default cap of 20% of the
-# instances.
+# path, in the hold repair too. The hold margin of 15 ps is derived in the
+# specification's timing budgets from the spread of the placement estimate
+# against extraction. Hold is repaired with the delay cells of the
+# specification's repair margins, which no other repair may use.
 repair_timing -setup -setup_margin 80 -repair_tns 100
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin 15 -setup_margin 80 -max_buffer_percent 40
+set_dont_use [get_lib_cells $hold_cells]
 global_connect
 
 # DETAILED PLACEMENT

@@ -75,7 +75,7 @@ $(eval $(call BANK_STAMP_RULE,bank_floorplan,bank_synth,flow/floorplan.tcl flow/
 $(eval $(call BANK_STAMP_RULE,bank_pdn,bank_floorplan,flow/pdn.tcl))
 $(eval $(call BANK_STAMP_RULE,bank_place_global,bank_pdn,flow/place_global.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report.tcl))
 $(eval $(call BANK_STAMP_RULE,bank_place_detail,bank_place_global,flow/place_detail.tcl flow/report.tcl))
-$(eval $(call BANK_STAMP_RULE,bank_cts,bank_place_detail,flow/cts.tcl flow/report.tcl))
+$(eval $(call BANK_STAMP_RULE,bank_cts,bank_place_detail,flow/cts.tcl flow/scan_order.tcl flow/report.tcl))
 $(eval $(call BANK_STAMP_RULE,bank_route_global,bank_cts,flow/route_global.tcl flow/report.tcl))
 $(eval $(call BANK_STAMP_RULE,bank_route_detail,bank_route_global,flow/route_detail.tcl flow/report.tcl))
 $(eval $(call BANK_STAMP_RULE,bank_repair,bank_route_detail,flow/repair.tcl flow/post_route_repair.tcl flow/reroute.tcl flow/reroute.sh flow/route_check.tcl flow/route_check_run.tcl flow/def_patches.py))

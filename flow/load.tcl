@@ -57,3 +57,8 @@ source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer M5
 
 set_dont_use $::env(DONT_USE_CELLS)
+
+# HOLD CELLS
+# Only the hold repair may use the delay cells HB1 to HB4 in RVT, which the
+# platform's list bars (specification, repair margins).
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -27,29 +27,6 @@ file mkdir $stage_dir/reports
 foreach corner {slow fast} {
   read_spef -corner $corner $stage_dir/5_route.spef
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-# The fanout count is left out: sta::max_fanout_violation_count crashed in CheckFanouts on the
-# routed top of clean-4. The sign-off command's electrical check still judges fanout.
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "repair: setup WNS %.1f ps, hold WNS %.1f ps, %d slew or capacitance violations" \
-  $setup_wns $hold_wns $electrical]
-if {$setup_wns >= $repair_setup_below && $hold_wns >= 0 && $electrical == 0} {
-  puts "repair: nothing to repair"
-  write_db $stage_dir/5_route_repair.odb
-  return
-}
-
-# Every placed cell is locked, so that legalization moves only the new cells.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 
 # CONNECTIONS BEFORE THE REPAIR
 proc connections {net} {
@@ -65,6 +42,40 @@ set old_nets [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     dict set old_nets [$net getName] [connections $net]
+  }
+}
+
+# LEVEL STEPS
+# A level may define level_clock_balance, which corrects its clock feeds on
+# the extracted wires before the repair and returns the number of cells that
+# it added (flow/apc_top/clock_balance.tcl).
+set balanced 0
+if {[llength [info procs ::level_clock_balance]]} {
+  set balanced [::level_clock_balance]
+}
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+# The fanout count is left out: sta::max_fanout_violation_count crashed in CheckFanouts on the
+# routed top of clean-4. The sign-off command's electrical check still judges fanout.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "repair: setup WNS %.1f ps, hold WNS %.1f ps, %d slew or capacitance violations" \
+  $setup_wns $hold_wns $electrical]
+if {!$balanced && $setup_wns >= $repair_setup_below && $hold_wns >= 0 && $electrical == 0} {
+  puts "repair: nothing to repair"
+  write_db $stage_dir/5_route_repair.odb
+  return
+}
+
+# Every placed cell that was there before this stage is locked, so that
+# legalization moves only the new cells.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_insts [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 
@@ -216,7 +227,9 @@ if {[worst_setup] < $repair_setup_below} {
   repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 }
 if {$hold_wns < 6} {
-  repair_timing -hold -hold_margin 6 -max_buffer_percent 2
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin 6 -setup_margin $repair_setup_margin -max_buffer_percent 2
+  set_dont_use [get_lib_cells $hold_cells]
 }
 set new_insts {}
 foreach inst [$block getInsts] {

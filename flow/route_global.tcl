@@ -17,7 +17,9 @@ global_route -congestion_iterations 30 -congestion_report_file $stage_dir/report
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 80 -repair_tns 100
-repair_timing -hold -hold_margin 12 -max_buffer_percent 40
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin 12 -setup_margin 80 -max_buffer_percent 40
+set_dont_use [get_lib_cells $hold_cells]
 global_connect
 
 # LEGALIZATION

@@ -122,3 +122,42 @@ check-route-diff-selftest:
 	  --nets tests/cases/route_diff_unlisted_nets.txt tests/cases/route_diff_unlisted_base.def \
 	  tests/cases/route_diff_unlisted_new.def | tee $(CHECKS_DIR)/route_diff_selftest.log
 	grep -q "FAIL nets outside the list changed: moved_net" $(CHECKS_DIR)/route_diff_selftest.log
+
+# HOLD CELL CENSUS
+# The hold repair's cells of each level by the stage that added them and the
+# class of endpoint that each serves, with their area (scripts/hold_census.tcl),
+# on the stage databases of the flow. CENSUS_BANK_DIR and CENSUS_TOP_DIR name
+# other build folders, for an earlier release's databases.
+CENSUS_BANK_DIR ?= build/flow/apc_bank
+CENSUS_TOP_DIR ?= build/flow/apc_top
+CENSUS_OUT ?= $(CHECKS_DIR)/hold_census
+CENSUS_STAGES = cts=$(1)/4_cts.odb route_global=$(1)/5_route_global.odb route=$(1)/5_route.odb \
+  repair=$(1)/5_route_repair.odb final=$(1)/6_final.odb
+.PHONY: hold-census hold-census-selftest
+hold-census:
+	mkdir -p $(CENSUS_OUT)
+	status=0; \
+	CENSUS_LEVEL=apc_bank CENSUS_STAGES="$(call CENSUS_STAGES,$(CENSUS_BANK_DIR))" CENSUS_OUT=$(CENSUS_OUT)/apc_bank \
+	  openroad -exit -no_init scripts/hold_census.tcl | tee $(CENSUS_OUT)/apc_bank.log; \
+	grep -q "^hold_census: PASS" $(CENSUS_OUT)/apc_bank.log || status=1; \
+	CENSUS_LEVEL=apc_top CENSUS_STAGES="$(call CENSUS_STAGES,$(CENSUS_TOP_DIR))" CENSUS_OUT=$(CENSUS_OUT)/apc_top \
+	  openroad -exit -no_init scripts/hold_census.tcl | tee $(CENSUS_OUT)/apc_top.log; \
+	grep -q "^hold_census: PASS" $(CENSUS_OUT)/apc_top.log || status=1; \
+	exit $$status
+
+# The census must stop on a database of the other level, and on a cell named
+# by the hold repair that drives nothing. It runs on the placed bank, so that
+# CI can run it.
+hold-census-selftest: $(BANK_DIR)/3_place_global.odb
+	mkdir -p $(CHECKS_DIR)
+	! CENSUS_LEVEL=apc_top CENSUS_STAGES="placed=$(BANK_DIR)/3_place_global.odb" \
+	  CENSUS_OUT=$(CHECKS_DIR)/census_selftest/level openroad -exit -no_init scripts/hold_census.tcl \
+	  | tee $(CHECKS_DIR)/census_selftest_level.log
+	grep -q "^hold_census: FAIL .*3_place_global.odb (placed) holds apc_bank, not apc_top$$" \
+	  $(CHECKS_DIR)/census_selftest_level.log
+	! CENSUS_LEVEL=apc_bank CENSUS_STAGES="placed=$(BANK_DIR)/3_place_global.odb" \
+	  CENSUS_CHANGE=tests/cases/census_dangling_hold.tcl \
+	  CENSUS_OUT=$(CHECKS_DIR)/census_selftest/dangling openroad -exit -no_init scripts/hold_census.tcl \
+	  | tee $(CHECKS_DIR)/census_selftest_dangling.log
+	grep -q "^hold_census: FAIL hold999999 drives nothing$$" $(CHECKS_DIR)/census_selftest_dangling.log
+	! grep -q "^hold_census: PASS" $(CHECKS_DIR)/census_selftest_dangling.log

@@ -153,6 +153,29 @@ global_connect
 # LEGALIZATION
 detailed_placement
 estimate_parasitics -placement
+
+# SCAN ORDER
+# Chains 0 to 3 are the top's own; their flops are ordered by clock net
+# (flow/scan_order.tcl), so that shift paths between two clock nets are few.
+# A synchronizer's first stage, whose D hangs on a reset pin's net or a
+# buffer of it, is never the last of a chain.
+set reset_nets {}
+foreach name {rst_core_n rst_cfg_n} {
+  set nets [list [[$block findBTerm $name] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend reset_nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+}
+source flow/scan_order.tcl
+scan_order::run $block {0 1 2 3} $reset_nets
+estimate_parasitics -placement
 write_db $stage_dir/4_1_feeds.odb
 
 # PORT BUDGETS ON THE BUILT TREE
@@ -168,12 +191,16 @@ report_worst_slack -min -digits 1
 # 14 ps, both derived in the specification's timing budgets from the spread of
 # the placement estimate against extraction. The port reject
 # paths keep far more than the B stepping's 80 ps, so they need no margin of
-# their own. Hold into the banks gets 60 ps more at the banks' clock pins, as
-# at global route.
+# their own. Paths into the banks take the same margin as any other: the
+# routed top's clock feeds are balanced on the extracted wires before the
+# post-route repair (flow/apc_top/clock_balance.tcl), which restores the
+# balance that this stage fits. Hold is repaired with the delay cells of the
+# specification's repair margins, HB1 to HB4 in RVT, which the other repairs
+# may not use; the hold repair keeps setup at its margin.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-set_clock_uncertainty -hold 68 [get_pins u_bank*/clk_core]
-repair_timing -hold -hold_margin 14 -max_buffer_percent 30
-set_clock_uncertainty -hold 8 [get_pins u_bank*/clk_core]
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin 14 -setup_margin 10 -max_buffer_percent 30
+set_dont_use [get_lib_cells $hold_cells]
 global_connect
 
 # DETAILED PLACEMENT

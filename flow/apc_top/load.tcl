@@ -68,3 +68,8 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 set_dont_use $::env(DONT_USE_CELLS)
+
+# HOLD CELLS
+# Only the hold repair may use the delay cells HB1 to HB4 in RVT, which the
+# platform's list bars (specification, repair margins).
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -28,13 +28,12 @@ report_worst_slack -min -digits 1
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
-# Hold into the banks reads up to 78 ps too optimistic on this estimate, since
-# the estimated register tree arrives later than extracted while the bank clock
-# pins estimate closely (specification, repair margins). The banks' clock pins
-# carry 60 ps more hold uncertainty during the hold repair.
-set_clock_uncertainty -hold 68 [get_pins u_bank*/clk_core]
+# Hold gets the same delay cells as at the clock tree stage. Paths into the
+# banks take the common margin (see flow/apc_top/cts.tcl).
 foreach pass {1 2} {
-  repair_timing -hold -hold_margin 18 -max_buffer_percent 30
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin 18 -setup_margin 10 -max_buffer_percent 30
+  set_dont_use [get_lib_cells $hold_cells]
   global_connect
 
   # LEGALIZATION
@@ -45,7 +44,6 @@ foreach pass {1 2} {
   estimate_parasitics -global_routing
   report_worst_slack -min -digits 1
 }
-set_clock_uncertainty -hold 8 [get_pins u_bank*/clk_core]
 
 # SETUP AFTER THE HOLD REPAIR
 # The hold buffers and the legalization left a bank output to a port's clock

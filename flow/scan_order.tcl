@@ -1,0 +1,165 @@
+# SCAN ORDER ON THE CLOCK TREE
+# Sourced by the clock tree stage of both levels once the register tree is
+# built, before timing repair. The chains were stitched after global
+# placement in a serpentine over the core, so consecutive flops sat on
+# different clock leaves, and each such shift path needed hold buffers
+# against the skew between the leaves. Here each chain keeps its flops, spare
+# flops included, its scan input and its scan output, and only its order
+# changes: the flops of one clock net follow each other, in their serpentine
+# order, and the nets follow each other in the order of their flops' mean
+# place in the serpentine, so that the chain stays as local as it was. Shift
+# paths between two clock nets remain only where one net's flops end and the
+# next net's begin. A flop that is a synchronizer's first stage (its D on a
+# reset net in the list scan_order_reset_nets) is never the last of a chain.
+# Every flop is an SDFH with only QN, so each chain keeps its length and its
+# inversion.
+
+namespace eval scan_order {}
+
+# The chain from a scan_in port: {first_net flops tail}, where tail is the
+# list of loads of the last flop's QN that lead to the scan_out port.
+proc scan_order::trace {block chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "scan_order: scan_in\[$chain\] is not connected"
+  }
+  set first_net [$bterm getNet]
+  set net $first_net
+  set flops {}
+  set seen {}
+  while 1 {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" \
+          && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        if {$next ne ""} {
+          error "scan_order: chain $chain forks on [$net getName]"
+        }
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    if {[dict exists $seen [$next getName]]} {
+      error "scan_order: chain $chain loops at [$next getName]"
+    }
+    dict set seen [$next getName] 1
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      error "scan_order: [$next getName] has no QN net"
+    }
+  }
+  if {[llength $flops] == 0} {
+    error "scan_order: chain $chain has no flops"
+  }
+  return [list $first_net $flops]
+}
+
+# Reaches scan_out[chain] from a net through buffers; the iterm or bterm on
+# the net that leads there.
+proc scan_order::tail {block chain net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_out\[$chain\]"} {
+      return [list bterm $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    foreach bterm [$output getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$chain\]"} {
+        return [list iterm $iterm]
+      }
+    }
+  }
+  error "scan_order: the last flop of chain $chain does not reach scan_out\[$chain\]"
+}
+
+proc scan_order::distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc scan_order::reorder {block chain reset_nets} {
+  lassign [trace $block $chain] first_net flops
+  set last_net [[[lindex $flops end] findITerm QN] getNet]
+  lassign [tail $block $chain $last_net] tail_type tail_term
+
+  # Groups by clock net, in the order of their mean place in the chain.
+  set groups {}
+  set index 0
+  foreach flop $flops {
+    set clock [[[$flop findITerm CLK] getNet] getName]
+    dict lappend groups $clock [list $index $flop]
+    incr index
+  }
+  set ranked {}
+  dict for {clock members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend ranked [list [expr {double($sum) / [llength $members]}] $clock]
+  }
+  # Each net's flops run forward or backward, whichever starts nearer the
+  # last flop of the net before, so that no long scan wire loads a flop.
+  set order {}
+  foreach entry [lsort -real -index 0 $ranked] {
+    set members [lmap member [dict get $groups [lindex $entry 1]] {lindex $member 1}]
+    if {[llength $order] && [distance [lindex $order end] [lindex $members end]] \
+        < [distance [lindex $order end] [lindex $members 0]]} {
+      set members [lreverse $members]
+    }
+    lappend order {*}$members
+  }
+  if {[[[lindex $order end] findITerm D] getNet] in $reset_nets} {
+    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+  }
+
+  # Before: shift paths between two clock nets.
+  set before 0
+  foreach a [lrange $flops 0 end-1] b [lrange $flops 1 end] {
+    if {[[$a findITerm CLK] getNet] ne [[$b findITerm CLK] getNet]} {
+      incr before
+    }
+  }
+
+  # RECONNECT
+  foreach flop $flops {
+    [$flop findITerm SI] disconnect
+  }
+  $tail_term disconnect
+  set net $first_net
+  foreach flop $order {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  $tail_term connect $net
+
+  set after 0
+  foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {
+    if {[[$a findITerm CLK] getNet] ne [[$b findITerm CLK] getNet]} {
+      incr after
+    }
+  }
+  puts [format "scan_order: chain %d, %d flops on %d clock nets, %d shift paths between clock nets before and %d after" \
+    $chain [llength $order] [dict size $groups] $before $after]
+  return [list $before $after]
+}
+
+proc scan_order::run {block chains reset_nets} {
+  set before 0
+  set after 0
+  foreach chain $chains {
+    lassign [reorder $block $chain $reset_nets] b a
+    incr before $b
+    incr after $a
+  }
+  puts "scan_order: $before shift paths between clock nets before, $after after"
+}
