@@ -219,3 +219,115 @@ forced each one.
      - ``make check-reserves`` and its self-test with the stall path put
        back (``tests/cases/reserves_stall_path_top.tcl``), in the clean run
        of ``make signoff``
+
+Clocking review for release 1.1
+-------------------------------
+
+The clocking plan of release 1.1 (scan order along the tree, delay cells
+for hold, port registers at the mean, and the bank feeds balanced on the
+routed top in place of the extra hold uncertainty at the bank pins) was
+reviewed from the requirements and the changed specification alone, before
+the trial of both levels. The reviewer worked port, boundary, shift and
+reserve cases at SS and FF. The fixes are in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A top register into a bank input in flat timing pays the derate on
+       the top's whole insertion, about 25 ps more than the bank's own
+       sign-off, and a balanced bank may still be 15 ps off the mean. The
+       400 ps split leaves that out.
+     - minor
+     - The budget section states both terms. The lanes keep over 600 ps,
+       so the split stands.
+     - flat timing in ``make signoff`` (planned for release 1.1)
+   * - C2
+     - Before the balance, banks 0 and 1 are 64 to 71 ps late at SS. A
+       repair or check that ran before the balance would buy hold cells
+       for a state that the top does not keep.
+     - serious
+     - The order on the routed top is stated: balance, post-route repair,
+       incremental route, final extraction, then sign-off, reserves and
+       flat timing.
+     - ``flow/apc_top/repair.tcl``, run t11 (planned)
+   * - C3
+     - The global route estimate does not see the restored balance (banks
+       about -6 to +21 ps from the mean at SS), so boundary hold can move by
+       about 20 ps at FF between that stage and the routed top.
+     - minor
+     - The specification says so, and leaves boundary hold to the
+       post-route repair, whose cells are counted with the bank inputs.
+     - hold census of run t11 (planned)
+   * - C4
+     - One core chain length serves two corners, and the plan did not say
+       how a bank left late by it is treated.
+     - minor
+     - The length is the one whose worst distance from the mean over the
+       banks and both corners is least; early banks then get chains of
+       their own.
+     - ``flow/apc_top/clock_balance.tcl`` log of run t11 (planned)
+   * - C5
+     - The ``clk_cfg`` chain was not defined, and the crossings in the
+       bridge take the whole offset between the two means.
+     - serious
+     - The ``clk_cfg`` chain is fitted on the extracted wires to the
+       ``clk_core`` mean at SS and FF. The repair after the balance
+       repairs the crossings, and ``make check-reserves`` times the
+       bridge's reserve paths on the final database.
+     - run t11 (planned), ``make check-reserves``
+   * - C6
+     - The shift moves every port's budget by a tenth of it (about 6 ps at
+       SS and 4 ps at FF), which the plan denied.
+     - minor
+     - Stated. The post-route repair after the balance covers the ports.
+     - run t11 (planned)
+   * - C7
+     - Top outputs need about 19 ps of delay for hold at FF, which the plan
+       said the clock-to-output covers.
+     - minor
+     - Derived per level.
+     - hold census of run t11 (planned)
+   * - C8
+     - Shift paths within one clock net kept 13.2 ps at worst, under the
+       15 ps margin, so they do take hold cells.
+     - minor
+     - Counted: 90 of 3,557 in the bank's trial.
+     - run bank-cts-trials
+   * - C9
+     - The reorder could put a synchronizer's first stage last in a chain.
+     - serious
+     - The rule on chain ends is applied again after the order, with the
+       top's reset nets and their buffers.
+     - ``flow/scan_order.tcl``, ``signoff`` crossings at the top (planned
+       for release 1.1)
+   * - C10
+     - A spare flop might end on a leaf of the other clock and make its
+       chain cross domains.
+     - minor
+     - No change: the tree builder and the leaf moves of the clock tree
+       stage stay within one clock's tree, and the order keeps each chain's
+       flops.
+     - ``make check-scan-shift``, ``signoff`` crossings (planned for
+       release 1.1)
+   * - C11
+     - The top's hold repair keeps only 10 ps of setup, and an HB4 costs
+       67 ps at SS, so a reserve path could fall under 80 ps.
+     - minor
+     - Per picosecond of hold at FF an HB4 costs about the same setup at
+       SS as a BUFx2, so the risk is the one that release 1.0 ran. The
+       reserve check judges the final databases.
+     - ``make check-reserves`` (planned for release 1.1)
+   * - C12
+     - The choice of the post-route balance was argued only against the
+       clock wire value, and its costs were not weighed.
+     - minor
+     - A third option, a feed fit offset by an earlier run's measurement,
+       is weighed, and the costs are stated.
+     - specification, clock tree

@@ -690,8 +690,13 @@ An input then needs 65 + 300 + 30 = 395 ps outside the bank and an output
 Minimum delays are 0 ps. The bank's ``rst_core_n`` comes from the top's
 synchronizer and takes the same budget. In shift mode every bank port has 40%
 of the 10 ns period, as at the top. Flat timing checks the boundary paths
-with both levels' parasitics. On the placed top the crossbar lanes into the
-banks kept 609 ps of slack (run top-place-1), so the split is not tight.
+with both levels' parasitics. Flat timing charges the 5% derate on the
+top's whole insertion (about 49 ps at SS on a mean of 491 ps) where the
+bank's own sign-off charges it on the bank's (about 24 ps), and the clock
+balance leaves a bank up to 15 ps off the top's mean, so a boundary path
+has about 40 ps less than the 400 ps split suggests. On the placed top the
+crossbar lanes into the banks kept 609 ps of slack (run top-place-1), so the
+split is not tight.
 
 The B stepping needs slack that the base reserves:
 
@@ -785,7 +790,11 @@ the stock choice, so a hold path needs about a third of the cells and half
 of the area for the same delay. HB1xp67 to HB4xp67 in RVT are freed for the
 hold repair alone; every other repair keeps the platform's list, which bars
 them. An HB4 costs 67 ps at SS, so every hold repair keeps the level's setup
-margin (80 ps in the bank, 10 ps at the top). The delay cells are placed and
+margin (80 ps in the bank, 10 ps at the top). Per picosecond of hold at FF
+an HB4 costs about the same setup at SS as a BUFx2 (1.97 ps against
+1.91 ps), so the B stepping's reserves at the top, which its hold repair
+does not protect, run no new risk beyond the coarser step, and
+``make check-reserves`` judges them on the final databases. The delay cells are placed and
 routed like any other cell, and the routed databases of each release show
 that they route (run record of release 1.1).
 
@@ -881,6 +890,10 @@ at SS against extraction (repair margins). Two corrections were weighed:
   feeds are long BUFx12 chains whose error is not the register tree's. The
   global route estimate, on which the next repair runs, has no clock wire
   value at all. This cannot bring the routed banks within the hold spread.
+* Fit each bank's feed at the clock tree stage to a target offset by the
+  offset that an earlier routed run measured. That ties the layout to a
+  figure of another run, whose feeds and routes differ, and still needs a
+  routed trim.
 * Measure the offset on the routed and extracted top and correct the feeds
   there. This is what the release uses: the top's post-route repair
   (``flow/apc_top/clock_balance.tcl``) reads both corners' extracted wires,
@@ -893,8 +906,27 @@ at SS against extraction (repair margins). Two corrections were weighed:
   by a chain of its own, so that its mean follows; and (3) gives any bank
   that is then still more than 8 ps early a chain beside its clock pin. Each
   chain sits on a net a few microns long, so that the fit reads the other
-  nets' extracted wires. The chains' nets are routed with the repair's other
-  nets.
+  nets' extracted wires. The core chain's length is the one whose
+  worst distance from the mean, over the banks at SS and FF, is least; the
+  ``clk_cfg`` chain is fitted on the extracted wires to the ``clk_core``
+  mean at both corners, which a BUFx2 stage's granularity leaves within
+  about 9 ps at SS.
+
+The costs are new cells at the clock root after routing, and a shift of
+every top register, so that the port budgets, which follow the mean, lose
+a tenth of the shift to the derate (about 6 ps at SS and 4 ps at FF for a
+60 ps shift). The order on the routed top is therefore fixed: the balance,
+then the post-route repair of what the extracted wires with the chains in
+place still show, ports and the ``clk_cfg`` crossings included, then the
+incremental route of the chains' and the repair's nets, and the final
+stage's extraction, which sign-off, ``make check-reserves`` and flat timing
+read. The chains' own short nets are timed without wire in the repair.
+
+The global route stage's estimate puts the banks about -6 to +21 ps from
+the register mean at SS, not at the balance that the clock tree stage fits
+and the routed top is brought back to, so hold into the banks may move by
+up to about 20 ps at FF between that stage and the routed top. That is left
+to the post-route repair, and its cells are counted with the bank inputs.
 
 Target: after extraction, every bank's clock pin arrival plus its insertion
 lies within 15 ps of the top's register mean at SS and FF, the spread from
@@ -947,8 +979,11 @@ of hold at every corner, so moving those registers earlier would move the
 same cost to the SRAM's inputs. This was reasoned from the RTL and not tried
 at the top. Output registers stay at the mean:
 with a 0 ps minimum output delay their hold costs -0.1 M + clock-to-output
-+ d - u_hold, which the clock-to-output covers (no bank output needed a
-hold cell in release 1.0's clock tree stage).
++ d - u_hold. In the bank the clock-to-output (about 33 ps at FF) covers
+that, and no bank output needed a hold cell in release 1.0's clock tree
+stage. At the top, with M at 294 ps at FF, an output needs d of about 19 ps
+with the stage's 14 ps margin, which its port buffer and the delay cells
+give.
 
 Test
 ----
@@ -963,12 +998,18 @@ the tree: the flops of one clock net follow each other in their placement
 order, and the nets follow each other in the order of their flops' mean
 place in the chain, each net's flops run forward or backward, whichever
 starts nearer the flop before. A shift path between two flops on one clock
-net has no skew beyond the net's own wire, and kept 13 ps of hold or more
-at FF on the bank's placement estimate (run bank-cts-trials), so only the
-paths where one net's flops end and the next net's begin, and the paths
-into flops behind another clock gate, need hold cells. Spare flops stay on
-their chains and on the clock leaves that the tree gave them. A chain's
-length and its inversion (SDFH has only QN) do not change.
+net has no skew beyond the net's own wire, and kept 13.2 ps of hold or more
+at FF on the bank's placement estimate (run bank-cts-trials). Of 3,557 such
+paths, 90 were under the stage's 15 ps margin and took a hold cell. The
+other hold cells on shift paths are where one net's flops end and the next
+net's begin, and into flops behind another clock gate. The chain starts with
+the net whose flops came earliest, and the rule on chain ends is applied
+again after the order: a synchronizer's first stage that would end a chain
+changes place with the flop before it. Spare flops stay on their chains and
+on the clock leaves that the tree gave them, which belong to the domain
+that their chain was stitched in, since the tree builder and the leaf moves
+of the clock tree stage stay within one clock's tree. A chain's length and
+its inversion (SDFH has only QN) do not change.
 
 .. list-table::
    :header-rows: 1
