@@ -161,3 +161,17 @@ hold-census-selftest: $(BANK_DIR)/3_place_global.odb
 	  | tee $(CHECKS_DIR)/census_selftest_dangling.log
 	grep -q "^hold_census: FAIL hold999999 drives nothing$$" $(CHECKS_DIR)/census_selftest_dangling.log
 	! grep -q "^hold_census: PASS" $(CHECKS_DIR)/census_selftest_dangling.log
+
+# POWER SPLIT
+# The sign-off power of each level by clock network, hold cells, other
+# standard cells and macros (scripts/power_split.py), from the census's cell
+# kinds and the sign-off run's power of each instance. The split must fail on
+# an instance whose power it cannot read.
+.PHONY: power-split-selftest
+power-split-selftest:
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/power_split.py --cells tests/cases/power_split_cells.tsv \
+	  --power tests/cases/power_split_unread_total.tsv --out $(CHECKS_DIR)/power_split_selftest.tsv \
+	  | tee $(CHECKS_DIR)/power_split_selftest.log
+	grep -q "^power_split: FAIL .*power_split_unread_total.tsv line 4: total 'n/a' is not a number$$" \
+	  $(CHECKS_DIR)/power_split_selftest.log

@@ -34,6 +34,7 @@ step route_diff_selftest make check-route-diff-selftest
 step layer_share_selftest make top-eco-layer-selftest
 step bank_place_global make bank-place-global
 step hold_census_selftest make hold-census-selftest
+step power_split_selftest make power-split-selftest
 # REBUILDS FOLLOW CONTENT
 # With every input of the bank's stages touched and none changed, the flow
 # must run no stage again.
