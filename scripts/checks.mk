@@ -175,3 +175,17 @@ power-split-selftest:
 	  | tee $(CHECKS_DIR)/power_split_selftest.log
 	grep -q "^power_split: FAIL .*power_split_unread_total.tsv line 4: total 'n/a' is not a number$$" \
 	  $(CHECKS_DIR)/power_split_selftest.log
+
+# HOLD AND POWER REPORT
+# The census of both levels and the split of their sign-off power, from the
+# base's sign-off runs. The top's split replaces each bank by the bank's own.
+SPLIT_SIGNOFF ?= build/signoff
+.PHONY: hold-report
+hold-report: hold-census
+	python3 scripts/power_split.py --cells $(CENSUS_OUT)/apc_bank/cells.tsv \
+	  --power $(SPLIT_SIGNOFF)/apc_bank-base/power/instances.tsv --report $(SPLIT_SIGNOFF)/apc_bank-base/report.json \
+	  --limits signoff/apc_bank.limits.toml --out $(CENSUS_OUT)/apc_bank/power_split.tsv
+	python3 scripts/power_split.py --cells $(CENSUS_OUT)/apc_top/cells.tsv \
+	  --power $(SPLIT_SIGNOFF)/apc_top-base/power/instances.tsv --report $(SPLIT_SIGNOFF)/apc_top-base/report.json \
+	  --limits signoff/apc_top.limits.toml --expand apc_bank=$(CENSUS_OUT)/apc_bank/power_split.tsv \
+	  --out $(CENSUS_OUT)/apc_top/power_split.tsv

@@ -40,6 +40,7 @@ skip() {
 }
 
 # SIGN-OFF RUNS
+# Every run applies the release bars (--release), so nothing may be open.
 # Only SIGNOFF PASS passes. A run that passed for this commit on the same
 # databases is kept when a stopped make signoff is started again.
 signoff_key() {
@@ -56,7 +57,7 @@ run_signoff() {
     return 0
   fi
   rm -f "$steps/signoff_$variant.key"
-  (cd "$root" && signoff run "$config" -D variant="${variant##*_}" -j "$jobs" --record) | tee "$steps/signoff_$variant.out"
+  (cd "$root" && signoff run "$config" -D variant="${variant##*_}" -j "$jobs" --release --record) | tee "$steps/signoff_$variant.out"
   if tail -n 1 "$steps/signoff_$variant.out" | grep -q "^SIGNOFF PASS "; then
     echo "$key" >"$steps/signoff_$variant.key"
     return 0
@@ -202,6 +203,14 @@ else
   skip top_eco top_flow
 fi
 
+# HOLD CELLS AND POWER
+# The census and power split of the base, from its two sign-off runs.
+if passed signoff_apc_bank signoff_apc_top; then
+  step hold_report make hold-report
+else
+  skip hold_report signoff_apc_top
+fi
+
 # RECORD
 # The base rows come from this tree's runs/signoff.csv, the B rows from the
 # variant-b tree's.
@@ -220,7 +229,7 @@ fi
 counted=(bank_flow signoff_apc_bank bank_eco variant_b_tree signoff_apc_bank_b top_flow signoff_apc_top top_eco
   signoff_apc_top_b check_floorplan check_book_selects scan_shift flat_timing reset_xcheck_netlist reserves
   reserves_selftest layer_compare_selftest b_check_floorplan b_check_book_selects b_scan_shift b_flat_timing
-  b_reset_xcheck_netlist eco_selftests layer_compare_apc_top handoff_base handoff_b)
+  b_reset_xcheck_netlist eco_selftests layer_compare_apc_top handoff_base handoff_b hold_report)
 failed=0
 for name in "${counted[@]}"; do
   result=$(cat "$steps/$name.result" 2>/dev/null || echo "FAIL (no result)")
