@@ -24,13 +24,13 @@
 source flow/apc_top/clock_procs.tcl
 
 namespace eval clock_balance {
-  variable tolerance 8.0
-  variable longest 8
   variable master BUFx2_ASAP7_75t_L
+  variable most_inserted 6
+  variable most_swapped 8
 }
 
 # Offsets of each bank (pin arrival plus insertion) from the clk_core mean:
-# {bank {slow ps fast ps}}, and the clk_cfg mean's offset as bank "clk_cfg".
+# {bank {slow ps fast ps}}, and the clk_cfg mean's offset as "clk_cfg".
 proc clock_balance::offsets {} {
   set core [clock_feeds::mean clk_core]
   set cfg [clock_feeds::mean clk_cfg]
@@ -86,11 +86,10 @@ proc clock_balance::insert {name iterm count} {
   return $made
 }
 
-# Takes a chain out again and puts the pin back on its old net.
+# Takes inserted stages out again and puts the pin back on its old net.
 proc clock_balance::take_out {iterm made} {
   if {![llength $made]} return
-  set first [[lindex $made 0] findITerm A]
-  set old [$first getNet]
+  set old [[[lindex $made 0] findITerm A] getNet]
   $iterm disconnect
   $iterm connect $old
   foreach inst $made {
@@ -102,51 +101,78 @@ proc clock_balance::take_out {iterm made} {
   }
 }
 
-# Arrival at a pin, at SS and FF, in ps.
-proc clock_balance::at {iterm clock} {
-  clock_feeds::arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $clock
+# Swaps the last count stages of a chain one threshold voltage slower (SL to
+# L, L to R) and gives the others their masters back.
+proc clock_balance::swap {stages count} {
+  variable original
+  set index 0
+  foreach inst [lreverse $stages] {
+    set name [$inst getName]
+    if {![info exists original($name)]} {
+      set original($name) [[$inst getMaster] getName]
+    }
+    set wanted $original($name)
+    if {$index < $count} {
+      set wanted [string map {_SL _L _L _R} $wanted]
+    }
+    if {$wanted ne [[$inst getMaster] getName]} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$wanted] 0]
+    }
+    incr index
+  }
 }
 
-# Tries 0 to longest stages in front of a pin and keeps the count whose
-# shift, measured at the pin, scores least by the given command prefix
-# (called with the shift at SS and at FF).
-proc clock_balance::fit {name iterm clock score} {
-  variable longest
-  set base [at $iterm $clock]
-  set best 0
-  set best_score [{*}$score 0.0 0.0]
-  for {set count 1} {$count <= $longest} {incr count} {
-    set made [insert $name $iterm $count]
-    set now [at $iterm $clock]
-    set slow [expr {[dict get $now slow] - [dict get $base slow]}]
-    set fast [expr {[dict get $now fast] - [dict get $base fast]}]
-    set value [{*}$score $slow $fast]
-    puts [format "clock_balance: %s with %d stages shifts %.1f ps at SS and %.1f ps at FF (score %.1f)" \
-      $name $count $slow $fast $value]
-    take_out $iterm $made
-    if {$value < $best_score} {
-      set best $count
-      set best_score $value
+proc clock_balance::at {pin clock} {
+  clock_feeds::arrival $pin $clock
+}
+
+proc clock_balance::shift {base now} {
+  list [expr {[dict get $now slow] - [dict get $base slow]}] [expr {[dict get $now fast] - [dict get $base fast]}]
+}
+
+# The shifts at a pin of 0 to most_inserted stages inserted in front of
+# insert_pin, and of 0 to most_swapped stages of the chain swapped to RVT:
+# {inserted {count {slow fast}} swapped {count {slow fast}}}.
+proc clock_balance::measure {name insert_pin stages pin clock} {
+  variable most_inserted
+  variable most_swapped
+  set base [at $pin $clock]
+  set result [dict create inserted [dict create 0 {0.0 0.0}] swapped [dict create 0 {0.0 0.0}]]
+  for {set count 1} {$count <= $most_inserted} {incr count} {
+    set made [insert $name $insert_pin $count]
+    dict set result inserted $count [shift $base [at $pin $clock]]
+    take_out $insert_pin $made
+  }
+  for {set count 1} {$count <= min($most_swapped, [llength $stages])} {incr count} {
+    swap $stages $count
+    dict set result swapped $count [shift $base [at $pin $clock]]
+  }
+  swap $stages 0
+  return $result
+}
+
+# The best counts for one feed whose offset before is off {slow fast}, with
+# the shift of the feed added (sign 1) to the offset: {cost inserted swapped}.
+proc clock_balance::best {off knobs} {
+  set best {}
+  dict for {inserted first} [dict get $knobs inserted] {
+    dict for {swapped second} [dict get $knobs swapped] {
+      set slow [expr {[lindex $off 0] + [lindex $first 0] + [lindex $second 0]}]
+      set fast [expr {[lindex $off 1] + [lindex $first 1] + [lindex $second 1]}]
+      set cost [expr {max(abs($slow), abs($fast)) + 0.01 * (3 * $inserted + $swapped)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $inserted $swapped]
+      }
     }
   }
-  insert $name $iterm $best
-  puts "clock_balance: $name keeps $best stages"
   return $best
 }
 
-# The worst distance from the mean over the banks, with the register tree
-# shifted later by slow and fast.
-proc clock_balance::core_score {offsets slow fast} {
-  set worst 0.0
-  dict for {name corners} $offsets {
-    if {$name eq "clk_cfg"} continue
-    set worst [expr {max($worst, abs([dict get $corners slow] - $slow), abs([dict get $corners fast] - $fast))}]
-  }
-  return $worst
-}
-
-proc clock_balance::own_score {slow_off fast_off slow fast} {
-  return [expr {max(abs($slow_off + $slow), abs($fast_off + $fast))}]
+proc clock_balance::apply {name insert_pin stages inserted swapped} {
+  insert $name $insert_pin $inserted
+  swap $stages $swapped
+  puts "clock_balance: $name $inserted stages inserted, $swapped stages of its chain one threshold voltage slower"
+  return [expr {$inserted + $swapped}]
 }
 
 proc level_clock_balance {} {
@@ -155,34 +181,77 @@ proc level_clock_balance {} {
     fast [clock_feeds::bank_insertion $::env(TOP_BANK_FAST_LIB)]]
   set before [clock_balance::offsets]
   clock_balance::show before $before
-  set added 0
 
-  # The register trees. Their chains go in front of the second stage of
-  # each delay chain.
+  # KNOBS
   set core_stages [clock_balance::stages clock_delay_core]
   set cfg_stages [clock_balance::stages clock_delay_cfg]
   if {[llength $core_stages] < 2 || [llength $cfg_stages] < 2} {
     error "clock_balance: the delay chains of the register trees have [llength $core_stages] and [llength $cfg_stages] stages, at least two each are needed"
   }
   set core_pin [[lindex $core_stages 1] findITerm A]
-  incr added [clock_balance::fit clock_balance_core $core_pin clk_core [list clock_balance::core_score $before]]
-  set now [clock_balance::offsets]
+  set knobs [dict create]
+  dict set knobs core [clock_balance::measure clock_balance_core $core_pin [lrange $core_stages 1 end] \
+    [[lindex $core_stages end] getName]/Y clk_core]
   set cfg_pin [[lindex $cfg_stages 1] findITerm A]
-  incr added [clock_balance::fit clock_balance_cfg $cfg_pin clk_cfg \
-    [list clock_balance::own_score [dict get $now clk_cfg slow] [dict get $now clk_cfg fast]]]
+  dict set knobs clk_cfg [clock_balance::measure clock_balance_cfg $cfg_pin [lrange $cfg_stages 1 end] \
+    [[lindex $cfg_stages end] getName]/Y clk_cfg]
+  set banks [lsearch -all -inline -not [dict keys $before] clk_cfg]
+  foreach bank $banks {
+    set pin [[$clock_feeds::block findInst $bank] findITerm clk_core]
+    dict set knobs $bank [clock_balance::measure clock_balance_$bank $pin \
+      [clock_balance::stages clock_feed_$bank] $bank/clk_core clk_core]
+  }
+  dict for {name knob} $knobs {
+    foreach kind {inserted swapped} {
+      set line "clock_balance: $name $kind"
+      dict for {count shift} [dict get $knob $kind] {
+        append line [format " %d: %.1f/%.1f" $count {*}$shift]
+      }
+      puts "$line ps at SS/FF"
+    }
+  }
 
-  # Banks still early.
-  set now [clock_balance::offsets]
-  dict for {name corners} $now {
-    if {$name eq "clk_cfg"} continue
-    if {max([dict get $corners slow], [dict get $corners fast]) >= -$clock_balance::tolerance} continue
-    set pin [[$clock_feeds::block findInst $name] findITerm clk_core]
-    incr added [clock_balance::fit clock_balance_$name $pin clk_core \
-      [list clock_balance::own_score [dict get $corners slow] [dict get $corners fast]]]
+  # SEARCH
+  # The register tree's shift delays every register, so it counts against
+  # each bank's and the clk_cfg offset.
+  set chosen {}
+  dict for {inserted core_first} [dict get $knobs core inserted] {
+    dict for {swapped core_second} [dict get $knobs core swapped] {
+      set core_slow [expr {[lindex $core_first 0] + [lindex $core_second 0]}]
+      set core_fast [expr {[lindex $core_first 1] + [lindex $core_second 1]}]
+      set worst 0.0
+      set plan [dict create core [list $inserted $swapped]]
+      foreach name [concat $banks clk_cfg] {
+        set off [list [expr {[dict get $before $name slow] - $core_slow}] \
+          [expr {[dict get $before $name fast] - $core_fast}]]
+        lassign [clock_balance::best $off [dict get $knobs $name]] cost own_inserted own_swapped
+        set worst [expr {max($worst, $cost)}]
+        dict set plan $name [list $own_inserted $own_swapped]
+      }
+      set worst [expr {$worst + 0.01 * (3 * $inserted + $swapped)}]
+      if {$chosen eq "" || $worst < [lindex $chosen 0]} {
+        set chosen [list $worst $plan]
+      }
+    }
+  }
+  lassign $chosen worst plan
+  puts [format "clock_balance: the best counts leave %.1f ps at worst, as estimated" $worst]
+
+  # APPLY
+  set changed 0
+  lassign [dict get $plan core] inserted swapped
+  incr changed [clock_balance::apply clock_balance_core $core_pin [lrange $core_stages 1 end] $inserted $swapped]
+  lassign [dict get $plan clk_cfg] inserted swapped
+  incr changed [clock_balance::apply clock_balance_cfg $cfg_pin [lrange $cfg_stages 1 end] $inserted $swapped]
+  foreach bank $banks {
+    lassign [dict get $plan $bank] inserted swapped
+    set pin [[$clock_feeds::block findInst $bank] findITerm clk_core]
+    incr changed [clock_balance::apply clock_balance_$bank $pin [clock_balance::stages clock_feed_$bank] \
+      $inserted $swapped]
   }
 
   set after [clock_balance::offsets]
   clock_balance::show after $after
-  puts "clock_balance: $added stages added"
-  return $added
+  puts "clock_balance: $changed cells inserted or swapped"
+  return $changed
 }
