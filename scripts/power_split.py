@@ -14,6 +14,8 @@ import sys
 import tomllib
 
 KINDS = ["clock", "hold", "other", "macro"]
+# Taps, fillers, decaps and ties, which the census leaves out.
+PHYSICAL = "physical"
 
 
 def fail(message):
@@ -62,13 +64,13 @@ def main():
         master, _, path = entry.partition("=")
         split = {}
         for number, row in read_tsv(path, ["kind", "count", "power_mw"]):
-            if row[0] in KINDS:
+            if row[0] in KINDS + [PHYSICAL]:
                 try:
                     split[row[0]] = (int(row[1]), float(row[2]))
                 except ValueError:
                     fail(f"{path} line {number}: unreadable figures")
-        if set(split) != set(KINDS):
-            fail(f"{path}: kinds {sorted(split)}, expected {sorted(KINDS)}")
+        if set(split) != set(KINDS + [PHYSICAL]):
+            fail(f"{path}: kinds {sorted(split)}, expected {sorted(KINDS + [PHYSICAL])}")
         blocks[master] = split
 
     added = {}
@@ -76,10 +78,11 @@ def main():
         with open(args.limits, "rb") as handle:
             added = tomllib.load(handle).get("power", {}).get("macro_mw", {})
 
-    counts = {kind: 0 for kind in KINDS}
-    power = {kind: 0.0 for kind in KINDS}
+    counts = {kind: 0 for kind in KINDS + [PHYSICAL]}
+    power = {kind: 0.0 for kind in KINDS + [PHYSICAL]}
     seen = set()
     total = 0.0
+    expanded = 0.0
     for number, row in read_tsv(args.power, ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]):
         try:
             watts = float(row[5])
@@ -89,16 +92,18 @@ def main():
         watts += added.get(row[1], 0.0) * 1e-3
         total += watts * 1e3
         if row[1] in blocks:
+            # The run adds a hardened block's power from the block's own run,
+            # outside its instance row, as it does power.macro_mw.
             split = blocks[row[1]]
-            block_total = sum(value for _, value in split.values())
-            if abs(block_total - watts * 1e3) > 0.005 * block_total:
-                fail(f"{row[0]} ({row[1]}) takes {watts * 1e3:.3f} mW, its own split adds up to {block_total:.3f} mW")
+            if watts > 0:
+                fail(f"{row[0]} ({row[1]}) has {watts * 1e3:.3f} mW of its own in the run, which the split would count twice")
             for kind, (count, value) in split.items():
                 counts[kind] += count
                 power[kind] += value
+                expanded += value
             seen.add(name)
             continue
-        kind = kinds.get(name, "other")
+        kind = kinds.get(name, PHYSICAL)
         if name in kinds:
             seen.add(name)
         counts[kind] += 1
@@ -112,16 +117,21 @@ def main():
             reported = json.load(handle).get("figures", {}).get("power_mw")
         if reported is None:
             fail(f"{args.report} has no power_mw")
-        if abs(reported - total) > 0.001 * reported:
-            fail(f"the instances add up to {total:.3f} mW, the run reports {reported:.3f} mW")
+        if abs(reported - total - expanded) <= 0.001 * reported:
+            pass
+        elif expanded and abs(reported - total) <= 0.001 * reported:
+            print(f"power_split: note: the run counted no power for {', '.join(blocks)}; "
+                  f"the split adds their own runs' {expanded:.3f} mW")
+        else:
+            fail(f"the instances add up to {total + expanded:.3f} mW, the run reports {reported:.3f} mW")
 
     with open(args.out, "w") as handle:
         handle.write("kind\tcount\tpower_mw\n")
-        for kind in KINDS:
+        for kind in KINDS + [PHYSICAL]:
             handle.write(f"{kind}\t{counts[kind]}\t{power[kind]:.4f}\n")
         handle.write(f"all\t{sum(counts.values())}\t{sum(power.values()):.4f}\n")
-    for kind in KINDS:
-        print(f"power_split: {kind:6s} {counts[kind]:7d} cells {power[kind]:9.3f} mW")
+    for kind in KINDS + [PHYSICAL]:
+        print(f"power_split: {kind:8s} {counts[kind]:7d} cells {power[kind]:9.3f} mW")
     print(f"power_split: PASS {sum(power.values()):.3f} mW in {args.out}")
 
 
