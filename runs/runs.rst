@@ -254,3 +254,23 @@ Runs
      - 0 router violations
      - 81,032.1 um\ :sup:`2` die (top)
      - clean_10
+   * - rel10-rebuild
+     - both
+     - release 1.0's flow (880bd8f) to GDS at both levels, with the sign-off power check only: hold census and power split
+     - +35.7 ps (top, extracted, before the post-route repair)
+     - 
+     - +0.2 ps (top, extracted, before the post-route repair)
+     - 0
+     - 
+     - 6,172 and 8,447 hold cells (bank, top)
+     - hold_baseline
+   * - bank-cts-trials
+     - apc_bank
+     - clock tree stage of the bank, six trials on rel10-rebuild's placed bank
+     - +82.2 ps (tb5, estimate)
+     - 
+     - +12.5 ps (tb5, estimate)
+     - 
+     - 
+     - 1,071 hold cells (tb5) against 6,153
+     - bank_cts_trials
