@@ -16,31 +16,60 @@
 
 namespace eval scan_order {}
 
-# The chain from a scan_in port: {first_net flops tail}, where tail is the
-# list of loads of the last flop's QN that lead to the scan_out port.
+# The scan input that a net reaches through buffers only (repair strings
+# buffers onto a flop's output), and the buffers passed on the way.
+proc scan_order::next_input {net chain} {
+  set found {}
+  set passed {}
+  set nets [list [list $net 0]]
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net depth
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[string match BUF* $master] && $depth < 12} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend passed $inst
+          lappend nets [list $output [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  if {[llength $found] > 1} {
+    error "scan_order: chain $chain forks after [$net getName]"
+  }
+  return [list [lindex $found 0] $passed]
+}
+
+# The chain from a scan_in port: {first_net flops buffers}, where first_net
+# is the net on the first flop's scan input and buffers are those between
+# the flops.
 proc scan_order::trace {block chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     error "scan_order: scan_in\[$chain\] is not connected"
   }
-  set first_net [$bterm getNet]
-  set net $first_net
+  set net [$bterm getNet]
   set flops {}
+  set buffers {}
   set seen {}
+  set first_net ""
   while 1 {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" \
-          && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        if {$next ne ""} {
-          error "scan_order: chain $chain forks on [$net getName]"
-        }
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq ""} {
+    lassign [next_input $net $chain] input passed
+    if {$input eq ""} {
       break
     }
+    if {$first_net eq ""} {
+      set first_net [$input getNet]
+    } else {
+      lappend buffers {*}$passed
+    }
+    set next [$input getInst]
     if {[dict exists $seen [$next getName]]} {
       error "scan_order: chain $chain loops at [$next getName]"
     }
@@ -54,14 +83,37 @@ proc scan_order::trace {block chain} {
   if {[llength $flops] == 0} {
     error "scan_order: chain $chain has no flops"
   }
-  return [list $first_net $flops]
+  return [list $first_net $flops $buffers]
 }
 
-# Reaches scan_out[chain] from a net through buffers; the iterm or bterm on
-# the net that leads there.
-proc scan_order::tail {block chain net} {
+# Reaches scan_out[chain] from a net through buffers, which repair may have
+# strung into a chain of several: the iterm or bterm on the net that leads
+# there.
+proc scan_order::leads_out {net port depth} {
   foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq "scan_out\[$chain\]"} {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  if {$depth >= 12} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [leads_out $output $port [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc scan_order::tail {block chain net} {
+  set port "scan_out\[$chain\]"
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
       return [list bterm $bterm]
     }
   }
@@ -70,14 +122,22 @@ proc scan_order::tail {block chain net} {
     set inst [$iterm getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} continue
-    foreach bterm [$output getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$chain\]"} {
-        return [list iterm $iterm]
+    if {$output ne "NULL" && [leads_out $output $port 1]} {
+      # The buffers moved with the chain's end must serve the port alone.
+      while 1 {
+        set loads [concat [$output getBTerms] [lmap load [$output getITerms] {
+          expr {[$load isInputSignal] ? $load : [continue]}}]]
+        if {[llength $loads] != 1} {
+          return [list port [$block findBTerm $port]]
+        }
+        set load [lindex $loads 0]
+        if {[string match *dbBTerm* $load]} break
+        set output [[[$load getInst] findITerm Y] getNet]
       }
+      return [list iterm $iterm]
     }
   }
-  error "scan_order: the last flop of chain $chain does not reach scan_out\[$chain\]"
+  error "scan_order: the last flop of chain $chain does not reach $port"
 }
 
 proc scan_order::distance {a b} {
@@ -87,7 +147,7 @@ proc scan_order::distance {a b} {
 }
 
 proc scan_order::reorder {block chain reset_nets} {
-  lassign [trace $block $chain] first_net flops
+  lassign [trace $block $chain] first_net flops buffers
   set last_net [[[lindex $flops end] findITerm QN] getNet]
   lassign [tail $block $chain $last_net] tail_type tail_term
 
@@ -140,7 +200,38 @@ proc scan_order::reorder {block chain reset_nets} {
     [$flop findITerm SI] connect $net
     set net [[$flop findITerm QN] getNet]
   }
-  $tail_term connect $net
+  if {$tail_type eq "port"} {
+    # Repair hung other loads on the buffers between the old last flop and
+    # the port, so the port gets a buffer of its own from the new last flop.
+    set name [regsub -all {[][]} [$tail_term getName] _]reorder
+    set port_net [odb::dbNet_create $block ${name}_net]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    $tail_term connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set box [$tail_term getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  } else {
+    $tail_term connect $net
+  }
+
+  # Buffers between flops that now drive nothing go.
+  set removed 0
+  foreach inst [lreverse $buffers] {
+    set output [[$inst findITerm Y] getNet]
+    set loads [llength [$output getBTerms]]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
 
   set after 0
   foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {
@@ -148,8 +239,8 @@ proc scan_order::reorder {block chain reset_nets} {
       incr after
     }
   }
-  puts [format "scan_order: chain %d, %d flops on %d clock nets, %d shift paths between clock nets before and %d after" \
-    $chain [llength $order] [dict size $groups] $before $after]
+  puts [format "scan_order: chain %d, %d flops on %d clock nets, %d shift paths between clock nets before and %d after, %d buffers removed" \
+    $chain [llength $order] [dict size $groups] $before $after $removed]
   return [list $before $after]
 }
 

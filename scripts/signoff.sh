@@ -40,26 +40,30 @@ skip() {
 }
 
 # SIGN-OFF RUNS
-# Every run applies the release bars (--release), so nothing may be open.
 # Only SIGNOFF PASS passes. A run that passed for this commit on the same
 # databases is kept when a stopped make signoff is started again.
 signoff_key() {
   echo "$commit $(cat "$@" | md5sum | cut -d' ' -f1)"
 }
 
+# The record run writes the figures to runs/signoff.csv; the release run
+# then applies the release bars (--release), which compare the figures with
+# that record, in a run of its own with its own output folder.
 run_signoff() {
-  local root=$1 config=$2 variant=$3 jobs=$4
-  shift 4
-  local key
+  local kind=$1 root=$2 config=$3 variant=$4 jobs=$5
+  shift 5
+  local key name=${kind}_$variant
+  local options=(--record)
+  [[ $kind == release ]] && options=(--release --out "build/signoff/release_${variant}")
   key=$(signoff_key "$@")
-  if [[ -f $steps/signoff_$variant.key && $(cat "$steps/signoff_$variant.key") == "$key" ]]; then
+  if [[ -f $steps/$name.key && $(cat "$steps/$name.key") == "$key" ]]; then
     echo "SIGNOFF PASS kept from an earlier run of $commit on the same databases"
     return 0
   fi
-  rm -f "$steps/signoff_$variant.key"
-  (cd "$root" && signoff run "$config" -D variant="${variant##*_}" -j "$jobs" --release --record) | tee "$steps/signoff_$variant.out"
-  if tail -n 1 "$steps/signoff_$variant.out" | grep -q "^SIGNOFF PASS "; then
-    echo "$key" >"$steps/signoff_$variant.key"
+  rm -f "$steps/$name.key"
+  (cd "$root" && signoff run "$config" -D variant="${variant##*_}" -j "$jobs" "${options[@]}") | tee "$steps/$name.out"
+  if tail -n 1 "$steps/$name.out" | grep -q "^SIGNOFF PASS "; then
+    echo "$key" >"$steps/$name.key"
     return 0
   fi
   return 1
@@ -89,10 +93,16 @@ step bank_flow make bank-views bank-picture
 # Four threads go to the bank's track and eleven to the top's flow.
 bank_track() {
   if passed bank_flow; then
-    step signoff_apc_bank run_signoff . signoff/apc_bank.toml apc_bank_base 4 "${bank_base[@]}"
+    step signoff_apc_bank run_signoff record . signoff/apc_bank.toml apc_bank_base 4 "${bank_base[@]}"
+    if passed signoff_apc_bank; then
+      step release_apc_bank run_signoff release . signoff/apc_bank.toml apc_bank_base 4 "${bank_base[@]}"
+    else
+      skip release_apc_bank signoff_apc_bank
+    fi
     step bank_eco make bank-eco
   else
     skip signoff_apc_bank bank_flow
+    skip release_apc_bank bank_flow
     skip bank_eco bank_flow
   fi
   if passed bank_eco; then
@@ -101,9 +111,14 @@ bank_track() {
     skip variant_b_tree bank_eco
   fi
   if passed variant_b_tree; then
-    step signoff_apc_bank_b run_signoff build/variant_b signoff/apc_bank.toml apc_bank_b 4 "${bank_b[@]}"
+    step signoff_apc_bank_b run_signoff record build/variant_b signoff/apc_bank.toml apc_bank_b 4 "${bank_b[@]}"
   else
     skip signoff_apc_bank_b variant_b_tree
+  fi
+  if passed signoff_apc_bank_b; then
+    step release_apc_bank_b run_signoff release build/variant_b signoff/apc_bank.toml apc_bank_b 4 "${bank_b[@]}"
+  else
+    skip release_apc_bank_b signoff_apc_bank_b
   fi
 }
 
@@ -185,21 +200,36 @@ base_track() {
   step handoff_base make handoff HANDOFF_REVISIONS=base HANDOFF_THREADS=3
 }
 
+# The release runs follow: the base's beside revision B's record run, and
+# revision B's last, on twelve threads.
 if passed top_flow; then
-  step signoff_apc_top run_signoff . signoff/apc_top.toml apc_top_base 8 "${top_base[@]}" &
+  step signoff_apc_top run_signoff record . signoff/apc_top.toml apc_top_base 8 "${top_base[@]}" &
   top_b_track &
   base_track &
   wait
-  if passed top_eco variant_b_tree; then
-    step signoff_apc_top_b run_signoff build/variant_b signoff/apc_top.toml apc_top_b 12 "${top_b[@]}" &
-    step handoff_b make handoff HANDOFF_REVISIONS=b HANDOFF_THREADS=3 &
-    wait
+  if passed signoff_apc_top; then
+    step release_apc_top run_signoff release . signoff/apc_top.toml apc_top_base 6 "${top_base[@]}" &
   else
+    skip release_apc_top signoff_apc_top
+  fi
+  if passed top_eco variant_b_tree; then
+    step signoff_apc_top_b run_signoff record build/variant_b signoff/apc_top.toml apc_top_b 7 "${top_b[@]}" &
+    step handoff_b make handoff HANDOFF_REVISIONS=b HANDOFF_THREADS=2 &
+    wait
+    if passed signoff_apc_top_b; then
+      step release_apc_top_b run_signoff release build/variant_b signoff/apc_top.toml apc_top_b 12 "${top_b[@]}"
+    else
+      skip release_apc_top_b signoff_apc_top_b
+    fi
+  else
+    wait
     skip signoff_apc_top_b top_eco
     skip handoff_b top_eco
+    skip release_apc_top_b top_eco
   fi
 else
   skip signoff_apc_top top_flow
+  skip release_apc_top top_flow
   skip top_eco top_flow
 fi
 
@@ -226,8 +256,8 @@ EOF
 fi
 
 # VERDICT
-counted=(bank_flow signoff_apc_bank bank_eco variant_b_tree signoff_apc_bank_b top_flow signoff_apc_top top_eco
-  signoff_apc_top_b check_floorplan check_book_selects scan_shift flat_timing reset_xcheck_netlist reserves
+counted=(bank_flow signoff_apc_bank release_apc_bank bank_eco variant_b_tree signoff_apc_bank_b release_apc_bank_b
+  top_flow signoff_apc_top release_apc_top top_eco signoff_apc_top_b release_apc_top_b check_floorplan check_book_selects scan_shift flat_timing reset_xcheck_netlist reserves
   reserves_selftest layer_compare_selftest b_check_floorplan b_check_book_selects b_scan_shift b_flat_timing
   b_reset_xcheck_netlist eco_selftests layer_compare_apc_top handoff_base handoff_b hold_report)
 failed=0
