@@ -756,6 +756,24 @@ clean-4 build (run rc-correlation), one corner a session:
      - 17.5 ps
      - 18 ps
      - 10 ps
+   * - global route, shift paths within one clock net
+     - ``apc_top``
+     - 2.7 ps
+     - 3 + 6 = 9 ps
+     - 10 ps
+
+Shift paths between two flops on one clock net share their clock up to
+that net, so the estimate's clock error cancels on them. On the routed top
+of clean-12 (run shift-spread), over the 300 of the 4,789 such paths with
+the least extracted hold slack, the estimate read 0.9 ps more than
+extraction on average, 2.7 ps at the 99th percentile and 3.6 ps at worst.
+The top's global route stage therefore repairs them apart, to 3 ps for that
+spread plus the post-route repair's 6 ps floor, so that the post-route
+repair does not meet them again; in clean-12 the common 18 ps margin gave
+2,714 of the stage's 3,244 hold cells to shift paths. The measurement was taken
+where the stage had already repaired these paths to 18 ps, with their delay
+cells in place; a path's spread follows its wires and its clock net, which
+the repair does not change.
 
 The bank's setup margin is the B stepping's reserve. Both levels keep the
 platform's layer values. Fitted to the bank's extraction, they would move

@@ -274,3 +274,23 @@ Runs
      - 
      - 1,071 hold cells (tb5) against 6,153
      - bank_cts_trials
+   * - tt, tt2
+     - apc_top
+     - clock tree and global route stages of the top on t11's placed top: tt as in clean-12, tt2 with shift paths within one clock net repaired apart to 6 ps
+     - -37.6 ps (estimate, before repair)
+     - 
+     - +13.5 ps (tt2, estimate)
+     - 0
+     - 
+     - 4,776 (tt) and 2,212 (tt2) hold cells after global route
+     - shift_spread
+   * - shift-spread
+     - apc_top
+     - hold of shift paths within one clock net on clean-12's global route estimate and extraction
+     - 
+     - 
+     - +16.1 ps (extracted, least)
+     - 
+     - 
+     - 4,789 paths
+     - shift_spread

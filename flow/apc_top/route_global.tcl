@@ -29,7 +29,24 @@ repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # Hold gets the same delay cells as at the clock tree stage. Paths into the
-# banks take the common margin (see flow/apc_top/cts.tcl).
+# banks take the common margin (see flow/apc_top/cts.tcl). Shift paths
+# between two flops on one clock net share their clock up to the net, and
+# this estimate reads them within a few picoseconds of extraction, so they
+# are held out of the common margin and repaired afterwards to their own
+# (specification, repair margins).
+set same_net {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SI] getNet]
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+  set source [$driver getInst]
+  if {[string match SDFH* [[$source getMaster] getName]]
+      && [[$source findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
+    lappend same_net [get_pins [$inst getName]/SI]
+  }
+}
+puts "route_global: [llength $same_net] shift paths within one clock net"
+set_false_path -hold -to $same_net
 foreach pass {1 2} {
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin 18 -setup_margin 10 -max_buffer_percent 30
@@ -44,6 +61,18 @@ foreach pass {1 2} {
   estimate_parasitics -global_routing
   report_worst_slack -min -digits 1
 }
+
+unset_path_exceptions -hold -to $same_net
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin 9 -setup_margin 10 -max_buffer_percent 30
+set_dont_use [get_lib_cells $hold_cells]
+global_connect
+global_route -start_incremental
+detailed_placement -max_displacement {120 90}
+global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_repair_shift.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
 
 # SETUP AFTER THE HOLD REPAIR
 # The hold buffers and the legalization left a bank output to a port's clock
