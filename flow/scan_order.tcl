@@ -194,6 +194,7 @@ proc scan_order::reorder {block chain reset_nets} {
   foreach flop $flops {
     [$flop findITerm SI] disconnect
   }
+  set tail_net [$tail_term getNet]
   $tail_term disconnect
   set net $first_net
   foreach flop $order {
@@ -203,8 +204,13 @@ proc scan_order::reorder {block chain reset_nets} {
   if {$tail_type eq "port"} {
     # Repair hung other loads on the buffers between the old last flop and
     # the port, so the port gets a buffer of its own from the new last flop.
+    # The old net keeps its loads but gives the port's name up, or the
+    # written netlist would join the two nets under that name.
     set name [regsub -all {[][]} [$tail_term getName] _]reorder
-    set port_net [odb::dbNet_create $block ${name}_net]
+    if {$tail_net ne "NULL" && [$tail_net getName] eq [$tail_term getName]} {
+      $tail_net rename ${name}_shared
+    }
+    set port_net [odb::dbNet_create $block [$tail_term getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
     $tail_term connect $port_net
     [$buffer findITerm A] connect $net
