@@ -167,13 +167,33 @@ proc scan_order::reorder {block chain reset_nets} {
     }
     lappend ranked [list [expr {double($sum) / [llength $members]}] $clock]
   }
-  # Each net's flops run forward or backward, whichever starts nearer the
-  # last flop of the net before, so that no long scan wire loads a flop.
+  # The net of the chain's first flop goes first and that of its last flop
+  # last, so that the chain still starts and ends beside its ports; a long
+  # scan input wire took 260 ps through a delay cell in clean-12. Each net's
+  # flops run forward or backward, whichever starts nearer the last flop of
+  # the net before, so that no long scan wire loads a flop.
+  set first_clock [[[[lindex $flops 0] findITerm CLK] getNet] getName]
+  set last_clock [[[[lindex $flops end] findITerm CLK] getNet] getName]
+  set clocks [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
+  set clocks [linsert [lsearch -all -inline -not -exact $clocks $first_clock] 0 $first_clock]
+  if {$last_clock ne $first_clock} {
+    set clocks [lsearch -all -inline -not -exact $clocks $last_clock]
+    lappend clocks $last_clock
+  }
   set order {}
-  foreach entry [lsort -real -index 0 $ranked] {
-    set members [lmap member [dict get $groups [lindex $entry 1]] {lindex $member 1}]
-    if {[llength $order] && [distance [lindex $order end] [lindex $members end]] \
-        < [distance [lindex $order end] [lindex $members 0]]} {
+  foreach clock $clocks {
+    set members [lmap member [dict get $groups $clock] {lindex $member 1}]
+    if {![llength $order]} {
+      set near [lindex $flops 0]
+      set reverse [expr {[distance $near [lindex $members end]] < [distance $near [lindex $members 0]]}]
+    } elseif {$clock eq $last_clock} {
+      set near [lindex $flops end]
+      set reverse [expr {[distance $near [lindex $members 0]] < [distance $near [lindex $members end]]}]
+    } else {
+      set near [lindex $order end]
+      set reverse [expr {[distance $near [lindex $members end]] < [distance $near [lindex $members 0]]}]
+    }
+    if {$reverse} {
       set members [lreverse $members]
     }
     lappend order {*}$members
