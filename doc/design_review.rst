@@ -256,7 +256,7 @@ reserve cases at SS and FF. The fixes are in the specification.
      - The order on the routed top is stated: balance, post-route repair,
        incremental route, final extraction, then sign-off, reserves and
        flat timing.
-     - ``flow/apc_top/repair.tcl``, run t11 (planned)
+     - ``flow/apc_top/repair.tcl``, clean-12
    * - C3
      - The global route estimate does not see the restored balance (banks
        about -6 to +21 ps from the mean at SS), so boundary hold can move by
@@ -264,7 +264,7 @@ reserve cases at SS and FF. The fixes are in the specification.
      - minor
      - The specification says so, and leaves boundary hold to the
        post-route repair, whose cells are counted with the bank inputs.
-     - hold census of run t11 (planned)
+     - hold census of clean-12 (no hold cell on a bank input)
    * - C4
      - One core chain length serves two corners, and the plan did not say
        how a bank left late by it is treated.
@@ -272,7 +272,7 @@ reserve cases at SS and FF. The fixes are in the specification.
      - The length is the one whose worst distance from the mean over the
        banks and both corners is least; early banks then get chains of
        their own.
-     - ``flow/apc_top/clock_balance.tcl`` log of run t11 (planned)
+     - ``flow/apc_top/clock_balance.tcl`` log of clean-12
    * - C5
      - The ``clk_cfg`` chain was not defined, and the crossings in the
        bridge take the whole offset between the two means.
@@ -281,19 +281,19 @@ reserve cases at SS and FF. The fixes are in the specification.
        ``clk_core`` mean at SS and FF. The repair after the balance
        repairs the crossings, and ``make check-reserves`` times the
        bridge's reserve paths on the final database.
-     - run t11 (planned), ``make check-reserves``
+     - clean-12: ``clk_cfg`` within 12.8 ps, ``make check-reserves`` passed
    * - C6
      - The shift moves every port's budget by a tenth of it (about 6 ps at
        SS and 4 ps at FF), which the plan denied.
      - minor
      - Stated. The post-route repair after the balance covers the ports.
-     - run t11 (planned)
+     - clean-12
    * - C7
      - Top outputs need about 19 ps of delay for hold at FF, which the plan
        said the clock-to-output covers.
      - minor
      - Derived per level.
-     - hold census of run t11 (planned)
+     - hold census of clean-12 (no output needed a hold cell)
    * - C8
      - Shift paths within one clock net kept 13.2 ps at worst, under the
        15 ps margin, so they do take hold cells.
@@ -305,8 +305,8 @@ reserve cases at SS and FF. The fixes are in the specification.
      - serious
      - The rule on chain ends is applied again after the order, with the
        top's reset nets and their buffers.
-     - ``flow/scan_order.tcl``, ``signoff`` crossings at the top (planned
-       for release 1.1)
+     - ``flow/scan_order.tcl``; clean-12's scan shift check then found
+       the scan output fault fixed in 45435af
    * - C10
      - A spare flop might end on a leaf of the other clock and make its
        chain cross domains.

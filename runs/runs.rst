@@ -294,3 +294,23 @@ Runs
      - 
      - 4,789 paths
      - shift_spread
+   * - clean-12
+     - both
+     - make signoff from a clean clone of b61bb5d (release 1.1's first flow): bank SIGNOFF PASS for base and revision B with the release bars; the top's scan shift, flat timing and reset checks failed on faults of the scan order; stopped before the top's revision B
+     - +76.5 ps (bank, sign-off)
+     - 0
+     - +9.9 ps (bank, sign-off, FF); flat +7.5 ps (SS), +9.9 ps (FF)
+     - 0
+     - 0 router violations
+     - 1,193 and 4,813 hold cells (bank, top)
+     - clean_12
+   * - clean-13
+     - both
+     - make signoff from a clean clone of 98c6bf4, started 04:14:41 UTC; to be resumed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clean_12

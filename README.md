@@ -11,63 +11,97 @@ ASAP7 at 850 MHz.
 
 ![Routed apc_top](runs/apc_top_routed.png)
 
-Release 1.0 is commit bc32270, from the clean run clean-10
+Release 1.0 is commit bc32270, signed off by the clean run clean-10
 (`runs/clean_10.rst`): one `make signoff` from a fresh clone with an empty
 build folder gave SIGNOFF PASS for the base and for revision B (the B
 stepping's metal-only change) at both levels, `apc_bank` and `apc_top`, and
-every own check on the four databases passed (26 of 26 steps, 128 minutes).
-Each figure below names its run. `signoff/pending` is empty. The release
-bars of the sign-off command (`signoff run --release`), run on clean-10's
-databases from the tree of 09cee0c, passed for the base at both levels
-(bank 29 passed, top 30 passed); they were not run for revision B.
+every own check on the four databases passed.
+
+Release 1.1 recovers the hold cells that release 1.0 spent on scan shift
+and port paths, and balances the top's clock on the extracted wires
+(`runs/hold_baseline.rst`, `runs/bank_cts_trials.rst`,
+`specification.rst`, clocking and repair margins). It is not signed off
+yet. Its first clean run, clean-12 of commit b61bb5d (`runs/clean_12.rst`),
+signed off the bank, base and revision B, with the release bars, and found
+three faults of the new scan order in the top's own checks (scan shift,
+flat timing, four-state reset), which commits 45435af and 98c6bf4 fix.
+Commit aad49c4 repairs the top's shift paths within one clock net to their
+own margin, since the top kept 57% of release 1.0's hold cells against the
+target of half. The clean run clean-13 of commit 98c6bf4 was started and is
+to be continued with `make signoff` on the same commit and build folder.
+Release 1.0 stays the signed-off release, and `signoff/pending` lists what
+release 1.1 still misses.
+
+Release 1.0 is rebuilt from its commit by a fresh clone, `git checkout
+bc32270`, an empty `build/` and `make signoff` (about two hours on a
+machine of 15 cores). Its flow differs from 1.1's in the clock tree stage
+(no scan order, no delay cells), in the top's global route (60 ps of extra
+hold uncertainty at the bank pins) and in the post-route repair (no clock
+balance).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+Each figure names its run. Release 1.0's figures are clean-10's unless a
+run is named. The last column is clean-12's, the first clean run of
+release 1.1's flow (commit b61bb5d), which later commits change.
+
+| Target | Specification | Release 1.0 | Release 1.1, clean-12 (not signed off) |
 |---|---|---|---|
-| clk_core setup | 850 MHz (1176 ps) at SS | bank +81.9 ps, top +18.0 ps (sign-off, flat across both levels); revision B bank +59.1 ps, top +18.0 ps | clean-10 |
-| Hold | no violation at any corner | bank +8.6 ps, top +6.0 ps at FF (sign-off); revision B +8.6 and +5.9 ps | clean-10 |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass at both levels and both revisions | clean-10 |
-| Static IR drop | at most 1% in the bank, 2% at the top | bank 0.62% at 42.75 mW, top 1.42% at 213.0 mW (sign-off) | clean-10 |
-| Clock pin slew | at most 60 ps at TT | bank 39.9 ps, top 46.6 ps | clean-10 |
-| Port registers | within 5% of the period of the mean arrival | top 30.5 ps, bank 39.0 ps (sign-off port skew) against 58.8 ps | clean-10 |
-| Sustained throughput | at least 3.96 events per cycle | 3.999 (evenly spread traffic), 3.842 with random bank choice | bench `+test=workload` |
-| Event-to-verdict latency | at most 13 cycles | 10 | bench `+test=latency` |
-| One venue per bank | 4.0 events per cycle | 4.000 | bench `+test=banked` |
-| Bank size | about 24,000 cells (estimate) | 15,720 at synthesis, 14,624 routed without buffers and ties (sign-off count) | clean-10 |
-| Bank utilization | 54% at start | 53.2% at floorplan (bank-route-3), 62.7% routed (clean-10) | bank-route-3, clean-10 |
-| Top size | about 18,000 cells of its own (estimate) | 22,626 at synthesis, 21,450 routed without buffers and ties; 79,946 at all levels | clean-10 |
-| Top outline | 1.6 tall to 1 wide, 52% | 224.6 x 360.7 um (1.61), 53.7% routed | top-route-4 |
-| SLVT share | at most 32% of cells | bank 0.9%, top 5.2% | bank-route-3, top-route-4 |
-| Spares | at least 2% of cell area, every cell within 25 um | bank 2.35%, top 2.18%, every cell within reach | bank-route-3, top-route-4 |
-| Keep-out | 30 x 30 um northeast, no cells, no routing below M5 | no rows or cells, M1 to M4 obstructed | top-route-4 |
-| Bank channels | at most 10 um | 5.04 um | top-route-4 |
-| Coverage | at least 90% of lines and branches | top 98.9% and 98.3%, bank 100% and 100% | bank: clean-9; top: sign-off runs of the top |
+| clk_core setup | 850 MHz (1176 ps) at SS | bank +81.9 ps, top +18.0 ps (sign-off); revision B bank +59.1 ps, top +18.0 ps | bank +76.5 ps, top +19.5 ps with 69.2 ps of clock skew, against 81.7 ps (sign-off); revision B bank +51.4 ps, top not run |
+| Hold | no violation at any corner | bank +8.6 ps, top +6.0 ps at FF (sign-off); revision B +8.6 and +5.9 ps | bank +9.9 ps, top +7.5 ps at FF (sign-off); revision B bank +9.9 ps, top not run |
+| Hold cells | at most half of release 1.0's count at each level (release 1.1) | bank 6,172 (449.9 um2), top 8,447 (615.8 um2), 33,135 at all levels (rel10-rebuild) | bank 1,193 (121.7 um2, 19%), top 4,813 (491.2 um2, 57%, missed), 9,585 at all levels (29%) |
+| Sign-off power | lower than release 1.0's (release 1.1) | bank 42.750 mW (clock 1.263, hold 0.160, other 1.654, memories 39.673); 213.068 mW at all levels (clock 7.745, hold 0.892, other 10.360, memories 194.071) (rel10-rebuild) | bank 42.645 mW (clock 1.262, hold 0.031, other 1.679, memories 39.673); the top's power check failed with its gate-level workload (scan output fault, fixed in 45435af), so no figure at all levels |
+| Bank clocks at the top | within 15 ps of the register mean after extraction (release 1.1) | banks +30.8 to +68.6 ps at SS and +17.7 to +50.4 ps at FF, clk_cfg -2.8 and -18.0 ps (rel10-rebuild's routed top, read by the balance script) | banks -10.9 to +1.7 ps at SS and -3.2 to +12.2 ps at FF, clk_cfg +11.7 and -12.8 ps, after the post-route balance |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass at both levels and both revisions | 0 router violations; the bank passed DRC and LVS for both revisions; the top's routing and DRC passed, its LVS passed, and its structure, equivalence and gate-level checks failed on the joined scan output nets |
+| Static IR drop | at most 1% in the bank, 2% at the top | bank 0.62% at 42.75 mW, top 1.42% at 213.0 mW (sign-off) | bank 0.62% at 42.64 mW, top not measured (no power figure) |
+| Clock pin slew | at most 60 ps at TT | bank 39.9 ps, top 46.6 ps | bank 39.0 ps, top 47.4 ps |
+| Port registers | within 5% of the period of the mean arrival | top 30.5 ps, bank 39.0 ps (sign-off port skew) against 58.8 ps | top 30.9 ps, bank 38.3 ps |
+| Sustained throughput | at least 3.96 events per cycle | 3.999 (evenly spread traffic), 3.842 with random bank choice | same (bench `+test=workload`) |
+| Event-to-verdict latency | at most 13 cycles | 10 | 10 (bench `+test=latency`) |
+| One venue per bank | 4.0 events per cycle | 4.000 | 4.000 (bench `+test=banked`) |
+| Bank size | about 24,000 cells (estimate) | 15,720 at synthesis, 14,624 routed without buffers and ties (sign-off count) | the same, with 3,005.8 um2 of cells against 3,332.0 |
+| Bank utilization | 54% at start | 53.2% at floorplan (bank-route-3), 62.7% routed | floorplan unchanged |
+| Top size | about 18,000 cells of its own (estimate) | 22,626 at synthesis, 21,450 routed without buffers and ties; 79,946 at all levels | 22,626 at synthesis; 5,309.4 um2 of cells |
+| Top outline | 1.6 tall to 1 wide, 52% | 224.6 x 360.7 um (1.61), 53.7% routed (top-route-4) | outline unchanged |
+| SLVT share | at most 32% of cells | bank 0.9%, top 5.2% (bank-route-3, top-route-4) | not measured again |
+| Spares | at least 2% of cell area, every cell within 25 um | bank 2.35%, top 2.18%, every cell within reach (bank-route-3, top-route-4) | placed by the same scripts; `make check-floorplan-final` passed at both levels |
+| Keep-out | 30 x 30 um northeast, no cells, no routing below M5 | no rows or cells, M1 to M4 obstructed (top-route-4) | floorplan unchanged |
+| Bank channels | at most 10 um | 5.04 um (top-route-4) | floorplan unchanged |
+| Coverage | at least 90% of lines and branches | top 98.9% and 98.3%, bank 100% and 100% | RTL and bench unchanged |
 
 ## Open items
 
-- The release bars of the sign-off command (`signoff run --release`) have
-  been run on clean-10's base only (SIGNOFF PASS at both levels), not on
-  revision B.
+- Release 1.1 is not signed off. Clean-12 failed the top's scan shift, flat
+  timing and four-state reset checks, which 45435af and 98c6bf4 fix, and it
+  was stopped before the top's revision B and the hand-off. Clean-13 of
+  98c6bf4 was started and is to be resumed with `make signoff` on the same
+  commit and build folder (`signoff/pending`).
+- The top's hold cells miss the target of half of release 1.0's: 4,813
+  against 8,447 in clean-12. The fix, shift paths within one clock net
+  repaired to 9 ps at global route (aad49c4, run shift-spread), has not been
+  routed yet (`signoff/pending`).
+- The release bars (`signoff run --release`) were run on clean-10's base
+  only for release 1.0; for release 1.1 they passed on clean-12's bank,
+  base and revision B, and are part of `make signoff` for all four
+  configurations.
 - Revision B spends reserves that the base keeps: on clean-10's revision B
   the bank's `select_old_sell` path keeps 59.1 ps against the 80 ps that the
   base must keep (the base keeps 80 ps or more on every such path; `make
-  check-reserves` passed on the base). This reading is listed by `make
-  signoff` and not counted.
-- The top's extracted timing on paths between the banks and the top's
-  registers differs from the global route estimate
-  (`runs/rc_correlation.rst`); no layer value fixes it. In clean-10 the
-  post-route repair still found a hold miss of 0.7 ps and 10 slew
-  violations, mended by 9 buffers and 8 threshold-voltage swaps with 18
-  nets routed again.
+  check-reserves` passed on the base, and on clean-12's base with 87.0 ps).
+  This reading is listed by `make signoff` and not counted.
+- The top's global route estimate does not see the clock balance that the
+  clock tree stage fits and the post-route balance restores (banks about
+  -6 to +21 ps from the register mean at SS on that estimate), so boundary
+  hold is left to the post-route repair (specification, clocking, "Bank
+  feeds").
 - The detailed router's result differs between runs of the same inputs and
   thread count under a different machine load (clean-6 and clean-7: 7,153
   and 7,205 violations after the bank's first pass), so a resumed or
   repeated run is not an exact copy.
-- The run time of clean-10 (128 minutes) is that of a freshly set-up
-  machine; on the earlier machine one `make signoff` was estimated at about
-  six hours (the bank's flow alone took 68 minutes in clean-9, 22.7 in
-  clean-10).
+- Run times depend on the machine: clean-10 took 128 minutes; on the
+  machine of clean-12, with runs beside it, the bank's flow took 28.0
+  minutes and the top's 68.9, and `make signoff` with its release runs is
+  about three hours.
 - With the bank of each event drawn at random, the block sustains 3.84
   events a cycle at depth 6 (head-of-line blocking at the ports). The
   specification's 3.96 is met for evenly spread traffic only.
