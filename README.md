@@ -166,6 +166,12 @@ the `eco/` patches applied, so that its RTL and bench checks see revision B.
 That copy has no locked files beside it, so its `lock` item reads N/A; the
 same limits files are compared by the base's runs.
 
+A stopped `make signoff` is continued by running it again in the same
+checkout and build folder: flow stages whose inputs are unchanged are kept
+(below), and a sign-off run that passed on the same commit and databases is
+kept, so the run goes on from the step that was cut. Steps that ran beside
+the cut one run again.
+
 Build products go to `build/`. Every result is rebuilt from the committed
 files. Each flow stage reruns when the content of its inputs changes
 (scripts, RTL, constraints, configuration, thread counts and the stage it
