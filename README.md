@@ -19,8 +19,9 @@ every own check on the four databases passed.
 
 Release 1.1 recovers the hold cells that release 1.0 spent on scan shift
 and port paths, and balances the top's clock on the extracted wires
-(`runs/hold_baseline.rst`, `runs/bank_cts_trials.rst`,
-`specification.rst`, clocking and repair margins). It is not signed off
+(`runs/hold_baseline.rst`, `runs/bank_cts_trials.rst`, and the
+specification's sections on the clock tree and the repair margins). It is
+not signed off
 yet. Its first clean run, clean-12 of commit b61bb5d (`runs/clean_12.rst`),
 signed off the bank, base and revision B, with the release bars, and found
 three faults of the new scan order in the top's own checks (scan shift,
