@@ -227,7 +227,7 @@ The clocking plan of release 1.1 (scan order along the tree, delay cells
 for hold, port registers at the mean, and the bank feeds balanced on the
 routed top in place of the extra hold uncertainty at the bank pins) was
 reviewed from the requirements and the changed specification alone, before
-the trial of both levels. The reviewer worked port, boundary, shift and
+the trial of both levels. The review worked port, boundary, shift and
 reserve cases at SS and FF. The fixes are in the specification.
 
 .. list-table::
