@@ -211,5 +211,30 @@ Not done in this run
   record run, so revision B's top was not signed off, the release runs of
   the top and the hand-off were not made, and ``make hold-report`` did not
   run (the census above was run by hand with the same script).
-* Commits aad49c4, 45435af and 98c6bf4 have not had a clean run of their
-  own; clean-13 of 98c6bf4 was started at 04:14:41 and is to be continued.
+* Commits aad49c4, 45435af and 98c6bf4 have not had a full clean run of
+  their own. See clean-13 below.
+
+Clean-13
+--------
+
+Run clean-13 is ``make signoff`` in a fresh clone of 98c6bf4 (all the fixes
+above) with an empty build folder, started at 04:14:41 UTC beside other
+runs, and stopped with the session during the top's detailed route. It is
+to be continued with ``make signoff`` in the same clone and build folder.
+Where it stood:
+
+.. code-block:: text
+
+   bank_flow                  04:14:41 05:00:32   45.8 min pass
+   signoff_apc_bank           05:00:32 05:10:44   10.2 min pass
+   release_apc_bank           05:10:44 05:21:10   10.4 min pass
+
+The bank kept its hold cells (1,186, 121.0 um2) and the post-route repair
+took setup from +19.2 ps on the extracted wires to +81.7 ps by 16
+threshold-voltage swaps, hold +8.5 ps. The top's global route, with shift
+paths within one clock net repaired apart to 9 ps, ended at 2,112 hold
+cells (clock tree 1,552; global route 560, of which 62 on shift paths),
+against 4,790 at the same stage of clean-12 and 8,443 in release 1.0, and
+hold +14.2 ps on the estimate. The chain order now keeps the first and last
+clock nets at the chain ends (577 shift paths between clock nets at the top,
+against 581 in clean-12).

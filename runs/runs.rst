@@ -306,11 +306,11 @@ Runs
      - clean_12
    * - clean-13
      - both
-     - make signoff from a clean clone of 98c6bf4, started 04:14:41 UTC; to be resumed
+     - make signoff from a clean clone of 98c6bf4, started 04:14:41 UTC: bank flow and bank sign-off with the release bars passed; stopped in the top's detailed route, to be resumed
+     - +81.7 ps (bank, after the post-route repair)
      - 
+     - +8.5 ps (bank, extracted)
+     - 0
      - 
-     - 
-     - 
-     - 
-     - 
+     - 1,186 (bank) and 2,112 after global route (top) hold cells
      - clean_12
