@@ -78,9 +78,10 @@ release 1.1's flow (commit b61bb5d), which later commits change.
   98c6bf4 was started and is to be resumed with `make signoff` on the same
   commit and build folder (`signoff/pending`).
 - The top's hold cells miss the target of half of release 1.0's: 4,813
-  against 8,447 in clean-12. The fix, shift paths within one clock net
-  repaired to 9 ps at global route (aad49c4, run shift-spread), has not been
-  routed yet (`signoff/pending`).
+  against 8,447 in clean-12. With shift paths within one clock net
+  repaired to 9 ps at global route (aad49c4, run shift-spread), clean-13
+  stood at 2,112 after global route when it was stopped; its routed count
+  is still to come (`signoff/pending`).
 - The release bars (`signoff run --release`) were run on clean-10's base
   only for release 1.0; for release 1.1 they passed on clean-12's bank,
   base and revision B, and are part of `make signoff` for all four
