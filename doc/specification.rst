@@ -1020,9 +1020,16 @@ net has no skew beyond the net's own wire, and kept 13.2 ps of hold or more
 at FF on the bank's placement estimate (run bank-cts-trials). Of 3,557 such
 paths, 90 were under the stage's 15 ps margin and took a hold cell. The
 other hold cells on shift paths are where one net's flops end and the next
-net's begin, and into flops behind another clock gate. The chain starts with
-the net whose flops came earliest, and the rule on chain ends is applied
-again after the order: a synchronizer's first stage that would end a chain
+net's begin, and into flops behind another clock gate. The chain keeps the
+clock nets of its first and last flops at its ends, beside its ports; the
+first net's flops run from the end nearer the scan input. Where the chain's
+first flop hangs on the scan input's own net, as the stitch leaves it, the
+port gets a buffer of its own beside it, so that no wire inside the block
+is driven from outside it: the block's timing view has arcs that do not
+depend on the input slew, and in clean-13 a bank scan input reached the
+delay cell on its wire at 180.6 ps of slew, which read -14.0 ps in flat
+timing at the top against +75.4 ps through the view. The rule on chain
+ends is applied again after the order: a synchronizer's first stage that would end a chain
 changes place with the flop before it. Spare flops stay on their chains and
 on the clock leaves that the tree gave them, which belong to the domain
 that their chain was stitched in, since the tree builder and the leaf moves

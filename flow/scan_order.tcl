@@ -146,8 +146,15 @@ proc scan_order::distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+proc scan_order::distance_to_term {inst term} {
+  lassign [$inst getLocation] x y
+  set box [$term getBBox]
+  return [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+}
+
 proc scan_order::reorder {block chain reset_nets} {
   lassign [trace $block $chain] first_net flops buffers
+  set head_term [$block findBTerm "scan_in\[$chain\]"]
   set last_net [[[lindex $flops end] findITerm QN] getNet]
   lassign [tail $block $chain $last_net] tail_type tail_term
 
@@ -169,9 +176,10 @@ proc scan_order::reorder {block chain reset_nets} {
   }
   # The net of the chain's first flop goes first and that of its last flop
   # last, so that the chain still starts and ends beside its ports; a long
-  # scan input wire took 260 ps through a delay cell in clean-12. Each net's
-  # flops run forward or backward, whichever starts nearer the last flop of
-  # the net before, so that no long scan wire loads a flop.
+  # scan input wire took 260 ps through a delay cell in clean-12. The first
+  # net's flops run from the end nearer the scan input, each other net's
+  # forward or backward, whichever starts nearer the last flop of the net
+  # before, so that no long scan wire loads a flop.
   set first_clock [[[[lindex $flops 0] findITerm CLK] getNet] getName]
   set last_clock [[[[lindex $flops end] findITerm CLK] getNet] getName]
   set clocks [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
@@ -184,8 +192,7 @@ proc scan_order::reorder {block chain reset_nets} {
   foreach clock $clocks {
     set members [lmap member [dict get $groups $clock] {lindex $member 1}]
     if {![llength $order]} {
-      set near [lindex $flops 0]
-      set reverse [expr {[distance $near [lindex $members end]] < [distance $near [lindex $members 0]]}]
+      set reverse [expr {[distance_to_term [lindex $members end] $head_term] < [distance_to_term [lindex $members 0] $head_term]}]
     } elseif {$clock eq $last_clock} {
       set near [lindex $flops end]
       set reverse [expr {[distance $near [lindex $members 0]] < [distance $near [lindex $members end]]}]
@@ -217,6 +224,25 @@ proc scan_order::reorder {block chain reset_nets} {
   set tail_net [$tail_term getNet]
   $tail_term disconnect
   set net $first_net
+  if {$first_net eq [$head_term getNet]} {
+    # The scan input gets a buffer of its own at the port when the chain's
+    # first flop hangs on the port's net, as the stitch leaves it. Otherwise
+    # the wire inside the block is driven from outside it, and the hold cell
+    # that the repair puts on it sees the slew of the driver outside: in
+    # clean-13, a scan input reached its delay cell at 180.6 ps of slew
+    # through 32 um of the bank's wire, which took the cell from 161 ps in
+    # the bank's own timing to 279 ps in flat timing (-14.0 ps), while the
+    # block's timing view, whose arcs do not depend on the input slew,
+    # showed +75.4 ps at the top.
+    set name [regsub -all {[][]} [$head_term getName] _]reorder
+    set net [odb::dbNet_create $block ${name}_net]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    [$buffer findITerm A] connect $first_net
+    [$buffer findITerm Y] connect $net
+    set box [$head_term getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
   foreach flop $order {
     [$flop findITerm SI] connect $net
     set net [[$flop findITerm QN] getNet]
