@@ -1028,9 +1028,17 @@ port gets a buffer of its own beside it, so that no wire inside the block
 is driven from outside it: the block's timing view has arcs that do not
 depend on the input slew, and in clean-13 a bank scan input reached the
 delay cell on its wire at 180.6 ps of slew, which read -14.0 ps in flat
-timing at the top against +75.4 ps through the view. The rule on chain
-ends is applied again after the order: a synchronizer's first stage that would end a chain
-changes place with the flop before it. Spare flops stay on their chains and
+timing at the top against +75.4 ps through the view. The hold repair then
+puts its delay cell ahead of that buffer, at the port, so the cell still
+sees the top's edge (up to 174.6 ps on a bank scan input in clean-13, and
+its delay at SS grows from 161 to 219 ps between a sharp edge and 172 ps).
+The bank's timing view therefore gives each scan input a max_transition of
+60 ps, which the top's electrical repair meets like any other slew limit,
+and which bounds the view's error to that cell's delay at 60 ps. The other
+bank inputs have no such limit: the top drives them at up to 337 ps of slew
+(clean-13), which the view does not model, and only flat timing sees it. The
+rule on chain ends is applied again after the order: a synchronizer's first
+stage that would end a chain changes place with the flop before it. Spare flops stay on their chains and
 on the clock leaves that the tree gave them, which belong to the domain
 that their chain was stitched in, since the tree builder and the leaf moves
 of the clock tree stage stay within one clock's tree. A chain's length and

@@ -80,7 +80,7 @@ $(eval $(call BANK_STAMP_RULE,bank_route_global,bank_cts,flow/route_global.tcl f
 $(eval $(call BANK_STAMP_RULE,bank_route_detail,bank_route_global,flow/route_detail.tcl flow/report.tcl))
 $(eval $(call BANK_STAMP_RULE,bank_repair,bank_route_detail,flow/repair.tcl flow/post_route_repair.tcl flow/reroute.tcl flow/reroute.sh flow/route_check.tcl flow/route_check_run.tcl flow/def_patches.py))
 $(eval $(call BANK_STAMP_RULE,bank_finish,bank_repair,flow/finish.tcl flow/report.tcl))
-$(eval $(call BANK_STAMP_RULE,bank_views,bank_finish,flow/views.tcl))
+$(eval $(call BANK_STAMP_RULE,bank_views,bank_finish,flow/views.tcl flow/scan_input_slew.tcl))
 $(eval $(call BANK_STAMP_RULE,bank_picture,bank_finish,flow/picture.tcl))
 
 $(BANK_DIR)/2_floorplan.odb: $(STAMPS)/bank_floorplan.sum | $(BANK_SYNTH)/1_2_yosys.v

@@ -42,6 +42,10 @@ report_clock_latency -digits 1
 # VIEWS
 write_timing_model -library_name apc_bank_$corner -cell_name apc_bank $view_dir/apc_bank_$corner.lib
 
+# The view asks the top for sharp edges on the scan inputs.
+source flow/scan_input_slew.tcl
+scan_input_slew::apply $view_dir/apc_bank_$corner.lib
+
 # The abstract is written last, so that the make target is the newest view.
 if {$corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/apc_bank.lef

@@ -198,8 +198,11 @@ Faults found
 * ``flat_timing``: the bank's chain 0 began at a flop far from its scan
   input, and the hold repair's delay cell drove that wire in 260.8 ps, so
   flat timing read -15.1 ps in functional mode from the top's
-  ``scan_in[4]``. Fixed in 98c6bf4, which keeps each chain's first and last
-  clock nets at its ends.
+  ``scan_in[4]``. Commit 98c6bf4, which keeps each chain's first and last
+  clock nets at its ends, was meant to fix it and did not: clean-13 read
+  -14.0 ps on the same kind of path, whose cause is the slew at the delay
+  cell from outside the bank (``runs/clean_13.rst``, "The flat timing
+  miss"), fixed in e720dbc.
 
 ``make check-reserves`` passed at both levels: the bank's booking selects
 kept 87.0 to 107.5 ps, the top's worst group 231.2 ps.
@@ -238,3 +241,6 @@ against 4,790 at the same stage of clean-12 and 8,443 in release 1.0, and
 hold +14.2 ps on the estimate. The chain order now keeps the first and last
 clock nets at the chain ends (577 shift paths between clock nets at the top,
 against 581 in clean-12).
+
+The run was continued in the next session and is recorded in
+``runs/clean_13.rst``.

@@ -306,11 +306,11 @@ Runs
      - clean_12
    * - clean-13
      - both
-     - make signoff from a clean clone of 98c6bf4, started 04:14:41 UTC: bank flow and bank sign-off with the release bars passed; stopped in the top's detailed route, to be resumed
-     - +81.7 ps (bank, after the post-route repair)
-     - 
-     - +8.5 ps (bank, extracted)
+     - make signoff from a clean clone of 98c6bf4, stopped in the top's detailed route and continued by make signoff in the next session on the same clone and build folder: SIGNOFF PASS in the record and release runs of the base and revision B at both levels; make signoff failed on flat timing (-14.0 ps from scan_in[5] through a bank scan input without a port buffer)
+     - +75.9 ps (bank), +18.6 ps (top), sign-off
      - 0
-     - 
-     - 1,186 (bank) and 2,112 after global route (top) hold cells
-     - clean_12
+     - +10.2 ps (bank), +6.4 ps (top), sign-off, FF
+     - 0
+     - 0 router violations
+     - 1,186 and 2,137 hold cells (bank, top), 6,881 at all levels; 212.415 mW at all levels
+     - clean_13

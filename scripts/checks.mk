@@ -176,6 +176,17 @@ power-split-selftest:
 	grep -q "^power_split: FAIL .*power_split_unread_total.tsv line 4: total 'n/a' is not a number$$" \
 	  $(CHECKS_DIR)/power_split_selftest.log
 
+# The bank view's scan input slew limit (flow/scan_input_slew.tcl) must stop
+# on a view that lacks one of the four scan inputs.
+.PHONY: scan-input-slew-selftest
+scan-input-slew-selftest:
+	mkdir -p $(CHECKS_DIR)
+	cp tests/cases/view_three_scan_inputs.lib $(CHECKS_DIR)/scan_input_slew_selftest.lib
+	! echo 'source flow/scan_input_slew.tcl; scan_input_slew::apply $(CHECKS_DIR)/scan_input_slew_selftest.lib' \
+	  | tclsh 2>&1 | tee $(CHECKS_DIR)/scan_input_slew_selftest.log | grep -q "^scan_input_slew: max_transition"
+	grep -q "^scan_input_slew: 3 scan inputs found in .*scan_input_slew_selftest.lib, not 4" \
+	  $(CHECKS_DIR)/scan_input_slew_selftest.log
+
 # HOLD AND POWER REPORT
 # The census of both levels and the split of their sign-off power, from the
 # base's sign-off runs. The top's split replaces each bank by the bank's own.

@@ -35,6 +35,7 @@ step layer_share_selftest make top-eco-layer-selftest
 step bank_place_global make bank-place-global
 step hold_census_selftest make hold-census-selftest
 step power_split_selftest make power-split-selftest
+step scan_input_slew_selftest make scan-input-slew-selftest
 # REBUILDS FOLLOW CONTENT
 # With every input of the bank's stages touched and none changed, the flow
 # must run no stage again.

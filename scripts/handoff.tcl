@@ -227,6 +227,11 @@ if {$step eq "corner"} {
   read_parasitics $corner
   report_clock_latency -digits 1
   write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+  if {$level eq "apc_bank"} {
+    # As the flow's view of the bank: at most 60 ps on the scan inputs.
+    source flow/scan_input_slew.tcl
+    scan_input_slew::apply $out/${level}_$corner.lib
+  }
   puts "handoff: $out/${level}_$corner.lib ([elapsed])"
   if {$corner eq "typical"} {
     write_abstract_lef -bloat_occupied_layers $out/$level.lef
@@ -433,6 +438,9 @@ if {$step eq "check"} {
   puts $fp $netlist_lines
   puts $fp "$level.lef: abstract (write_abstract_lef -bloat_occupied_layers), written in the typical session."
   puts $fp "${level}_CORNER.lib: timing model (write_timing_model) at each of [join $corners {, }], one corner a session, from the functional constraints without driving cells and with the scan controls free."
+  if {$level eq "apc_bank"} {
+    puts $fp "${level}_CORNER.lib: its setup and hold values hold for a sharp input edge; each scan input carries max_transition 60 ps (flow/scan_input_slew.tcl), since a delay cell at the port makes its timing depend on the slew. The other inputs carry no such limit, so a slow edge into them is seen only by flat timing."
+  }
   puts $fp "${level}_MODE_CORNER.sdc: stand-alone constraints of each mode ([join [dict keys $modes] {, }]); port delays on virtual clocks CLOCK_io whose set_clock_latency is the mean clock arrival at the registers at that corner; each was read back alone in sta with $level.v."
   foreach name $optional {
     if {[file exists $out/$name]} {

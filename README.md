@@ -21,17 +21,16 @@ Release 1.1 recovers the hold cells that release 1.0 spent on scan shift
 and port paths, and balances the top's clock on the extracted wires
 (`runs/hold_baseline.rst`, `runs/bank_cts_trials.rst`, and the
 specification's sections on the clock tree and the repair margins). It is
-not signed off
-yet. Its first clean run, clean-12 of commit b61bb5d (`runs/clean_12.rst`),
-signed off the bank, base and revision B, with the release bars, and found
-three faults of the new scan order in the top's own checks (scan shift,
-flat timing, four-state reset), which commits 45435af and 98c6bf4 fix.
-Commit aad49c4 repairs the top's shift paths within one clock net to their
-own margin, since the top kept 57% of release 1.0's hold cells against the
-target of half. The clean run clean-13 of commit 98c6bf4 was started and is
-to be continued with `make signoff` on the same commit and build folder.
-Release 1.0 stays the signed-off release, and `signoff/pending` lists what
-release 1.1 still misses.
+not signed off yet. Its clean run clean-13 of commit 98c6bf4
+(`runs/clean_13.rst`), stopped in the top's detailed route and continued by
+`make signoff` in the next session on the same commit and build folder,
+gave SIGNOFF PASS in the record and release runs of the base and of
+revision B at both levels, and met the hold cell and power targets, but
+`make signoff` failed on the project's own flat timing check: -14.0 ps from
+the top's `scan_in[5]` into a bank scan input that had no port buffer.
+Commit e720dbc gives those inputs a buffer; its clean run clean-14 is the
+candidate for release 1.1. Release 1.0 stays the signed-off release, and
+`signoff/pending` lists what release 1.1 still misses.
 
 Release 1.0 is rebuilt from its commit by a fresh clone, `git checkout
 bc32270`, an empty `build/` and `make signoff` (about two hours on a
@@ -43,20 +42,21 @@ balance).
 ## Targets and results
 
 Each figure names its run. Release 1.0's figures are clean-10's unless a
-run is named. The last column is clean-12's, the first clean run of
-release 1.1's flow (commit b61bb5d), which later commits change.
+run is named. The last column is clean-13's, the clean run of release
+1.1's flow at commit 98c6bf4, which commit e720dbc changes at the bank's
+scan inputs.
 
-| Target | Specification | Release 1.0 | Release 1.1, clean-12 (not signed off) |
+| Target | Specification | Release 1.0 | Release 1.1, clean-13 (not signed off) |
 |---|---|---|---|
-| clk_core setup | 850 MHz (1176 ps) at SS | bank +81.9 ps, top +18.0 ps (sign-off); revision B bank +59.1 ps, top +18.0 ps | bank +76.5 ps, top +19.5 ps with 69.2 ps of clock skew, against 81.7 ps (sign-off); revision B bank +51.4 ps, top not run |
-| Hold | no violation at any corner | bank +8.6 ps, top +6.0 ps at FF (sign-off); revision B +8.6 and +5.9 ps | bank +9.9 ps, top +7.5 ps at FF (sign-off); revision B bank +9.9 ps, top not run |
-| Hold cells | at most half of release 1.0's count at each level (release 1.1) | bank 6,172 (449.9 um2), top 8,447 (615.8 um2), 33,135 at all levels (rel10-rebuild) | bank 1,193 (121.7 um2, 19%), top 4,813 (491.2 um2, 57%, missed), 9,585 at all levels (29%) |
-| Sign-off power | lower than release 1.0's (release 1.1) | bank 42.750 mW (clock 1.263, hold 0.160, other 1.654, memories 39.673); 213.068 mW at all levels (clock 7.745, hold 0.892, other 10.360, memories 194.071) (rel10-rebuild) | bank 42.645 mW (clock 1.262, hold 0.031, other 1.679, memories 39.673); the top's power check failed with its gate-level workload (scan output fault, fixed in 45435af), so no figure at all levels |
-| Bank clocks at the top | within 15 ps of the register mean after extraction (release 1.1) | banks +30.8 to +68.6 ps at SS and +17.7 to +50.4 ps at FF, clk_cfg -2.8 and -18.0 ps (rel10-rebuild's routed top, read by the balance script) | banks -10.9 to +1.7 ps at SS and -3.2 to +12.2 ps at FF, clk_cfg +11.7 and -12.8 ps, after the post-route balance |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass at both levels and both revisions | 0 router violations; the bank passed DRC and LVS for both revisions; the top's routing and DRC passed, its LVS passed, and its structure, equivalence and gate-level checks failed on the joined scan output nets |
-| Static IR drop | at most 1% in the bank, 2% at the top | bank 0.62% at 42.75 mW, top 1.42% at 213.0 mW (sign-off) | bank 0.62% at 42.64 mW, top not measured (no power figure) |
-| Clock pin slew | at most 60 ps at TT | bank 39.9 ps, top 46.6 ps | bank 39.0 ps, top 47.4 ps |
-| Port registers | within 5% of the period of the mean arrival | top 30.5 ps, bank 39.0 ps (sign-off port skew) against 58.8 ps | top 30.9 ps, bank 38.3 ps |
+| clk_core setup | 850 MHz (1176 ps) at SS | bank +81.9 ps, top +18.0 ps (sign-off); revision B bank +59.1 ps, top +18.0 ps | bank +75.9 ps, top +18.6 ps with 69.3 ps of clock skew, against 81.7 ps (sign-off); revision B bank +51.5 ps, top +18.3 ps; flat timing across levels -14.0 ps on one scan input path in functional mode (own check, failed; see open items) |
+| Hold | no violation at any corner | bank +8.6 ps, top +6.0 ps at FF (sign-off); revision B +8.6 and +5.9 ps | bank +10.2 ps, top +6.4 ps at FF (sign-off); revision B +10.1 and +6.9 ps |
+| Hold cells | at most half of release 1.0's count at each level (release 1.1) | bank 6,172 (449.9 um2), top 8,447 (615.8 um2), 33,135 at all levels (rel10-rebuild) | bank 1,186 (121.0 um2, 19%), top 2,137 (218.0 um2, 25%), 6,881 at all levels (21%) |
+| Sign-off power | lower than release 1.0's (release 1.1) | bank 42.750 mW (clock 1.263, hold 0.160, other 1.654, memories 39.673); 213.068 mW at all levels (clock 7.745, hold 0.892, other 10.360, memories 194.071) (rel10-rebuild) | bank 42.646 mW (clock 1.264, hold 0.030, other 1.678, memories 39.673); 212.415 mW at all levels (clock 7.693, hold 0.181, other 10.470, memories 194.071) |
+| Bank clocks at the top | within 15 ps of the register mean after extraction (release 1.1) | banks +30.8 to +68.6 ps at SS and +17.7 to +50.4 ps at FF, clk_cfg -2.8 and -18.0 ps (rel10-rebuild's routed top, read by the balance script) | banks -11.4 to +1.9 ps at SS and -2.8 to +11.8 ps at FF, clk_cfg +14.2 and -11.5 ps, after the post-route balance |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass at both levels and both revisions | 0 router violations, DRC and LVS pass at both levels and both revisions |
+| Static IR drop | at most 1% in the bank, 2% at the top | bank 0.62% at 42.75 mW, top 1.42% at 213.0 mW (sign-off) | bank 0.62% at 42.65 mW, top 1.42% at 212.4 mW |
+| Clock pin slew | at most 60 ps at TT | bank 39.9 ps, top 46.6 ps | bank 39.1 ps, top 40.1 ps |
+| Port registers | within 5% of the period of the mean arrival | top 30.5 ps, bank 39.0 ps (sign-off port skew) against 58.8 ps | top 29.2 ps, bank 38.3 ps |
 | Sustained throughput | at least 3.96 events per cycle | 3.999 (evenly spread traffic), 3.842 with random bank choice | same (bench `+test=workload`) |
 | Event-to-verdict latency | at most 13 cycles | 10 | 10 (bench `+test=latency`) |
 | One venue per bank | 4.0 events per cycle | 4.000 | 4.000 (bench `+test=banked`) |
@@ -72,24 +72,28 @@ release 1.1's flow (commit b61bb5d), which later commits change.
 
 ## Open items
 
-- Release 1.1 is not signed off. Clean-12 failed the top's scan shift, flat
-  timing and four-state reset checks, which 45435af and 98c6bf4 fix, and it
-  was stopped before the top's revision B and the hand-off. Clean-13 of
-  98c6bf4 was started and is to be resumed with `make signoff` on the same
-  commit and build folder (`signoff/pending`).
-- The top's hold cells miss the target of half of release 1.0's: 4,813
-  against 8,447 in clean-12. With shift paths within one clock net
-  repaired to 9 ps at global route (aad49c4, run shift-spread), clean-13
-  stood at 2,112 after global route when it was stopped; its routed count
-  is still to come (`signoff/pending`).
+- Release 1.1 is not signed off. Clean-13 of 98c6bf4 passed every
+  sign-off run and every own check but flat timing, which read -14.0 ps in
+  functional mode at SS from the top's `scan_in[5]` through bank 0's
+  `scan_in[1]`: a delay cell on a bank scan input without a port buffer
+  saw the slew of the top's wire, which the bank's timing view does not
+  model (`runs/clean_13.rst`). Commit e720dbc adds the port buffer; its
+  clean run clean-14 had not ended when this was written
+  (`signoff/pending`).
 - The release bars (`signoff run --release`) were run on clean-10's base
-  only for release 1.0; for release 1.1 they passed on clean-12's bank,
-  base and revision B, and are part of `make signoff` for all four
-  configurations.
+  only for release 1.0; for release 1.1 they passed on all four
+  configurations of clean-13, and are part of `make signoff`.
+- The bank's timing view (`write_timing_model`) gives each input a setup
+  and hold value that does not depend on the input slew, so the top's
+  sign-off cannot see a slow edge into a bank input. Flat timing
+  (`make check-flat-timing`) is the check that does. In clean-13 the hold
+  repair had put a delay cell (HB4xp67) at 443 of the bank's 454 signal
+  inputs, on the port's own net, and flat timing found one path that the
+  view's error broke.
 - Revision B spends reserves that the base keeps: on clean-10's revision B
   the bank's `select_old_sell` path keeps 59.1 ps against the 80 ps that the
   base must keep (the base keeps 80 ps or more on every such path; `make
-  check-reserves` passed on the base, and on clean-12's base with 87.0 ps).
+  check-reserves` passed on the base, and on clean-13's base with 81.7 ps).
   This reading is listed by `make signoff` and not counted.
 - The top's global route estimate does not see the clock balance that the
   clock tree stage fits and the post-route balance restores (banks about
@@ -144,7 +148,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the bank flow through global placement, an early sign-off run
 (`--early`) on the placed bank and on the top's synthesized netlist, and the
 project's own checks with their self-tests: the floorplan and scan targets, the spare map,
-the separation of the booking selects, and the four-state reset simulation.
+the separation of the booking selects, the four-state reset simulation, the
+hold cell census, the power split and the bank view's scan input slew limit.
 It ends with a count of passed and failed steps. Other targets:
 
 | Target | What it does |
