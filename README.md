@@ -28,8 +28,11 @@ gave SIGNOFF PASS in the record and release runs of the base and of
 revision B at both levels, and met the hold cell and power targets, but
 `make signoff` failed on the project's own flat timing check: -14.0 ps from
 the top's `scan_in[5]` into a bank scan input that had no port buffer.
-Commit e720dbc gives those inputs a buffer; its clean run clean-14 is the
-candidate for release 1.1. Release 1.0 stays the signed-off release, and
+Commit e720dbc gives those inputs a port buffer, and fd0f6b0 has the
+bank's timing view ask for at most 60 ps of slew on them, since the hold
+repair's delay cell stays at the port, ahead of the buffer, where it sees
+the top's edge. Clean-14 of e720dbc was stopped in the bank's flow once
+that was found; clean-15 of fd0f6b0 is the candidate for release 1.1. Release 1.0 stays the signed-off release, and
 `signoff/pending` lists what release 1.1 still misses.
 
 Release 1.0 is rebuilt from its commit by a fresh clone, `git checkout
@@ -77,8 +80,9 @@ scan inputs.
   functional mode at SS from the top's `scan_in[5]` through bank 0's
   `scan_in[1]`: a delay cell on a bank scan input without a port buffer
   saw the slew of the top's wire, which the bank's timing view does not
-  model (`runs/clean_13.rst`). Commit e720dbc adds the port buffer; its
-  clean run clean-14 had not ended when this was written
+  model (`runs/clean_13.rst`). Commits e720dbc (port buffer) and fd0f6b0
+  (60 ps slew limit on the bank's scan inputs in its view) address it; the
+  clean run clean-15 of fd0f6b0 had not ended when this was written
   (`signoff/pending`).
 - The release bars (`signoff run --release`) were run on clean-10's base
   only for release 1.0; for release 1.1 they passed on all four
