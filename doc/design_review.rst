@@ -247,7 +247,11 @@ reserve cases at SS and FF. The fixes are in the specification.
      - minor
      - The budget section states both terms. The lanes keep over 600 ps,
        so the split stands.
-     - flat timing in ``make signoff`` (planned for release 1.1)
+     - flat timing in ``make signoff``: clean-13 kept the lanes, and read
+       -14.0 ps on a scan input into a bank, a case this row did not name
+       (a delay cell at the bank's port sees the top's slew, which the
+       bank's view does not model; ``runs/clean_13.rst``), addressed by
+       e720dbc and fd0f6b0
    * - C2
      - Before the balance, banks 0 and 1 are 64 to 71 ps late at SS. A
        repair or check that ran before the balance would buy hold cells
@@ -256,7 +260,7 @@ reserve cases at SS and FF. The fixes are in the specification.
      - The order on the routed top is stated: balance, post-route repair,
        incremental route, final extraction, then sign-off, reserves and
        flat timing.
-     - ``flow/apc_top/repair.tcl``, clean-12
+     - ``flow/apc_top/repair.tcl``, clean-12 and clean-13
    * - C3
      - The global route estimate does not see the restored balance (banks
        about -6 to +21 ps from the mean at SS), so boundary hold can move by
@@ -272,7 +276,7 @@ reserve cases at SS and FF. The fixes are in the specification.
      - The length is the one whose worst distance from the mean over the
        banks and both corners is least; early banks then get chains of
        their own.
-     - ``flow/apc_top/clock_balance.tcl`` log of clean-12
+     - ``flow/apc_top/clock_balance.tcl`` logs of clean-12 and clean-13
    * - C5
      - The ``clk_cfg`` chain was not defined, and the crossings in the
        bridge take the whole offset between the two means.
@@ -281,7 +285,8 @@ reserve cases at SS and FF. The fixes are in the specification.
        ``clk_core`` mean at SS and FF. The repair after the balance
        repairs the crossings, and ``make check-reserves`` times the
        bridge's reserve paths on the final database.
-     - clean-12: ``clk_cfg`` within 12.8 ps, ``make check-reserves`` passed
+     - clean-12: ``clk_cfg`` within 12.8 ps; clean-13: within 14.2 ps;
+       ``make check-reserves`` passed in both
    * - C6
      - The shift moves every port's budget by a tenth of it (about 6 ps at
        SS and 4 ps at FF), which the plan denied.
@@ -314,8 +319,8 @@ reserve cases at SS and FF. The fixes are in the specification.
      - No change: the tree builder and the leaf moves of the clock tree
        stage stay within one clock's tree, and the order keeps each chain's
        flops.
-     - ``make check-scan-shift``, ``signoff`` crossings (planned for
-       release 1.1)
+     - ``make check-scan-shift`` and the sign-off command's crossings
+       check, both passed on clean-13's base and revision B
    * - C11
      - The top's hold repair keeps only 10 ps of setup, and an HB4 costs
        67 ps at SS, so a reserve path could fall under 80 ps.
@@ -323,7 +328,7 @@ reserve cases at SS and FF. The fixes are in the specification.
      - Per picosecond of hold at FF an HB4 costs about the same setup at
        SS as a BUFx2, so the risk is the one that release 1.0 ran. The
        reserve check judges the final databases.
-     - ``make check-reserves`` (planned for release 1.1)
+     - ``make check-reserves``: clean-13's base kept 81.7 ps at least
    * - C12
      - The choice of the post-route balance was argued only against the
        clock wire value, and its costs were not weighed.
