@@ -314,3 +314,13 @@ Runs
      - 0 router violations
      - 1,186 and 2,137 hold cells (bank, top), 6,881 at all levels; 212.415 mW at all levels
      - clean_13
+   * - clean-15
+     - both
+     - make signoff from a clean clone of fd0f6b0 (bank scan inputs with a port buffer and a 60 ps slew limit in the bank's view): flat timing passed; bank SIGNOFF PASS for base and revision B with the release bars; the top's sign-off failed clock pin slew (60.827 ps at TT against 60, 2 of 5,380 pins on one leaf net)
+     - +81.6 ps (bank), +20.5 ps (top), sign-off; flat +11.5 ps
+     - 0
+     - +10.5 ps (bank), +6.2 ps (top), sign-off, FF
+     - 0
+     - 0 router violations
+     - 1,186 and 2,087 hold cells (bank, top), 6,831 at all levels; 212.493 mW at all levels
+     - clean_15

@@ -25,15 +25,16 @@ not signed off yet. Its clean run clean-13 of commit 98c6bf4
 (`runs/clean_13.rst`), stopped in the top's detailed route and continued by
 `make signoff` in the next session on the same commit and build folder,
 gave SIGNOFF PASS in the record and release runs of the base and of
-revision B at both levels, and met the hold cell and power targets, but
-`make signoff` failed on the project's own flat timing check: -14.0 ps from
-the top's `scan_in[5]` into a bank scan input that had no port buffer.
-Commit e720dbc gives those inputs a port buffer, and fd0f6b0 has the
-bank's timing view ask for at most 60 ps of slew on them, since the hold
-repair's delay cell stays at the port, ahead of the buffer, where it sees
-the top's edge. Clean-14 of e720dbc was stopped in the bank's flow once
-that was found; clean-15 of fd0f6b0 is the candidate for release 1.1. Release 1.0 stays the signed-off release, and
-`signoff/pending` lists what release 1.1 still misses.
+revision B at both levels, but failed the project's own flat timing check
+(-14.0 ps into a bank scan input, which the bank's timing view does not
+model). Commits e720dbc and fd0f6b0 fix that. Their clean run clean-15 of
+fd0f6b0 (`runs/clean_15.rst`) passed flat timing and signed off the bank,
+base and revision B, with the release bars; the top's sign-off failed on
+two clock pins at 60.8 ps of slew against 60, and revision B's top also on
+four router rule markers left by its incremental route. Both levels meet
+the hold cell and power targets in clean-15. Release 1.0 stays the
+signed-off release, and `signoff/pending` lists what release 1.1 still
+misses.
 
 Release 1.0 is rebuilt from its commit by a fresh clone, `git checkout
 bc32270`, an empty `build/` and `make signoff` (about two hours on a
@@ -45,21 +46,20 @@ balance).
 ## Targets and results
 
 Each figure names its run. Release 1.0's figures are clean-10's unless a
-run is named. The last column is clean-13's, the clean run of release
-1.1's flow at commit 98c6bf4, which commit e720dbc changes at the bank's
-scan inputs.
+run is named. The last column is clean-15's, the clean run of release
+1.1's flow at commit fd0f6b0, with clean-13's (98c6bf4) where named.
 
-| Target | Specification | Release 1.0 | Release 1.1, clean-13 (not signed off) |
+| Target | Specification | Release 1.0 | Release 1.1, clean-15 (not signed off) |
 |---|---|---|---|
-| clk_core setup | 850 MHz (1176 ps) at SS | bank +81.9 ps, top +18.0 ps (sign-off); revision B bank +59.1 ps, top +18.0 ps | bank +75.9 ps, top +18.6 ps with 69.3 ps of clock skew, against 81.7 ps (sign-off); revision B bank +51.5 ps, top +18.3 ps; flat timing across levels -14.0 ps on one scan input path in functional mode (own check, failed; see open items) |
-| Hold | no violation at any corner | bank +8.6 ps, top +6.0 ps at FF (sign-off); revision B +8.6 and +5.9 ps | bank +10.2 ps, top +6.4 ps at FF (sign-off); revision B +10.1 and +6.9 ps |
-| Hold cells | at most half of release 1.0's count at each level (release 1.1) | bank 6,172 (449.9 um2), top 8,447 (615.8 um2), 33,135 at all levels (rel10-rebuild) | bank 1,186 (121.0 um2, 19%), top 2,137 (218.0 um2, 25%), 6,881 at all levels (21%) |
-| Sign-off power | lower than release 1.0's (release 1.1) | bank 42.750 mW (clock 1.263, hold 0.160, other 1.654, memories 39.673); 213.068 mW at all levels (clock 7.745, hold 0.892, other 10.360, memories 194.071) (rel10-rebuild) | bank 42.646 mW (clock 1.264, hold 0.030, other 1.678, memories 39.673); 212.415 mW at all levels (clock 7.693, hold 0.181, other 10.470, memories 194.071) |
-| Bank clocks at the top | within 15 ps of the register mean after extraction (release 1.1) | banks +30.8 to +68.6 ps at SS and +17.7 to +50.4 ps at FF, clk_cfg -2.8 and -18.0 ps (rel10-rebuild's routed top, read by the balance script) | banks -11.4 to +1.9 ps at SS and -2.8 to +11.8 ps at FF, clk_cfg +14.2 and -11.5 ps, after the post-route balance |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass at both levels and both revisions | 0 router violations, DRC and LVS pass at both levels and both revisions |
-| Static IR drop | at most 1% in the bank, 2% at the top | bank 0.62% at 42.75 mW, top 1.42% at 213.0 mW (sign-off) | bank 0.62% at 42.65 mW, top 1.42% at 212.4 mW |
-| Clock pin slew | at most 60 ps at TT | bank 39.9 ps, top 46.6 ps | bank 39.1 ps, top 40.1 ps |
-| Port registers | within 5% of the period of the mean arrival | top 30.5 ps, bank 39.0 ps (sign-off port skew) against 58.8 ps | top 29.2 ps, bank 38.3 ps |
+| clk_core setup | 850 MHz (1176 ps) at SS | bank +81.9 ps, top +18.0 ps (sign-off); revision B bank +59.1 ps, top +18.0 ps | bank +81.6 ps, top +20.5 ps with 67.8 ps of clock skew, against 81.7 ps (sign-off); revision B bank +60.2 ps, top +20.5 ps; flat timing across levels +11.5 ps (clean-13: -14.0 ps on a bank scan input) |
+| Hold | no violation at any corner | bank +8.6 ps, top +6.0 ps at FF (sign-off); revision B +8.6 and +5.9 ps | bank +10.5 ps, top +6.2 ps at FF (sign-off); revision B the same; flat +6.2 ps at FF |
+| Hold cells | at most half of release 1.0's count at each level (release 1.1) | bank 6,172 (449.9 um2), top 8,447 (615.8 um2), 33,135 at all levels (rel10-rebuild) | bank 1,186 (121.0 um2, 19%), top 2,087 (212.9 um2, 25%), 6,831 at all levels (21%) |
+| Sign-off power | lower than release 1.0's (release 1.1) | bank 42.750 mW (clock 1.263, hold 0.160, other 1.654, memories 39.673); 213.068 mW at all levels (clock 7.745, hold 0.892, other 10.360, memories 194.071) (rel10-rebuild) | bank 42.646 mW (clock 1.263, hold 0.031, other 1.679, memories 39.673); 212.493 mW at all levels (clock 7.743, hold 0.179, other 10.501, memories 194.070) |
+| Bank clocks at the top | within 15 ps of the register mean after extraction (release 1.1) | banks +30.8 to +68.6 ps at SS and +17.7 to +50.4 ps at FF, clk_cfg -2.8 and -18.0 ps (rel10-rebuild's routed top, read by the balance script) | banks -6.3 to +2.5 ps at SS and -2.8 to +9.5 ps at FF, clk_cfg +5.6 and -10.6 ps, after the post-route balance |
+| Routing, DRC, LVS | clean | 0 router violations after routing; DRC and LVS pass at both levels and both revisions; revision B's top has four M2 end-of-line markers from its incremental route (sign-off routing check, failed) | 0 router violations, DRC and LVS pass at both levels and both revisions |
+| Static IR drop | at most 1% in the bank, 2% at the top | bank 0.62% at 42.75 mW, top 1.42% at 213.0 mW (sign-off) | bank 0.62% at 42.65 mW, top 1.42% at 212.5 mW |
+| Clock pin slew | at most 60 ps at TT | bank 39.9 ps, top 46.6 ps | bank 42.1 ps, top 60.8 ps on two pins of one leaf net (failed; clean-13: 40.1 ps) |
+| Port registers | within 5% of the period of the mean arrival | top 30.5 ps, bank 39.0 ps (sign-off port skew) against 58.8 ps | top 28.9 ps, bank 38.6 ps |
 | Sustained throughput | at least 3.96 events per cycle | 3.999 (evenly spread traffic), 3.842 with random bank choice | same (bench `+test=workload`) |
 | Event-to-verdict latency | at most 13 cycles | 10 | 10 (bench `+test=latency`) |
 | One venue per bank | 4.0 events per cycle | 4.000 | 4.000 (bench `+test=banked`) |
@@ -75,18 +75,17 @@ scan inputs.
 
 ## Open items
 
-- Release 1.1 is not signed off. Clean-13 of 98c6bf4 passed every
-  sign-off run and every own check but flat timing, which read -14.0 ps in
-  functional mode at SS from the top's `scan_in[5]` through bank 0's
-  `scan_in[1]`: a delay cell on a bank scan input without a port buffer
-  saw the slew of the top's wire, which the bank's timing view does not
-  model (`runs/clean_13.rst`). Commits e720dbc (port buffer) and fd0f6b0
-  (60 ps slew limit on the bank's scan inputs in its view) address it; the
-  clean run clean-15 of fd0f6b0 had not ended when this was written
-  (`signoff/pending`).
+- Release 1.1 is not signed off. In clean-15 the top's sign-off failed
+  clock pin slew: two registers of port 0, beside their clock gate, hang on
+  a leaf buffer 71 um away (60.827 ps at TT against 60). The flow relies on
+  the tree builder's clusters and does not hold clock pins to the limit
+  itself. Revision B's top also failed the routing check on four M2
+  end-of-line markers left by its incremental route, which the B stepping's
+  own step did not catch (`runs/clean_15.rst`, `signoff/pending`).
 - The release bars (`signoff run --release`) were run on clean-10's base
   only for release 1.0; for release 1.1 they passed on all four
-  configurations of clean-13, and are part of `make signoff`.
+  configurations of clean-13 and on the bank's two of clean-15, and are
+  part of `make signoff`.
 - The bank's timing view (`write_timing_model`) gives each input a setup
   and hold value that does not depend on the input slew, so the top's
   sign-off cannot see a slow edge into a bank input. Flat timing
@@ -97,7 +96,7 @@ scan inputs.
 - Revision B spends reserves that the base keeps: on clean-10's revision B
   the bank's `select_old_sell` path keeps 59.1 ps against the 80 ps that the
   base must keep (the base keeps 80 ps or more on every such path; `make
-  check-reserves` passed on the base, and on clean-13's base with 81.7 ps).
+  check-reserves` passed on the base, and on clean-15's base with 89.4 ps).
   This reading is listed by `make signoff` and not counted.
 - The top's global route estimate does not see the clock balance that the
   clock tree stage fits and the post-route balance restores (banks about
@@ -108,6 +107,10 @@ scan inputs.
   thread count under a different machine load (clean-6 and clean-7: 7,153
   and 7,205 violations after the bank's first pass), so a resumed or
   repeated run is not an exact copy.
+- Memory: the top's detailed route takes about 26 GB. With a second
+  `make signoff` beside it on 48 GB, the kernel killed a bank's detailed
+  route (clean-14), so runs of `make signoff` go one at a time; alone,
+  clean-15's bank flow took 31.8 minutes and its top flow 51.4.
 - Run times depend on the machine: clean-10 took 128 minutes; on the
   machine of clean-12, with runs beside it, the bank's flow took 28.0
   minutes and the top's 68.9, and `make signoff` with its release runs is
