@@ -883,6 +883,14 @@ Clock tree
 * Each map SRAM gets a buffer of its own beside its clock pin, fed from the
   net above its nearest leaf, so that it is clocked with the port's flops
   without loading a leaf.
+* The sign-off holds register clock pins to 60 ps of slew at TT. The tree
+  builder leaves a few registers on a leaf whose buffer stands far off (run
+  clean-15: three registers of port 0, 72 um from their leaf buffers, 60.8 ps
+  at TT after extraction, 54 to 56 ps at SS on the placement estimate; a
+  spare flop at 97 ps). Each register clock pin over 50 ps at SS on the
+  placement estimate gets a BUFx4 leaf of its own beside it, fed from the net
+  that feeds its leaf buffer, so that it keeps its clock gate and its depth
+  in the tree; a nearby slow pin of the same feed shares it.
 * Each bank's clock pin gets a buffer chain of its own from the clk_core pin.
   Its length is fitted so that the pin's arrival plus the bank's insertion
   delay (the middle of the clock tree paths in the bank's slow view) meets

@@ -8,10 +8,13 @@
 # session of its own (flow/route_check_run.tcl) and writes what it finds to
 # route_check.txt. The router does not check corner spacing against special
 # wiring, so flow/reroute.tcl also lays each held shape as a blockage during
-# the route; the check shows what is left, for the sign-off's routing check.
-# (Rerouting the nets of such markers in further rounds, without the
-# blockages, made as many new markers as it removed on clean-6's bank: 4,
-# then 4, then 7.)
+# the route. Blockages carry no end of line either: clean-15's B stepping at
+# the top left four M2 end-of-line markers between a routed and a held net,
+# which the sign-off's routing check then failed. So the held nets of such
+# markers (route_check_nets.txt) are routed with the listed nets in the next
+# attempt, and what is left after the fifth goes to the sign-off's routing
+# check. (Rerouting them without the blockages, on clean-6's bank, made as
+# many new markers as it removed: 4, then 4, then 7.)
 #
 # THREADS and the REROUTE_ variables of flow/reroute.tcl come from the
 # environment.
@@ -27,7 +30,17 @@ for attempt in 1 2 3 4 5; do
   if [[ $status == 0 ]]; then
     openroad -exit -no_init -threads "${THREADS:-4}" flow/route_check_run.tcl 2>&1 \
       | tee "$REROUTE_REPORTS/route_check.log"
-    exit "${PIPESTATUS[0]}"
+    [[ ${PIPESTATUS[0]} == 0 ]] || exit 1
+    if [[ -s $REROUTE_REPORTS/route_check_nets.txt ]]; then
+      if [[ $attempt == 5 ]]; then
+        echo "reroute: route check markers between routed and held nets remain after 5 attempts"
+        exit 0
+      fi
+      echo "reroute: the held nets of the route check's markers are routed with the listed nets in attempt $((attempt + 1))"
+      cat "$REROUTE_REPORTS/route_check_nets.txt" >>"$REROUTE_EXTRA"
+      continue
+    fi
+    exit 0
   fi
   if [[ $status == 4 ]]; then
     cat "$REROUTE_REPORTS/violation_nets.txt" >>"$REROUTE_EXTRA"

@@ -8,8 +8,9 @@
 # Every marker on the listed nets is written to route_check.txt: HELD where it
 # also touches another signal net, which kept its wiring, LISTED otherwise (one
 # net alone, listed nets only, or a supply net). The count of HELD markers is
-# added to the summary in reroute.txt. The script fails only when the check
-# cannot run; the markers are left to the sign-off's routing check.
+# added to the summary in reroute.txt, and the held nets that they touch are
+# written to route_check_nets.txt for the next attempt of flow/reroute.sh. The
+# script fails only when the check cannot run.
 source flow/route_check.tcl
 read_db $::env(REROUTE_OUT)
 set block [ord::get_db_block]
@@ -19,6 +20,7 @@ set names [lsearch -all -inline -not [split [read $file] "\n"] {}]
 close $file
 set markers [route_check_nets $block $names $reports/route_check]
 set held_markers 0
+set held_nets {}
 set file [open $reports/route_check.txt w]
 foreach marker $markers {
   lassign $marker type layer nets where
@@ -31,10 +33,18 @@ foreach marker $markers {
   }
   if {[llength $found]} {
     incr held_markers
+    lappend held_nets {*}$found
     puts $file "HELD $type $layer [join $nets { }] $where"
   } else {
     puts $file "LISTED $type $layer [join $nets { }] $where"
   }
+}
+close $file
+# The held nets met in a marker, which flow/reroute.sh routes with the listed
+# nets in its next attempt.
+set file [open $reports/route_check_nets.txt w]
+if {[llength $held_nets]} {
+  puts $file [join [lsort -unique $held_nets] \n]
 }
 close $file
 set summary "reroute: route check, $held_markers markers between routed and held nets,\

@@ -124,31 +124,67 @@ read_constraints
 source flow/apc_top/clock_feeds.tcl
 
 # CLOCK PIN SLEW
-# The tree builder hung a few far spare flops on upper nets of the tree or on
-# long leaf wires, with up to 125 ps of slew at SS where the limit is 60 ps at
-# TT. Each register clock pin over 65 ps at SS on placement wires moves to the
-# nearest leaf net whose buffer is closer than its own driver.
+# The tree builder hangs a few far registers on a leaf whose other sinks lie
+# elsewhere: in clean-15, port 0's reject_reason[0] to [2] sat 47 um below
+# their clock gate and 72 um from their leaf buffers, read 54 to 56 ps at SS
+# on placement wires and 66.8 ps at SS after extraction, 60.8 ps at TT against
+# the sign-off's 60. Each register clock pin over 50 ps at SS on placement
+# wires therefore gets a leaf buffer of its own beside it, a BUFx4 fed from
+# the net that feeds its present leaf buffer, so that it keeps its clock gate
+# and its depth in the tree. A pin that hangs on no buffer is fed from its own
+# net. A second slow pin of the same feed net within 20 um of such a buffer
+# joins it. Macro and block clock pins keep their own feeds (above and
+# flow/apc_top/clock_feeds.tcl).
+set slew_limit 50.0
+set join_distance [expr {20 * $dbu}]
 estimate_parasitics -placement
-set leaves [clock_leaves $clock_net]
+set slew_buffers {}
 set moved 0
-set slow 0
 foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= 65.0} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock] || [get_property $pin slew_max] <= $slew_limit} {
     continue
   }
-  incr slow
-  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  set feed $net
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
   lassign [pin_center $iterm] x y
-  lassign [[[[$iterm getNet] getFirstOutput] getInst] getLocation] driver_x driver_y
-  lassign [nearest_leaf $leaves $x $y] leaf distance
-  if {$distance < abs($driver_x - $x) + abs($driver_y - $y)} {
-    $iterm disconnect
-    $iterm connect $leaf
-    incr moved
+  set buffer ""
+  foreach entry $slew_buffers {
+    lassign $entry candidate candidate_feed buffer_x buffer_y
+    if {$candidate_feed eq $feed && abs($buffer_x - $x) + abs($buffer_y - $y) <= $join_distance} {
+      set buffer $candidate
+      break
+    }
+  }
+  if {$buffer eq ""} {
+    set name clock_slew_[llength $slew_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $block ${name}_clock]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {$x + round(2 * $dbu)}] $y
+    $buffer setPlacementStatus PLACED
+    lappend slew_buffers [list $buffer $feed $x $y]
+  }
+  puts [format "cts: %s at %.1f ps at SS on %s, moved to %s fed from %s" [get_full_name $pin] \
+    [get_property $pin slew_max] [$net getName] [$buffer getName] [$feed getName]]
+  $iterm disconnect
+  $iterm connect [[$buffer findITerm Y] getNet]
+  incr moved
+}
+puts "cts: $moved register clock pins over $slew_limit ps at SS, [llength $slew_buffers] leaf buffers added for them"
+global_connect
+estimate_parasitics -placement
+foreach pin [all_registers -clock_pins] {
+  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] && [get_property $pin slew_max] > $slew_limit} {
+    puts [format "cts: %s still at %.1f ps at SS" [get_full_name $pin] [get_property $pin slew_max]]
   }
 }
-puts "cts: $slow register clock pins over 65 ps at SS, $moved moved to a nearer leaf"
-global_connect
 
 # LEGALIZATION
 detailed_placement
