@@ -324,3 +324,13 @@ Runs
      - 0 router violations
      - 1,186 and 2,087 hold cells (bank, top), 6,831 at all levels; 212.493 mW at all levels
      - clean_15
+   * - clean-16
+     - both
+     - make signoff from a clean clone of 545f239 (a leaf of their own for far register clock pins at the top; held nets of route check markers routed again): SIGNOFF PASS in the record and release runs of the base and revision B at both levels, 31 of 31 steps; release 1.1
+     - +81.6 ps (bank), +19.0 ps (top), sign-off; flat +11.9 ps
+     - 0
+     - +10.5 ps (bank), +6.8 ps (top), sign-off, FF
+     - 0
+     - 0 router violations
+     - 1,186 and 2,110 hold cells (bank, top), 6,854 at all levels; 212.505 mW at all levels; top clock slew 44.5 ps
+     - clean_16

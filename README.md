@@ -17,24 +17,19 @@ build folder gave SIGNOFF PASS for the base and for revision B (the B
 stepping's metal-only change) at both levels, `apc_bank` and `apc_top`, and
 every own check on the four databases passed.
 
-Release 1.1 recovers the hold cells that release 1.0 spent on scan shift
-and port paths, and balances the top's clock on the extracted wires
+Release 1.1 is commit 545f239, signed off by the clean run clean-16
+(`runs/clean_16.rst`): one `make signoff` from a fresh clone with an empty
+build folder gave SIGNOFF PASS in the record and release runs of the base
+and revision B at both levels, and every own check passed (31 of 31
+steps). It recovers the hold cells that release 1.0 spent on scan shift and
+port paths, and balances the top's clock on the extracted wires
 (`runs/hold_baseline.rst`, `runs/bank_cts_trials.rst`, and the
-specification's sections on the clock tree and the repair margins). It is
-not signed off yet. Its clean run clean-13 of commit 98c6bf4
-(`runs/clean_13.rst`), stopped in the top's detailed route and continued by
-`make signoff` in the next session on the same commit and build folder,
-gave SIGNOFF PASS in the record and release runs of the base and of
-revision B at both levels, but failed the project's own flat timing check
-(-14.0 ps into a bank scan input, which the bank's timing view does not
-model). Commits e720dbc and fd0f6b0 fix that. Their clean run clean-15 of
-fd0f6b0 (`runs/clean_15.rst`) passed flat timing and signed off the bank,
-base and revision B, with the release bars; the top's sign-off failed on
-two clock pins at 60.8 ps of slew against 60, and revision B's top also on
-four router rule markers left by its incremental route. Both levels meet
-the hold cell and power targets in clean-15. Release 1.0 stays the
-signed-off release, and `signoff/pending` lists what release 1.1 still
-misses.
+specification's sections on the clock tree and the repair margins): 6,854
+hold cells at all levels against 33,135, and 212.505 mW against 213.068.
+The runs that led to it are recorded in `runs/clean_13.rst` (the resume of
+`make signoff` across sessions; flat timing failed on a bank scan input)
+and `runs/clean_15.rst` (the top's clock pin slew and revision B's router
+markers failed), with the fixes named there and in clean-16's record.
 
 Release 1.0 is rebuilt from its commit by a fresh clone, `git checkout
 bc32270`, an empty `build/` and `make signoff` (about two hours on a
@@ -46,26 +41,26 @@ balance).
 ## Targets and results
 
 Each figure names its run. Release 1.0's figures are clean-10's unless a
-run is named. The last column is clean-15's, the clean run of release
-1.1's flow at commit fd0f6b0, with clean-13's (98c6bf4) where named.
+run is named. Release 1.1's are clean-16's (commit 545f239) unless a run is
+named.
 
-| Target | Specification | Release 1.0 | Release 1.1, clean-15 (not signed off) |
+| Target | Specification | Release 1.0 | Release 1.1, clean-16 |
 |---|---|---|---|
-| clk_core setup | 850 MHz (1176 ps) at SS | bank +81.9 ps, top +18.0 ps (sign-off); revision B bank +59.1 ps, top +18.0 ps | bank +81.6 ps, top +20.5 ps with 67.8 ps of clock skew, against 81.7 ps (sign-off); revision B bank +60.2 ps, top +20.5 ps; flat timing across levels +11.5 ps (clean-13: -14.0 ps on a bank scan input) |
-| Hold | no violation at any corner | bank +8.6 ps, top +6.0 ps at FF (sign-off); revision B +8.6 and +5.9 ps | bank +10.5 ps, top +6.2 ps at FF (sign-off); revision B the same; flat +6.2 ps at FF |
-| Hold cells | at most half of release 1.0's count at each level (release 1.1) | bank 6,172 (449.9 um2), top 8,447 (615.8 um2), 33,135 at all levels (rel10-rebuild) | bank 1,186 (121.0 um2, 19%), top 2,087 (212.9 um2, 25%), 6,831 at all levels (21%) |
-| Sign-off power | lower than release 1.0's (release 1.1) | bank 42.750 mW (clock 1.263, hold 0.160, other 1.654, memories 39.673); 213.068 mW at all levels (clock 7.745, hold 0.892, other 10.360, memories 194.071) (rel10-rebuild) | bank 42.646 mW (clock 1.263, hold 0.031, other 1.679, memories 39.673); 212.493 mW at all levels (clock 7.743, hold 0.179, other 10.501, memories 194.070) |
-| Bank clocks at the top | within 15 ps of the register mean after extraction (release 1.1) | banks +30.8 to +68.6 ps at SS and +17.7 to +50.4 ps at FF, clk_cfg -2.8 and -18.0 ps (rel10-rebuild's routed top, read by the balance script) | banks -6.3 to +2.5 ps at SS and -2.8 to +9.5 ps at FF, clk_cfg +5.6 and -10.6 ps, after the post-route balance |
-| Routing, DRC, LVS | clean | 0 router violations after routing; DRC and LVS pass at both levels and both revisions; revision B's top has four M2 end-of-line markers from its incremental route (sign-off routing check, failed) | 0 router violations, DRC and LVS pass at both levels and both revisions |
+| clk_core setup | 850 MHz (1176 ps) at SS | bank +81.9 ps, top +18.0 ps (sign-off); revision B bank +59.1 ps, top +18.0 ps | bank +81.6 ps, top +19.0 ps with 76.0 ps of clock skew, against 81.7 ps (sign-off); revision B bank +60.2 ps, top +21.7 ps; flat timing across levels +11.9 ps |
+| Hold | no violation at any corner | bank +8.6 ps, top +6.0 ps at FF (sign-off); revision B +8.6 and +5.9 ps | bank +10.5 ps, top +6.8 ps at FF (sign-off); revision B the same; flat +6.8 ps at FF |
+| Hold cells | at most half of release 1.0's count at each level (release 1.1) | bank 6,172 (449.9 um2), top 8,447 (615.8 um2), 33,135 at all levels (rel10-rebuild) | bank 1,186 (121.0 um2, 19%), top 2,110 (215.3 um2, 25%), 6,854 at all levels (21%) |
+| Sign-off power | lower than release 1.0's (release 1.1) | bank 42.750 mW (clock 1.263, hold 0.160, other 1.654, memories 39.673); 213.068 mW at all levels (clock 7.745, hold 0.892, other 10.360, memories 194.071) (rel10-rebuild) | bank 42.646 mW (clock 1.263, hold 0.031, other 1.679, memories 39.673); 212.505 mW at all levels (clock 7.756, hold 0.179, other 10.500, memories 194.070) |
+| Bank clocks at the top | within 15 ps of the register mean after extraction (release 1.1) | banks +30.8 to +68.6 ps at SS and +17.7 to +50.4 ps at FF, clk_cfg -2.8 and -18.0 ps (rel10-rebuild's routed top, read by the balance script) | banks -14.2 to +0.3 ps at SS and -3.2 to +13.7 ps at FF, clk_cfg +10.9 and -13.2 ps, after the post-route balance |
+| Routing, DRC, LVS | clean | 0 router violations after routing; DRC and LVS pass at both levels and both revisions | 0 router violations; DRC and LVS pass at both levels and both revisions (clean-15's revision B top had four M2 end-of-line markers from its incremental route, whose held net the reroute now routes again) |
 | Static IR drop | at most 1% in the bank, 2% at the top | bank 0.62% at 42.75 mW, top 1.42% at 213.0 mW (sign-off) | bank 0.62% at 42.65 mW, top 1.42% at 212.5 mW |
-| Clock pin slew | at most 60 ps at TT | bank 39.9 ps, top 46.6 ps | bank 42.1 ps, top 60.8 ps on two pins of one leaf net (failed; clean-13: 40.1 ps) |
-| Port registers | within 5% of the period of the mean arrival | top 30.5 ps, bank 39.0 ps (sign-off port skew) against 58.8 ps | top 28.9 ps, bank 38.6 ps |
+| Clock pin slew | at most 60 ps at TT | bank 39.9 ps, top 46.6 ps | bank 42.1 ps, top 44.5 ps (clean-15: 60.8 ps on two pins of one far leaf, which now get a leaf of their own) |
+| Port registers | within 5% of the period of the mean arrival | top 30.5 ps, bank 39.0 ps (sign-off port skew) against 58.8 ps | top 28.1 ps, bank 38.6 ps |
 | Sustained throughput | at least 3.96 events per cycle | 3.999 (evenly spread traffic), 3.842 with random bank choice | same (bench `+test=workload`) |
 | Event-to-verdict latency | at most 13 cycles | 10 | 10 (bench `+test=latency`) |
 | One venue per bank | 4.0 events per cycle | 4.000 | 4.000 (bench `+test=banked`) |
-| Bank size | about 24,000 cells (estimate) | 15,720 at synthesis, 14,624 routed without buffers and ties (sign-off count) | the same, with 3,005.8 um2 of cells against 3,332.0 |
+| Bank size | about 24,000 cells (estimate) | 15,720 at synthesis, 14,624 routed without buffers and ties (sign-off count) | the same, with 3,003.7 um2 of cells against 3,332.0 |
 | Bank utilization | 54% at start | 53.2% at floorplan (bank-route-3), 62.7% routed | floorplan unchanged |
-| Top size | about 18,000 cells of its own (estimate) | 22,626 at synthesis, 21,450 routed without buffers and ties; 79,946 at all levels | 22,626 at synthesis; 5,309.4 um2 of cells |
+| Top size | about 18,000 cells of its own (estimate) | 22,626 at synthesis, 21,450 routed without buffers and ties; 79,946 at all levels | the same counts; 5,035.2 um2 of cells (sign-off) against 5,455.1 |
 | Top outline | 1.6 tall to 1 wide, 52% | 224.6 x 360.7 um (1.61), 53.7% routed (top-route-4) | outline unchanged |
 | SLVT share | at most 32% of cells | bank 0.9%, top 5.2% (bank-route-3, top-route-4) | not measured again |
 | Spares | at least 2% of cell area, every cell within 25 um | bank 2.35%, top 2.18%, every cell within reach (bank-route-3, top-route-4) | placed by the same scripts; `make check-floorplan-final` passed at both levels |
@@ -75,17 +70,20 @@ run is named. The last column is clean-15's, the clean run of release
 
 ## Open items
 
-- Release 1.1 is not signed off. In clean-15 the top's sign-off failed
-  clock pin slew: two registers of port 0, beside their clock gate, hang on
-  a leaf buffer 71 um away (60.827 ps at TT against 60). The flow relies on
-  the tree builder's clusters and does not hold clock pins to the limit
-  itself. Revision B's top also failed the routing check on four M2
-  end-of-line markers left by its incremental route, which the B stepping's
-  own step did not catch (`runs/clean_15.rst`, `signoff/pending`).
 - The release bars (`signoff run --release`) were run on clean-10's base
   only for release 1.0; for release 1.1 they passed on all four
-  configurations of clean-13 and on the bank's two of clean-15, and are
-  part of `make signoff`.
+  configurations of clean-16 (and of clean-13), and are part of `make
+  signoff`.
+- The flow holds register clock pins at the top to 50 ps of slew at SS on
+  the placement estimate, which clean-16 turned into 44.5 ps at TT after
+  extraction. The map SRAMs' clock pins, fed by their own BUFx4, read about
+  64 ps at SS (clean-15's routed top); the sign-off's slew check does not
+  count them, and the flow does not hold them to 60 ps.
+- The route check of an incremental route routes again only the held nets
+  that meet a routed net in a marker. Markers on one routed net alone are
+  left to the sign-off's routing check: revision B's bank reroute leaves
+  four end-of-line markers on M4 on the net `spare_21_low` in clean-15 and
+  clean-16, which the sign-off's routing check passed.
 - The bank's timing view (`write_timing_model`) gives each input a setup
   and hold value that does not depend on the input slew, so the top's
   sign-off cannot see a slow edge into a bank input. Flat timing
@@ -96,7 +94,8 @@ run is named. The last column is clean-15's, the clean run of release
 - Revision B spends reserves that the base keeps: on clean-10's revision B
   the bank's `select_old_sell` path keeps 59.1 ps against the 80 ps that the
   base must keep (the base keeps 80 ps or more on every such path; `make
-  check-reserves` passed on the base, and on clean-15's base with 89.4 ps).
+  check-reserves` passed on the base, and on clean-16's base with 89.4 ps;
+  clean-16's revision B keeps 60.2 ps).
   This reading is listed by `make signoff` and not counted.
 - The top's global route estimate does not see the clock balance that the
   clock tree stage fits and the post-route balance restores (banks about
@@ -110,7 +109,9 @@ run is named. The last column is clean-15's, the clean run of release
 - Memory: the top's detailed route takes about 26 GB. With a second
   `make signoff` beside it on 48 GB, the kernel killed a bank's detailed
   route (clean-14), so runs of `make signoff` go one at a time; alone,
-  clean-15's bank flow took 31.8 minutes and its top flow 51.4.
+  clean-15's bank flow took 31.8 minutes and its top flow 51.4, and
+  clean-16's `make signoff` with its release runs took 3 h 03 min (bank
+  flow 28.0 minutes, top flow 55.0).
 - Run times depend on the machine: clean-10 took 128 minutes; on the
   machine of clean-12, with runs beside it, the bank's flow took 28.0
   minutes and the top's 68.9, and `make signoff` with its release runs is
