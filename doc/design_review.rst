@@ -251,7 +251,8 @@ reserve cases at SS and FF. The fixes are in the specification.
        -14.0 ps on a scan input into a bank, a case this row did not name
        (a delay cell at the bank's port sees the top's slew, which the
        bank's view does not model; ``runs/clean_13.rst``), addressed by
-       e720dbc and fd0f6b0
+       e720dbc and fd0f6b0; clean-16 passed it (+11.9 ps at SS, +6.8 ps at
+       FF)
    * - C2
      - Before the balance, banks 0 and 1 are 64 to 71 ps late at SS. A
        repair or check that ran before the balance would buy hold cells
@@ -260,7 +261,7 @@ reserve cases at SS and FF. The fixes are in the specification.
      - The order on the routed top is stated: balance, post-route repair,
        incremental route, final extraction, then sign-off, reserves and
        flat timing.
-     - ``flow/apc_top/repair.tcl``, clean-12 and clean-13
+     - ``flow/apc_top/repair.tcl``, clean-12, clean-13 and clean-16
    * - C3
      - The global route estimate does not see the restored balance (banks
        about -6 to +21 ps from the mean at SS), so boundary hold can move by
@@ -286,7 +287,8 @@ reserve cases at SS and FF. The fixes are in the specification.
        repairs the crossings, and ``make check-reserves`` times the
        bridge's reserve paths on the final database.
      - clean-12: ``clk_cfg`` within 12.8 ps; clean-13: within 14.2 ps;
-       ``make check-reserves`` passed in both
+       clean-16: within 13.2 ps; ``make check-reserves`` passed in all
+       three
    * - C6
      - The shift moves every port's budget by a tenth of it (about 6 ps at
        SS and 4 ps at FF), which the plan denied.
@@ -320,7 +322,8 @@ reserve cases at SS and FF. The fixes are in the specification.
        stage stay within one clock's tree, and the order keeps each chain's
        flops.
      - ``make check-scan-shift`` and the sign-off command's crossings
-       check, both passed on clean-13's base and revision B
+       check, both passed on the base and revision B of clean-13 and of
+       clean-16
    * - C11
      - The top's hold repair keeps only 10 ps of setup, and an HB4 costs
        67 ps at SS, so a reserve path could fall under 80 ps.
@@ -328,7 +331,8 @@ reserve cases at SS and FF. The fixes are in the specification.
      - Per picosecond of hold at FF an HB4 costs about the same setup at
        SS as a BUFx2, so the risk is the one that release 1.0 ran. The
        reserve check judges the final databases.
-     - ``make check-reserves``: clean-13's base kept 81.7 ps at least
+     - ``make check-reserves``: clean-13's base kept 81.7 ps at least,
+       clean-16's 89.4 ps
    * - C12
      - The choice of the post-route balance was argued only against the
        clock wire value, and its costs were not weighed.
