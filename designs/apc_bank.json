@@ -74,7 +74,7 @@
   "flow": {
     "config": "flow/apc_bank/config.mk",
     "sdc": [
-      "constraints/apc_bank_func.sdc"
+      "constraints/apc_bank_900_func.sdc"
     ]
   },
   "goal": {

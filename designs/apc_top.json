@@ -86,7 +86,7 @@
   "flow": {
     "config": "flow/apc_top/config.mk",
     "sdc": [
-      "constraints/apc_top_func.sdc"
+      "constraints/apc_top_900_func.sdc"
     ]
   },
   "goal": {

@@ -20,8 +20,11 @@ BANK_VARS := $(FLOW_BUILD)/orfs/objects/asap7/apc_bank/base/vars.tcl
 
 # STAGES
 BANK_DIR := $(FLOW_BUILD)/apc_bank
-BANK_SDC := constraints/apc_bank_func.sdc
-BANK_COMMON := flow/load.tcl $(BANK_SDC) constraints/apc_bank_common.sdc
+# The flow closes at the 900 MHz grade; sign-off times the same databases at
+# both grades (specification, Clocks).
+BANK_SDC := constraints/apc_bank_900_func.sdc
+BANK_SDC_FILES := $(BANK_SDC) constraints/apc_bank_func_body.sdc constraints/apc_bank_common.sdc
+BANK_COMMON := flow/load.tcl $(BANK_SDC_FILES)
 export FLOW_HOME NUM_CORES BANK_SYNTH BANK_DIR BANK_VARS BANK_SDC
 BANK_VIEWS := $(BANK_DIR)/views
 BANK_STAGE = mkdir -p $(BANK_DIR)/logs && \
@@ -56,8 +59,8 @@ bank-clean:
 # Each stage reruns when the content of its inputs changes (flow/stamps.mk).
 BANK_SETTINGS = NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(FLOW_DONT_USE)"
 
-$(STAMPS)/bank_synth.sum: $(BANK_SOURCES) flow/apc_bank/config.mk flow/apc_bank/keep.tcl $(BANK_SDC) \
-  constraints/apc_bank_common.sdc scripts/stamp.sh FORCE
+$(STAMPS)/bank_synth.sum: $(BANK_SOURCES) flow/apc_bank/config.mk flow/apc_bank/keep.tcl $(BANK_SDC_FILES) \
+  scripts/stamp.sh FORCE
 	$(STAMP) $(BANK_SETTINGS)
 
 # ORFS follows dates of its own, so its results are removed before it runs.

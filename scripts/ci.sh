@@ -20,7 +20,8 @@ step() {
 }
 
 # FUNCTION AND FLOW SIDE BY SIDE
-# The function checks take three cores each and the bank flow twelve.
+# The function checks take three cores each at 850 MHz and two each at 900 MHz, and the bank
+# flow twelve.
 step_in_background() {
   local name=$1
   shift
@@ -28,6 +29,9 @@ step_in_background() {
 }
 step_in_background function_apc_bank signoff run signoff/apc_bank.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_function_apc_bank
 step_in_background function_apc_top signoff run signoff/apc_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_function_apc_top
+# The 900 MHz grade runs the same RTL and bench at its own period.
+step_in_background function_apc_bank_900 signoff run signoff/apc_bank_900.toml --only lock,design,bench -j 2 --out build/signoff/ci_function_apc_bank_900
+step_in_background function_apc_top_900 signoff run signoff/apc_top_900.toml --only lock,design,bench -j 2 --out build/signoff/ci_function_apc_top_900
 step reset_xcheck make check-reset-xcheck
 step reset_xcheck_selftest make check-reset-xcheck-selftest
 step route_diff_selftest make check-route-diff-selftest
@@ -43,6 +47,7 @@ step rebuild_after_touch bash -c 'touch rtl/*.sv constraints/*.sdc flow/*.tcl fl
   make bank-place-global >build/ci/rebuild_after_touch_make.log 2>&1 &&
   ! grep -E "openroad -exit|flow/Makefile" build/ci/rebuild_after_touch_make.log'
 step early_apc_bank signoff run signoff/apc_bank.toml --early build/flow/apc_bank/3_place_global.odb --out build/signoff/ci_early_apc_bank
+step early_apc_bank_900 signoff run signoff/apc_bank_900.toml --early build/flow/apc_bank/3_place_global.odb --out build/signoff/ci_early_apc_bank_900
 step check_floorplan make check-floorplan
 step check_floorplan_selftest make check-floorplan-selftest
 step check_book_selects make check-book-selects
@@ -50,8 +55,9 @@ step check_book_selects_selftest make check-book-selects-selftest
 step spare_map_selftest make spare-map-selftest
 step top_synth make top-synth
 step early_apc_top signoff run signoff/apc_top.toml --early build/flow/orfs/results/asap7/apc_top/base/1_2_yosys.v --out build/signoff/ci_early_apc_top
+step early_apc_top_900 signoff run signoff/apc_top_900.toml --early build/flow/orfs/results/asap7/apc_top/base/1_2_yosys.v --out build/signoff/ci_early_apc_top_900
 wait
-for name in function_apc_bank function_apc_top; do
+for name in function_apc_bank function_apc_top function_apc_bank_900 function_apc_top_900; do
   if [[ "$(cat "build/ci/$name.status" 2>/dev/null)" == 0 ]]; then
     echo "pass $name"
     passed=$((passed + 1))

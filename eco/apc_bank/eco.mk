@@ -51,7 +51,7 @@ BANK_ECO_SETTINGS = BANK_ECO_CORES=$(BANK_ECO_CORES) BANK_ECO_LAYERS=$(BANK_ECO_
   BANK_ECO_CLOCK_LAYERS=$(BANK_ECO_CLOCK_LAYERS)
 
 $(STAMPS)/bank_eco_synth.sum: $(BANK_SOURCES) eco/apc_bank/rtl.patch eco/apc_bank/synth.sh designs/apc_bank.json \
-  flow/apc_bank/config.mk flow/apc_bank/keep.tcl $(BANK_SDC) constraints/apc_bank_common.sdc scripts/stamp.sh FORCE
+  flow/apc_bank/config.mk flow/apc_bank/keep.tcl $(BANK_SDC_FILES) scripts/stamp.sh FORCE
 	$(STAMP) $(BANK_ECO_SETTINGS)
 
 $(STAMPS)/bank_eco_bench.sum: $(STAMPS)/bank_eco_synth.sum eco/apc_bank/check_tb.sv scripts/stamp.sh FORCE

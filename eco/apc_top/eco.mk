@@ -55,7 +55,7 @@ top-eco-timing: $(TOP_ECO_DIR)/reports/timing.txt
 TOP_ECO_SETTINGS = TOP_ECO_CORES=$(TOP_ECO_CORES)
 
 $(STAMPS)/top_eco_synth.sum: $(TOP_SOURCES) eco/apc_top/rtl.patch eco/apc_top/synth.sh flow/apc_top/config.mk \
-  flow/apc_top/canonicalize.tcl constraints/apc_top_func.sdc constraints/apc_top_common.sdc scripts/stamp.sh FORCE
+  flow/apc_top/canonicalize.tcl $(TOP_SDC_FILES) scripts/stamp.sh FORCE
 	$(STAMP) $(TOP_ECO_SETTINGS)
 
 # $(call TOP_ECO_STAMP_RULE,stamp,upstream stamps,inputs)

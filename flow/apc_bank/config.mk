@@ -4,7 +4,7 @@ export DESIGN_NICKNAME = apc_bank
 export PLATFORM = asap7
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(BANK_SOURCES)
-export SDC_FILE = constraints/apc_bank_func.sdc
+export SDC_FILE = $(BANK_SDC)
 
 # MEMORIES
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
@@ -27,6 +27,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # loop, so adders go to ABC as plain logic.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ABC_CLOCK_PERIOD_IN_PS = 1111
 export SYNTH_CANONICALIZE_TCL = flow/apc_bank/keep.tcl
 export SYNTH_REPEATABLE_BUILD = 1

@@ -15,7 +15,7 @@ foreach lib $libs {
 
 # DESIGN
 read_db $::env(BANK_PLACED)
-read_sdc constraints/apc_bank_func.sdc
+read_sdc $::env(BANK_SDC)
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

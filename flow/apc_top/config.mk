@@ -4,7 +4,7 @@ export DESIGN_NICKNAME = apc_top
 export PLATFORM = asap7
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(TOP_SOURCES)
-export SDC_FILE = constraints/apc_top_func.sdc
+export SDC_FILE = $(TOP_SDC)
 
 # MACROS
 # The bank is hardened on its own and stays a black box here. Its abstract is
@@ -31,6 +31,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # stock adder map.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ABC_CLOCK_PERIOD_IN_PS = 1111
 export SYNTH_REPEATABLE_BUILD = 1
 export SYNTH_CANONICALIZE_TCL = flow/apc_top/canonicalize.tcl

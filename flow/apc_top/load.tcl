@@ -40,7 +40,7 @@ if {$input_db eq ""} {
 # bounded by half a shift period instead of a core cycle.
 proc read_constraints {} {
   with_output_to_variable sdc_log {
-    read_sdc constraints/apc_top_func.sdc
+    read_sdc $::env(TOP_SDC)
   }
   puts $sdc_log
   if {[regexp -line {^.*(STA-\d+).*not found.*$} $sdc_log message]} {

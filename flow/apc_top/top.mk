@@ -6,6 +6,9 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP_CORES := 8
 TOP_ROUTE_CORES := 11
 TOP_DIR := build/flow/apc_top
+# The flow closes at the 900 MHz grade (specification, Clocks).
+TOP_SDC := constraints/apc_top_900_func.sdc
+TOP_SDC_FILES := $(TOP_SDC) constraints/apc_top_func_body.sdc constraints/apc_top_common.sdc
 TOP_WORK := build/flow/orfs
 
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command line.
@@ -36,7 +39,7 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)" \
   TOP_SOURCES="$(TOP_SOURCES)" TOP_BANK_LEF=$(TOP_BANK_LEF)
 
-export FLOW_HOME TOP_DIR TOP_SYNTH TOP_VARS TOP_BANK_LEF TOP_BANK_SLOW_LIB TOP_BANK_FAST_LIB TOP_BANK_GDS
+export TOP_SDC FLOW_HOME TOP_DIR TOP_SYNTH TOP_VARS TOP_BANK_LEF TOP_BANK_SLOW_LIB TOP_BANK_FAST_LIB TOP_BANK_GDS
 TOP_STAGE = mkdir -p $(TOP_DIR)/logs && \
   openroad -exit -no_init -threads $(or $(2),$(TOP_CORES)) -metrics $(TOP_DIR)/logs/$(1).json flow/apc_top/$(1).tcl \
   2>&1 | tee $(TOP_DIR)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
@@ -63,14 +66,14 @@ top-picture-routed: $(TOP_DIR)/apc_top_routed.png
 # The top's stages read the bank's views through the stamp of the stage that
 # wrote them.
 TOP_SETTINGS = TOP_CORES=$(TOP_CORES) TOP_ROUTE_CORES=$(TOP_ROUTE_CORES) "DONT_USE_CELLS=$(TOP_DONT_USE)" TOP_BANK_DIR=$(TOP_BANK_DIR)
-TOP_COMMON := flow/apc_top/load.tcl constraints/apc_top_func.sdc constraints/apc_top_common.sdc
+TOP_COMMON := flow/apc_top/load.tcl $(TOP_SDC_FILES)
 ifeq ($(TOP_BANK_DIR),$(BANK_VIEWS))
 TOP_BANK_STAMP := $(STAMPS)/bank_views.sum
 else
 TOP_BANK_STAMP := $(STAMPS)/top_bank_abstract.sum
 endif
 
-$(STAMPS)/top_bank_abstract.sum: flow/apc_top/bank_outline.tcl flow/apc_top/bank_views.tcl \
+$(STAMPS)/top_bank_abstract.sum: flow/apc_top/bank_outline.tcl flow/apc_top/bank_views.tcl $(BANK_SDC_FILES) \
   $(wildcard $(STAMPS)/bank_place_detail.sum) scripts/stamp.sh FORCE
 	$(STAMP) TOP_CORES=$(TOP_CORES)
 
@@ -87,7 +90,7 @@ $(TOP_DIR)/bank/apc_bank.lef: $(STAMPS)/top_bank_abstract.sum
 	fi
 
 $(STAMPS)/top_synth.sum: $(TOP_SOURCES) flow/apc_top/config.mk flow/apc_top/canonicalize.tcl \
-  constraints/apc_top_func.sdc constraints/apc_top_common.sdc scripts/stamp.sh FORCE
+  $(TOP_SDC_FILES) scripts/stamp.sh FORCE
 	$(STAMP) $(TOP_SETTINGS)
 
 # ORFS follows dates of its own, so its results are removed before it runs.

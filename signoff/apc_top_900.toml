@@ -1,0 +1,18 @@
+include = ["signoff/apc_top_900.limits.toml", "signoff/apc_top.$variant.toml", "signoff/apc_top.common.toml"]
+name = "apc_top_900-$variant"
+design = "designs/apc_top_900.json"
+related_clocks = [["clk_core", "clk_cfg"]]
+patience = 2
+
+[vars]
+variant = "base"
+bank_views = "build/flow/apc_bank/views"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/apc_top_900_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/apc_top_shift.sdc"]
+
