@@ -9,8 +9,9 @@ any underlying.
 
 The design is one hardened top level, ``apc_top``, holding four instances of
 one hardened partition, ``apc_bank``. Each bank owns 32 of the 128
-underlyings for all 16 accounts. We close it in ASAP7 at 850 MHz at the SS
-corner, with spare cells, and then make two changes as a metal-only B
+underlyings for all 16 accounts. We close it in ASAP7 at 900 MHz at the SS
+corner, with spare cells, sign the same layout off as two speed grades
+(850 MHz and 900 MHz), and then make two changes as a metal-only B
 stepping. Synthesis runs in ORFS, and our own OpenROAD Tcl stages take the
 design from floorplan to the metal ECO.
 
@@ -50,25 +51,36 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Period
+     - Period, 850 MHz grade
+     - Period, 900 MHz grade
      - Source
      - Logic
    * - ``clk_core``
      - 1176 ps (850 MHz)
+     - 1111 ps (900 MHz)
      - input port
      - ports, crossbars, banks, configuration bridge, control and status
        registers
    * - ``clk_cfg``
      - 2352 ps (425 MHz)
+     - 2222 ps (450 MHz)
      - input port, ``clk_core`` divided by two in the chip's clock
        controller
      - AXI4-Lite slave and the ``clk_cfg`` half of the bridge
 
+Both grades come from one layout. The flow closes at the 900 MHz grade, and
+sign-off times the same databases under each grade's constraints
+(configurations ``apc_bank`` and ``apc_top`` at 850 MHz, ``apc_bank_900`` and
+``apc_top_900`` at 900 MHz). The constraints of the two grades differ only in
+the two periods. Port delays, uncertainty, corners, derates and every other
+limit are the same.
+
 Both clocks reach our pins with rising edges aligned. Our constraints create
 each clock on its own port with aligned waveforms, so STA times every path
 between the domains as synchronous. The tightest edge pair is one
-``clk_core`` period apart, which gives a crossing path the same 1141 ps as a
-core path (1176 ps less 35 ps of setup uncertainty).
+``clk_core`` period apart, which gives a crossing path the same time as a
+core path: the period less 35 ps of setup uncertainty, 1141 ps at 850 MHz
+and 1076 ps at 900 MHz.
 
 No signal between the domains has a synchronizer. A one-cycle ``clk_core``
 pulse can fall between two ``clk_cfg`` edges and be lost, so every signal in
@@ -450,8 +462,8 @@ Modes
    * - ``func``
      - 0
      - 0
-     - 1176 ps
-     - 2352 ps
+     - 1176 or 1111 ps
+     - 2352 or 2222 ps
    * - ``shift``
      - 1
      - 1
@@ -650,25 +662,32 @@ Timing budgets
 
    * - Path
      - Constraint
-     - Left for our logic
+     - Left for our logic at 850 MHz
+     - Left for our logic at 900 MHz
    * - venue input to input register
      - 530 ps input delay
      - 1176 - 530 - 35 = 611 ps
+     - 1111 - 530 - 35 = 546 ps
    * - verdict and ready register to pin
      - 470 ps output delay
      - 1176 - 470 - 35 = 671 ps
+     - 1111 - 470 - 35 = 606 ps
    * - AXI input and output
      - 1.15 ns each way on ``clk_cfg``
      - 2352 - 1150 - 35 = 1167 ps
+     - 2222 - 1150 - 35 = 1037 ps
    * - route register to bank ingress
      - one ``clk_core`` cycle
      - 1141 ps, of which the longest lane takes about 250 ps
+     - 1076 ps
    * - SRAM read to read data register
      - one ``clk_core`` cycle
      - 1141 ps, of which the derated read takes 240 ps
+     - 1076 ps
    * - bank input and output pins
      - 400 ps outside the bank
      - 741 ps inside the bank
+     - 676 ps inside the bank
 
 The longest lane runs from port 0 at the north to bank 3 at the south, about
 400 um. With repeaters it takes about 250 ps at SS, so it needs no pipeline
@@ -685,8 +704,9 @@ budgets count from the mean clock arrival at the bank's registers:
 * registers on port paths sit within 30 ps of the mean clock arrival.
 
 An input then needs 65 + 300 + 30 = 395 ps outside the bank and an output
-300 + 30 + 30 = 360 ps. We budget 400 ps both ways, which leaves the bank
-1176 - 400 - 35 = 741 ps between its pins and its first or last register.
+300 + 30 + 30 = 360 ps. We budget 400 ps both ways at both grades, which leaves the bank
+1176 - 400 - 35 = 741 ps at 850 MHz and 676 ps at 900 MHz between its pins
+and its first or last register.
 Minimum delays are 0 ps. The bank's ``rst_core_n`` comes from the top's
 synchronizer and takes the same budget. In shift mode every bank port has 40%
 of the 10 ns period, as at the top. Flat timing checks the boundary paths
@@ -711,6 +731,79 @@ Each port's credit request reads the enable bit itself, not the disabled
 reject, so the halt gates stay off the stall path into the port's clock
 gates. A script checks every reserve on the routed timing, clock gate enable
 paths included.
+
+900 MHz grade
+~~~~~~~~~~~~~
+
+The 900 MHz grade takes 65 ps from every core path and 130 ps from every
+``clk_cfg`` path. The port delays are absolute, so the whole 65 ps comes out
+of our side of each port path. We derived the budgets below from the worst
+paths of release 1.1 (clean-16) at 850 MHz, timed at SS with the 5% derate.
+
+Bank loop. The worst loop path runs from ``select_d1`` to
+``result_record[3]`` through the forwarding mux, the adds, the compare and
+the booking mux. It takes 1002 ps from the launching clock pin, clock to
+output included, and the capturing register is clocked 46 ps ahead of the
+launching one. It kept 89.4 ps at 1176 ps, so at 1111 ps it keeps 24.4 ps,
+56 ps short of the B stepping's 80 ps reserve. Twelve of its seventeen cells
+are RVT and take 710 ps between them. LVT takes about 22% off such a cell at
+SS (NAND2x1 34.5 to 27.9 ps, AO22x1 48.9 to 37.4 ps, XOR2x2 52.6 to 39.8 ps
+at the middle of their tables) and SLVT about 36%. LVT on the loop's RVT
+cells is worth about 155 ps, so the loop closes with LVT where it is RVT
+today and SLVT only where LVT is not enough. Threshold voltage is changed
+on the paths that need it, never wholesale, and the hold repair then sees
+the faster cells. The loop's registers stay beside the limit and position
+macros that feed it.
+
+Port paths. A venue input leaves 546 ps for our logic at 900 MHz. In
+clean-16 the worst input path, ``ev_data[301]`` to port 4's
+``main_order[39]``, took 462 ps from the pin, 214 ps of it in two HB4 hold
+cells, and its register was clocked 110 ps ahead of the mean arrival that
+the budget counts from. It kept 19.0 ps and would miss by 46 ps at 900 MHz.
+The budget closes when every register that a venue input reaches is clocked
+within 30 ps of the mean, as the port registers are. A register clocked early
+loses setup, and a late one needs hold cells on the input, which cost setup
+on every other register that the input reaches. Outputs leave 606 ps, and the
+verdict and ready registers drive their pins through a buffer or two.
+
+Crossbars. A request leaves its route register and crosses the top to the
+farthest bank, about 400 um from port 0 to bank 3, in 250 to 300 ps with
+repeaters. The top register's clock to output (65 ps) and setup (30 ps) come
+on top, which is the 400 ps that the bank's input budget gives the outside.
+The response goes the other way, from the bank's output register through
+the bank's 676 ps and the same lane to the port's verdict register. The
+lanes do not change with the grade, but the logic at both ends loses the
+65 ps. In clean-16 the bank's worst input path (``rst_core_n`` to a
+counter's clock gate) kept 81.6 ps, and the top's worst path from a bank
+output (bank 3's ``cr_pop[0]`` through port 0's credit logic to its skid
+clock gate) kept 34.0 ps, so at 900 MHz the first falls under the bank's
+80 ps margin and the second misses by 31 ps. Both are repaired on the
+logic at their ends, by threshold voltage and sizing, and not on the lane.
+Flat timing charges the derate on the top's whole insertion and the bank
+balance leaves up to 15 ps, so each crossing has about 40 ps less than the
+split suggests.
+
+Configuration path. The AXI4-Lite paths keep 1037 ps on ``clk_cfg``, and
+the bridge's crossings into ``clk_core`` keep 1076 ps. The worst of them in
+clean-16, ``core_busy`` to the AXI ready registers, kept 622 ps at 850 MHz
+and keeps about 557 ps at 900 MHz.
+
+B stepping. Revision B's clamp cost 29.2 ps on the bank's booking select
+path in clean-16 (``select_old_sell`` 89.4 ps in the base, 60.2 ps in
+revision B). The base keeps the same 80 ps reserve at SS at 1111 ps, so the
+clamp leaves about 50 ps at 900 MHz and about 115 ps at 850 MHz. The halt
+gates at the top cost up to 113 ps of setup on their ports' paths, which
+kept 470 to 590 ps at 850 MHz. The reserve check runs at each grade.
+
+Hold. Hold at FF does not depend on the period, so the hold margins below
+stand. Hold cells that a setup repair makes faster, or that sit on an input
+reached by a register clocked off the mean, are what the grade changes.
+
+SLVT share. At most 32% of cells at each level may be SLVT. Release 1.1 had
+0.9% in the bank and 5.2% at the top (bank-route-3, top-route-4). The
+threshold-voltage changes above touch the loop and the port paths only, so
+we expect the share to stay far below the limit. The floorplan check
+measures it on the final databases.
 
 Repair margins
 ~~~~~~~~~~~~~~
