@@ -340,3 +340,73 @@ reserve cases at SS and FF. The fixes are in the specification.
      - A third option, a feed fit offset by an earlier run's measurement,
        is weighed, and the costs are stated.
      - specification, clock tree
+
+900 MHz grade
+-------------
+
+The budgets of the 900 MHz grade were reviewed from the requirements and the
+changed specification alone, before the trials at 1111 ps. The review worked
+the bank loop at SS with the derate, the crossings between port 0 and bank 3
+both ways, the venue inputs, revision B's two changes, the ``clk_cfg``
+crossings and the SLVT share. It confirmed the budget arithmetic, the loop's
+threshold-voltage fix, the clamp's margin at both grades (about 51 ps at
+900 MHz and 116 ps at 850 MHz), the crossings between the clocks (557 ps on
+the worst) and the SLVT headroom. Its findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The bank's 400 ps outside and 676 ps inside split leaves out about
+       40 ps that flat timing charges (the derate on the top's whole
+       insertion and the bank balance), so the bank's worst input path,
+       ``rst_core_n`` into a counter's clock gate at 16.6 ps in the bank
+       alone, reads about -18 ps flat at 900 MHz.
+     - serious
+     - The bank's repair keeps 80 ps of setup on every path at 1111 ps,
+       which covers the 40 ps on every bank port path. Flat timing of
+       release 1.1's layout at 1111 ps showed the case at -38.0 ps (from
+       the top's reset synchronizer into bank 0's counter gates).
+     - flat timing at 1111 ps (``900_func``) in ``make signoff``
+       (planned); trial flat run on clean-16's databases: -38.0 ps
+   * - G2
+     - The venue input fix is not shown to close. With the register
+       within 30 ps of the mean, the budget formula leaves -23.6 ps on
+       ``ev_data[301]`` into port 4's ``main_order[39]``, the hold cells
+       on the input take 107 ps each at SS, and no stage is named that
+       moves those registers.
+     - serious
+     - The trials at 1111 ps read that path class, its register offset
+       and its hold cells, and the fix follows what the paths show.
+     - trials at 1111 ps (planned); flat timing of clean-16 at 1111 ps:
+       -53.1 ps on that path
+   * - G3
+     - The port skew window at 900 MHz is 5% of 1111 ps, 55.6 ps, not
+       58.8 ps, and a register allowed 30 ps either side of the mean
+       spreads 60 ps.
+     - minor
+     - The target is the sign-off's window at each grade. Release 1.1's
+       port skew was 28.1 ps at the top and 38.6 ps in the bank.
+     - ``apc_top_900`` and ``apc_bank_900`` sign-off (planned)
+   * - G4
+     - The top's 80 ps reserve is below the halt gates' measured cost of
+       up to 113 ps, so a reserved path with 80 to 112 ps in the base
+       would fail in revision B.
+     - minor
+     - The top's ECO stage times every changed path at both grades and
+       fails a negative slack, whatever the reserve. On clean-16's top at
+       1111 ps the least reserve was 131.8 ps (port 7, bank-valid).
+     - ``make top-eco`` timing at both grades and ``make check-reserves``
+       at 900 MHz (planned); trial reserve check on clean-16 at 1111 ps
+   * - G5
+     - The loop's figures leave the register's setup time out.
+     - not adopted
+     - The projection from the measured 89.4 ps does not depend on the
+       split, and LVT covers even the larger gap.
+     - specification, 900 MHz grade

@@ -125,7 +125,16 @@ puts "reserves: $level, [dict size $masters] cell masters, each with a slow timi
 # flow, which can only add paths, and at the top their own paths are bounded
 # by half a shift period as there.
 set ::clock_tree_built 1
-set sdc constraints/${level}_func.sdc
+set grade 850
+if {[info exists ::env(CHECK_GRADE)] && $::env(CHECK_GRADE) ne ""} {
+  set grade $::env(CHECK_GRADE)
+}
+switch -- $grade {
+  850 { set sdc constraints/${level}_func.sdc }
+  900 { set sdc constraints/${level}_900_func.sdc }
+  default { stop "CHECK_GRADE must be 850 or 900, not $grade" }
+}
+puts "reserves: $level at the $grade MHz grade, from $sdc"
 # The read's messages are caught to be searched, and an error in the read
 # still stops the check.
 sta::redirect_string_begin

@@ -59,7 +59,7 @@ check-flat-timing-selftest:
 # path through the disabled reject and the stage 2 opcode bits, clock gate
 # enables included; and the bridge's control write terms and read data bit 1.
 # A select net, register group or timed path that is not found fails. Both
-# levels run even when the first fails.
+# levels run at both speed grades even when one fails.
 RESERVES_BANK_DB ?= build/flow/apc_bank/6_final.odb
 RESERVES_BANK_SPEF ?= build/flow/apc_bank/6_final.spef
 RESERVES_TOP_DB ?= build/flow/apc_top/6_final.odb
@@ -68,7 +68,7 @@ RESERVES_BANK_LIB ?= build/flow/apc_bank/views/apc_bank_slow.lib
 RESERVES_THREADS ?= 4
 # $(call RESERVES,level,database,SPEF,ORFS settings)
 RESERVES = CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_SPEF=$(3) CHECK_VARS=$(4) CHECK_BANK_LIB=$(RESERVES_BANK_LIB) \
-  openroad -exit -no_init -threads $(RESERVES_THREADS) scripts/check_reserves.tcl
+  CHECK_GRADE=$(or $(5),850) openroad -exit -no_init -threads $(RESERVES_THREADS) scripts/check_reserves.tcl
 
 check-reserves:
 	mkdir -p $(CHECKS_DIR)
@@ -77,6 +77,10 @@ check-reserves:
 	  | tee $(CHECKS_DIR)/reserves_apc_bank.log || status=1; \
 	CHECK_CHANGE= $(call RESERVES,apc_top,$(RESERVES_TOP_DB),$(RESERVES_TOP_SPEF),$(TOP_VARS)) \
 	  | tee $(CHECKS_DIR)/reserves_apc_top.log || status=1; \
+	CHECK_CHANGE= $(call RESERVES,apc_bank,$(RESERVES_BANK_DB),$(RESERVES_BANK_SPEF),$(BANK_VARS),900) \
+	  | tee $(CHECKS_DIR)/reserves_900_apc_bank.log || status=1; \
+	CHECK_CHANGE= $(call RESERVES,apc_top,$(RESERVES_TOP_DB),$(RESERVES_TOP_SPEF),$(TOP_VARS),900) \
+	  | tee $(CHECKS_DIR)/reserves_900_apc_top.log || status=1; \
 	exit $$status
 
 # The check must fail on a bank whose select u_check.select_new_buy has 250 ps
@@ -84,7 +88,8 @@ check-reserves:
 # top whose port 3 reason nets have 500 ps more and whose port 5 local-reject
 # register is not found, and on a top whose port 2 credit request reads the
 # disabled reject with 400 ps more, so that the stall path into a clock gate
-# fails. The groups left as they are must still pass.
+# fails. The groups left as they are must still pass. A grade other than 850
+# or 900 MHz stops the check.
 check-reserves-selftest:
 	mkdir -p $(CHECKS_DIR)
 	! CHECK_CHANGE=tests/cases/reserves_slow_select_bank.tcl \
@@ -112,6 +117,9 @@ check-reserves-selftest:
 	test $$(grep -Ec "^reserve: apc_top (port[0-7]|bridge)/[a-z0-9-]+ [0-9.]+ ps PASS " \
 	  $(CHECKS_DIR)/reserves_selftest_stall_apc_top.log) -eq 41
 	grep -q "^RESERVES FAIL 1$$" $(CHECKS_DIR)/reserves_selftest_stall_apc_top.log
+	! CHECK_CHANGE= $(call RESERVES,apc_bank,$(RESERVES_BANK_DB),$(RESERVES_BANK_SPEF),$(BANK_VARS),800) \
+	  | tee $(CHECKS_DIR)/reserves_selftest_grade.log
+	grep -q "^reserves: FAIL CHECK_GRADE must be 850 or 900, not 800$$" $(CHECKS_DIR)/reserves_selftest_grade.log
 
 # ROUTE COMPARISON
 # The comparison of a rerouted DEF with its base must fail on a net that
@@ -189,7 +197,7 @@ scan-input-slew-selftest:
 
 # HOLD AND POWER REPORT
 # The census of both levels and the split of their sign-off power, from the
-# base's sign-off runs. The top's split replaces each bank by the bank's own.
+# base's sign-off runs at both speed grades. The top's split replaces each bank by the bank's own.
 SPLIT_SIGNOFF ?= build/signoff
 .PHONY: hold-report
 hold-report: hold-census
@@ -200,3 +208,11 @@ hold-report: hold-census
 	  --power $(SPLIT_SIGNOFF)/apc_top-base/power/instances.tsv --report $(SPLIT_SIGNOFF)/apc_top-base/report.json \
 	  --limits signoff/apc_top.limits.toml --expand apc_bank=$(CENSUS_OUT)/apc_bank/power_split.tsv \
 	  --out $(CENSUS_OUT)/apc_top/power_split.tsv
+	python3 scripts/power_split.py --cells $(CENSUS_OUT)/apc_bank/cells.tsv \
+	  --power $(SPLIT_SIGNOFF)/apc_bank_900-base/power/instances.tsv \
+	  --report $(SPLIT_SIGNOFF)/apc_bank_900-base/report.json \
+	  --limits signoff/apc_bank_900.limits.toml --out $(CENSUS_OUT)/apc_bank/power_split_900.tsv
+	python3 scripts/power_split.py --cells $(CENSUS_OUT)/apc_top/cells.tsv \
+	  --power $(SPLIT_SIGNOFF)/apc_top_900-base/power/instances.tsv --report $(SPLIT_SIGNOFF)/apc_top_900-base/report.json \
+	  --limits signoff/apc_top_900.limits.toml --expand apc_bank=$(CENSUS_OUT)/apc_bank/power_split_900.tsv \
+	  --out $(CENSUS_OUT)/apc_top/power_split_900.tsv

@@ -13,7 +13,7 @@ export FLAT_SPEF=${FLAT_SPEF:-none}
 export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-build/flow/apc_top/6_final.spef}
 export FLAT_BANK_SPEF=${FLAT_BANK_SPEF:-build/flow/apc_bank/6_final.spef}
 clocks=${FLAT_CLOCKS:-auto}
-modes=${FLAT_MODES:-func shift}
+modes=${FLAT_MODES:-func 900_func shift}
 corners=${FLAT_CORNERS:-slow fast}
 jobs=${FLAT_JOBS:-2}
 rm -rf "$out"
@@ -107,7 +107,7 @@ wait
 
 # RESULTS
 failed=0
-printf '%-6s %-5s %-28s %-28s %s\n' mode corner setup hold result
+printf '%-8s %-5s %-28s %-28s %s\n' mode corner setup hold result
 for mode in $modes; do
   for corner in $corners; do
     log=$out/$mode/$corner/sta.log
@@ -118,7 +118,7 @@ for mode in $modes; do
       failed=$((failed + 1))
       [[ -n $result ]] || result="FAIL (no result, see $log)"
     fi
-    printf '%-6s %-5s %-28s %-28s %s\n' "$mode" "$corner" "${figures%%|*}" "${figures##*|}" "$result"
+    printf '%-8s %-5s %-28s %-28s %s\n' "$mode" "$corner" "${figures%%|*}" "${figures##*|}" "$result"
   done
 done
 grep -h "^FLAT .* \(parasitics\|clocks\):" "$out"/*/*/sta.log | sed 's/^FLAT \S* \S* //' | sort -u

@@ -1,5 +1,5 @@
-# Usage: sta -no_init -exit scripts/flat_timing.tcl, from the repository's root, with FLAT_MODE (func or
-# shift), FLAT_CORNER (slow or fast), FLAT_TOP_NETLIST, FLAT_BANK_NETLIST, FLAT_CLOCKS (propagated or
+# Usage: sta -no_init -exit scripts/flat_timing.tcl, from the repository's root, with FLAT_MODE (func,
+# 900_func or shift), FLAT_CORNER (slow or fast), FLAT_TOP_NETLIST, FLAT_BANK_NETLIST, FLAT_CLOCKS (propagated or
 # ideal), FLAT_SPEF (required or none), FLAT_TOP_SPEF, FLAT_BANK_SPEF and FLAT_OUT in the environment.
 # scripts/flat_timing.sh sets them.
 

@@ -13,7 +13,7 @@ HANDOFF_REVISIONS ?= base
 HANDOFF_LEVELS := apc_bank apc_top
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS ?= slow fast typical
-HANDOFF_MODES ?= func shift
+HANDOFF_MODES ?= func func_900 shift
 HANDOFF_THREADS ?= 4
 
 HANDOFF_base_apc_bank_DB ?= build/flow/apc_bank/6_final.odb

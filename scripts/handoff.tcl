@@ -69,20 +69,27 @@ foreach corner $corners {
   }
 }
 
-# The mode SDCs, as the sign-off configuration lists them.
+# The mode SDCs, as the sign-off configurations of both speed grades list them. A mode of the 900 MHz
+# grade whose SDC differs from the 850 MHz one is named with _900 (func_900).
 proc mode_sdcs {} {
-  set fp [open signoff/$::level.toml]
-  set text [read $fp]
-  close $fp
   set modes {}
-  foreach chunk [lrange [split [regsub -all {\[\[mode\]\]} $text "\x01"] "\x01"] 1 end] {
-    set chunk [lindex [split [regsub -all {\n\[} $chunk "\x02\["] "\x02"] 0]
-    if {[regexp {name\s*=\s*"([^"]+)"} $chunk -> name] && [regexp {sdc\s*=\s*\[\s*"([^"]+)"\s*\]} $chunk -> sdc]} {
-      dict set modes $name $sdc
+  foreach {config suffix} [list signoff/$::level.toml "" signoff/${::level}_900.toml _900] {
+    set fp [open $config]
+    set text [read $fp]
+    close $fp
+    set found 0
+    foreach chunk [lrange [split [regsub -all {\[\[mode\]\]} $text "\x01"] "\x01"] 1 end] {
+      set chunk [lindex [split [regsub -all {\n\[} $chunk "\x02\["] "\x02"] 0]
+      if {[regexp {name\s*=\s*"([^"]+)"} $chunk -> name] && [regexp {sdc\s*=\s*\[\s*"([^"]+)"\s*\]} $chunk -> sdc]} {
+        incr found
+        if {$suffix eq "" || ![dict exists $modes $name] || [dict get $modes $name] ne $sdc} {
+          dict set modes $name$suffix $sdc
+        }
+      }
     }
-  }
-  if {![dict size $modes]} {
-    fail "no \[\[mode\]\] with one sdc in signoff/$::level.toml"
+    if {!$found} {
+      fail "no \[\[mode\]\] with one sdc in $config"
+    }
   }
   return $modes
 }

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Builds both levels to GDS with the B stepping's ECOs, runs the sign-off command on the base and on
-# revision B of each level, and the own checks on all four databases.
+# revision B of each level at both speed grades, and the own checks on all four databases.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 steps=build/signoff_steps
@@ -48,7 +48,8 @@ signoff_key() {
 
 # The record run writes the figures to runs/signoff.csv; the release run
 # then applies the release bars (--release), which compare the figures with
-# that record, in a run of its own with its own output folder.
+# that record, in a run of its own with its own output folder. Record runs
+# of one tree follow each other, since they write the same file.
 run_signoff() {
   local kind=$1 root=$2 config=$3 variant=$4 jobs=$5
   shift 5
@@ -80,6 +81,25 @@ variant_tree() {
   ln -sfn "$(realpath build)" build/variant_b/build
 }
 
+# release_pair TREE LEVEL VARIANT DATABASES THREADS runs the release runs of
+# both grades side by side, each after its own record run.
+release_pair() {
+  local tree=$1 level=$2 variant=$3 databases=$4[@] threads=$5
+  local grade config suffix
+  for grade in "" _900; do
+    config=$level$grade
+    suffix=${variant/base/}
+    suffix=${suffix:+_$suffix}
+    if passed "signoff_$config$suffix"; then
+      step "release_$config$suffix" run_signoff release "$tree" "signoff/$config.toml" "${config}_$variant" "$threads" \
+        "${!databases}" &
+    else
+      skip "release_$config$suffix" "signoff_$config$suffix"
+    fi
+  done
+  wait
+}
+
 bank_base=(build/flow/apc_bank/6_final.odb build/flow/apc_bank/6_final.gds build/flow/apc_bank/6_final.spef)
 top_base=(build/flow/apc_top/6_final.odb build/flow/apc_top/6_final.gds build/flow/apc_top/6_final.spef)
 bank_b=(build/eco/apc_bank/6_final.odb build/eco/apc_bank/6_final.gds build/eco/apc_bank/6_final.spef)
@@ -94,16 +114,13 @@ step bank_flow make bank-views bank-picture
 bank_track() {
   if passed bank_flow; then
     step signoff_apc_bank run_signoff record . signoff/apc_bank.toml apc_bank_base 4 "${bank_base[@]}"
-    if passed signoff_apc_bank; then
-      step release_apc_bank run_signoff release . signoff/apc_bank.toml apc_bank_base 4 "${bank_base[@]}"
-    else
-      skip release_apc_bank signoff_apc_bank
-    fi
+    step signoff_apc_bank_900 run_signoff record . signoff/apc_bank_900.toml apc_bank_900_base 4 "${bank_base[@]}"
+    release_pair . apc_bank base bank_base 2
     step bank_eco make bank-eco
   else
-    skip signoff_apc_bank bank_flow
-    skip release_apc_bank bank_flow
-    skip bank_eco bank_flow
+    for name in signoff_apc_bank signoff_apc_bank_900 release_apc_bank release_apc_bank_900 bank_eco; do
+      skip $name bank_flow
+    done
   fi
   if passed bank_eco; then
     step variant_b_tree variant_tree
@@ -112,14 +129,13 @@ bank_track() {
   fi
   if passed variant_b_tree; then
     step signoff_apc_bank_b run_signoff record build/variant_b signoff/apc_bank.toml apc_bank_b 4 "${bank_b[@]}"
+    step signoff_apc_bank_900_b run_signoff record build/variant_b signoff/apc_bank_900.toml apc_bank_900_b 4 \
+      "${bank_b[@]}"
   else
     skip signoff_apc_bank_b variant_b_tree
+    skip signoff_apc_bank_900_b variant_b_tree
   fi
-  if passed signoff_apc_bank_b; then
-    step release_apc_bank_b run_signoff release build/variant_b signoff/apc_bank.toml apc_bank_b 4 "${bank_b[@]}"
-  else
-    skip release_apc_bank_b signoff_apc_bank_b
-  fi
+  release_pair build/variant_b apc_bank b bank_b 2
 }
 
 top_track() {
@@ -200,42 +216,47 @@ base_track() {
   step handoff_base make handoff HANDOFF_REVISIONS=base HANDOFF_THREADS=3
 }
 
-# The release runs follow: the base's beside revision B's record run, and
-# revision B's last, on twelve threads.
+# The base's record runs of both grades follow each other, beside the checks.
+# Revision B's record runs then follow each other beside the base's release
+# runs and revision B's hand-off, and revision B's release runs come last.
+top_base_records() {
+  step signoff_apc_top run_signoff record . signoff/apc_top.toml apc_top_base 8 "${top_base[@]}"
+  step signoff_apc_top_900 run_signoff record . signoff/apc_top_900.toml apc_top_900_base 8 "${top_base[@]}"
+}
+
+top_b_records() {
+  step signoff_apc_top_b run_signoff record build/variant_b signoff/apc_top.toml apc_top_b 7 "${top_b[@]}"
+  step signoff_apc_top_900_b run_signoff record build/variant_b signoff/apc_top_900.toml apc_top_900_b 7 \
+    "${top_b[@]}"
+}
+
 if passed top_flow; then
-  step signoff_apc_top run_signoff record . signoff/apc_top.toml apc_top_base 8 "${top_base[@]}" &
+  top_base_records &
   top_b_track &
   base_track &
   wait
-  if passed signoff_apc_top; then
-    step release_apc_top run_signoff release . signoff/apc_top.toml apc_top_base 6 "${top_base[@]}" &
-  else
-    skip release_apc_top signoff_apc_top
-  fi
+  release_pair . apc_top base top_base 4 &
   if passed top_eco variant_b_tree; then
-    step signoff_apc_top_b run_signoff record build/variant_b signoff/apc_top.toml apc_top_b 7 "${top_b[@]}" &
+    top_b_records &
     step handoff_b make handoff HANDOFF_REVISIONS=b HANDOFF_THREADS=2 &
     wait
-    if passed signoff_apc_top_b; then
-      step release_apc_top_b run_signoff release build/variant_b signoff/apc_top.toml apc_top_b 12 "${top_b[@]}"
-    else
-      skip release_apc_top_b signoff_apc_top_b
-    fi
+    release_pair build/variant_b apc_top b top_b 7
   else
     wait
-    skip signoff_apc_top_b top_eco
-    skip handoff_b top_eco
-    skip release_apc_top_b top_eco
+    for name in signoff_apc_top_b signoff_apc_top_900_b handoff_b release_apc_top_b release_apc_top_900_b; do
+      skip $name top_eco
+    done
   fi
 else
-  skip signoff_apc_top top_flow
-  skip release_apc_top top_flow
-  skip top_eco top_flow
+  for name in signoff_apc_top signoff_apc_top_900 release_apc_top release_apc_top_900 top_eco; do
+    skip $name top_flow
+  done
 fi
 
 # HOLD CELLS AND POWER
-# The census and power split of the base, from its two sign-off runs.
-if passed signoff_apc_bank signoff_apc_top; then
+# The census and power split of the base, from its sign-off runs at both
+# speed grades.
+if passed signoff_apc_bank signoff_apc_top signoff_apc_bank_900 signoff_apc_top_900; then
   step hold_report make hold-report
 else
   skip hold_report signoff_apc_top
@@ -256,8 +277,10 @@ EOF
 fi
 
 # VERDICT
-counted=(bank_flow signoff_apc_bank release_apc_bank bank_eco variant_b_tree signoff_apc_bank_b release_apc_bank_b
-  top_flow signoff_apc_top release_apc_top top_eco signoff_apc_top_b release_apc_top_b check_floorplan check_book_selects scan_shift flat_timing reset_xcheck_netlist reserves
+counted=(bank_flow signoff_apc_bank release_apc_bank signoff_apc_bank_900 release_apc_bank_900 bank_eco variant_b_tree
+  signoff_apc_bank_b release_apc_bank_b signoff_apc_bank_900_b release_apc_bank_900_b
+  top_flow signoff_apc_top release_apc_top signoff_apc_top_900 release_apc_top_900 top_eco
+  signoff_apc_top_b release_apc_top_b signoff_apc_top_900_b release_apc_top_900_b check_floorplan check_book_selects scan_shift flat_timing reset_xcheck_netlist reserves
   reserves_selftest layer_compare_selftest b_check_floorplan b_check_book_selects b_scan_shift b_flat_timing
   b_reset_xcheck_netlist eco_selftests layer_compare_apc_top handoff_base handoff_b hold_report)
 failed=0

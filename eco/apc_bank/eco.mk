@@ -160,18 +160,21 @@ bank-eco-count-selftest: | $(BANK_ECO_DIR)/5_eco_connected.odb
 
 # TIMING
 # The changed paths at SS and FF on the extracted change and then on the
-# base, one corner a session. The change must meet setup and hold on them.
+# base, one corner a session, at both speed grades. The change must meet
+# setup and hold on them.
 $(BANK_ECO_DIR)/reports/timing.txt: $(STAMPS)/bank_eco_timing.sum | $(BANK_ECO_DIR)/6_final.spef
 	rm -f $@
 	mkdir -p $(BANK_ECO_DIR)/logs
-	for corner in slow fast; do \
-	  $(call BANK_ECO_TIMING,b,$$corner,6_final.odb,6_final.spef) 2>&1 | tee $(BANK_ECO_DIR)/logs/timing_b_$$corner.log; \
+	for grade in 900 850; do for corner in slow fast; do \
+	  ECO_GRADE=$$grade $(call BANK_ECO_TIMING,b,$$corner,6_final.odb,6_final.spef) \
+	    2>&1 | tee $(BANK_ECO_DIR)/logs/timing_b_$${corner}_$$grade.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
-	  $(call BANK_ECO_TIMING,base,$$corner,base_6_final.odb,base_6_final.spef) \
-	    2>&1 | tee $(BANK_ECO_DIR)/logs/timing_base_$$corner.log; \
+	  ECO_GRADE=$$grade $(call BANK_ECO_TIMING,base,$$corner,base_6_final.odb,base_6_final.spef) \
+	    2>&1 | tee $(BANK_ECO_DIR)/logs/timing_base_$${corner}_$$grade.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
-	done
-	cat $(foreach label,b base,$(foreach corner,slow fast,$(BANK_ECO_DIR)/reports/timing_$(label)_$(corner).txt)) > $@
+	done; done
+	cat $(foreach grade,_900 _850,$(foreach label,b base,$(foreach corner,slow fast,\
+	  $(BANK_ECO_DIR)/reports/timing_$(label)_$(corner)$(grade:_900=).txt))) > $@
 	grep "^RESERVE" $@
 
 # The timing must fail once the B accept term's gate is ten times slower at SS.

@@ -5,6 +5,19 @@ set report_dir $::env(ECO_REPORTS)
 file mkdir $report_dir
 source $::env(BANK_VARS)
 
+# GRADE
+# The flow closes at 900 MHz, and the changed paths are timed at both grades.
+set grade 900
+if {[info exists ::env(ECO_GRADE)] && $::env(ECO_GRADE) ne ""} {
+  set grade $::env(ECO_GRADE)
+}
+switch -- $grade {
+  850 { set grade_sdc constraints/apc_bank_func.sdc; set grade_suffix _850 }
+  900 { set grade_sdc constraints/apc_bank_900_func.sdc; set grade_suffix "" }
+  default { error "timing: ECO_GRADE must be 850 or 900, not $grade" }
+}
+
+
 # LIBRARIES
 # One corner a session, as for the bank's views.
 source $::env(PLATFORM_TCL)
@@ -21,7 +34,7 @@ foreach lib [dict get $libraries $corner] {
 read_db $::env(ECO_DB)
 set ::clock_tree_built 1
 sta::redirect_string_begin
-read_sdc $::env(BANK_SDC)
+read_sdc $grade_sdc
 read_spef $::env(ECO_SPEF)
 set read_log [sta::redirect_string_end]
 puts -nonewline $read_log
@@ -33,7 +46,8 @@ if {[info exists ::env(ECO_TIMING_CHANGE)] && $::env(ECO_TIMING_CHANGE) ne ""} {
   source $::env(ECO_TIMING_CHANGE)
 }
 
-set results [open $report_dir/timing_${label}_${corner}.txt w]
+set results [open $report_dir/timing_${label}_${corner}${grade_suffix}.txt w]
+puts $results "GRADE $grade MHz"
 proc result {line} {
   puts $line
   puts $::results $line
@@ -137,13 +151,13 @@ if {$corner eq "slow"} {
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
   report_checks -path_delay max -through [get_nets {u_check.select_*}] -fields {slew cap fanout} -digits 1 \
-    > $report_dir/timing_${label}_select_path.rpt
+    > $report_dir/timing_${label}_select_path${grade_suffix}.rpt
 }
 
 # WHOLE BLOCK
 result [format "WHOLE %-4s %-4s setup %.1f hold %.1f" $label $corner \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/timing_${label}_${corner}_checks.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/timing_${label}_${corner}${grade_suffix}_checks.rpt
 if {!$judged} {
   result "TIMING NOT JUDGED: the base, for comparison"
 } elseif {$failures} {

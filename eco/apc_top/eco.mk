@@ -139,23 +139,24 @@ top-eco-count-selftest: | $(TOP_ECO_DIR)/6_final.odb
 
 # TIMING
 # The changed paths at SS and FF on the extracted change, then the same pins
-# on the base with its own bank views, one corner a session. The changed paths
-# must meet setup and hold, and the halt's paths into each port keep the
-# B stepping's 80 ps at SS.
+# on the base with its own bank views, one corner a session, at both speed
+# grades. The changed paths must meet setup and hold, and the halt's paths
+# into each port keep the B stepping's 80 ps at SS.
 $(TOP_ECO_DIR)/reports/timing.txt: $(STAMPS)/top_eco_timing.sum | $(TOP_ECO_DIR)/6_final.spef
 	mkdir -p $(TOP_ECO_DIR)/logs
 	rm -f $@
-	for corner in slow fast; do \
-	  $(call TOP_ECO_TIMING,eco,$$corner,6_final.odb,6_final.spef,$(TOP_ECO_BANK_SLOW_LIB),$(TOP_ECO_BANK_FAST_LIB)) \
-	    2>&1 | tee $(TOP_ECO_DIR)/logs/timing_eco_$$corner.log; \
+	for grade in 900 850; do for corner in slow fast; do \
+	  ECO_GRADE=$$grade $(call TOP_ECO_TIMING,eco,$$corner,6_final.odb,6_final.spef,$(TOP_ECO_BANK_SLOW_LIB),$(TOP_ECO_BANK_FAST_LIB)) \
+	    2>&1 | tee $(TOP_ECO_DIR)/logs/timing_eco_$${corner}_$$grade.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
-	done
-	for corner in slow fast; do \
-	  $(call TOP_ECO_TIMING,base,$$corner,base_6_final.odb,base_6_final.spef,$(TOP_BANK_SLOW_LIB),$(TOP_BANK_FAST_LIB)) \
-	    2>&1 | tee $(TOP_ECO_DIR)/logs/timing_base_$$corner.log; \
+	done; done
+	for grade in 900 850; do for corner in slow fast; do \
+	  ECO_GRADE=$$grade $(call TOP_ECO_TIMING,base,$$corner,base_6_final.odb,base_6_final.spef,$(TOP_BANK_SLOW_LIB),$(TOP_BANK_FAST_LIB)) \
+	    2>&1 | tee $(TOP_ECO_DIR)/logs/timing_base_$${corner}_$$grade.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
-	done
-	cat $(foreach label,eco base,$(foreach corner,slow fast,$(TOP_ECO_DIR)/reports/timing_$(label)_$(corner).txt)) > $@
+	done; done
+	cat $(foreach grade,_900 _850,$(foreach label,eco base,$(foreach corner,slow fast,\
+	  $(TOP_ECO_DIR)/reports/timing_$(label)_$(corner)$(grade:_900=).txt))) > $@
 
 # The timing check must fail once the halt net's driver is ten times slower at SS.
 top-eco-timing-selftest: | $(TOP_ECO_DIR)/6_final.spef

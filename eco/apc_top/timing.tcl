@@ -7,6 +7,19 @@ set out_dir $::env(TOP_DIR)/reports
 file mkdir $out_dir
 set reserve_ps 80.0
 
+# GRADE
+# The flow closes at 900 MHz, and the changed paths are timed at both grades.
+set grade 900
+if {[info exists ::env(ECO_GRADE)] && $::env(ECO_GRADE) ne ""} {
+  set grade $::env(ECO_GRADE)
+}
+switch -- $grade {
+  850 { set grade_sdc constraints/apc_top_func.sdc; set grade_suffix _850 }
+  900 { set grade_sdc constraints/apc_top_900_func.sdc; set grade_suffix "" }
+  default { error "timing: ECO_GRADE must be 850 or 900, not $grade" }
+}
+
+
 # LIBRARIES AND DESIGN
 # One corner a session, as sign-off times it.
 if {$corner eq "slow"} {
@@ -23,7 +36,7 @@ set block [ord::get_db_block]
 # CONSTRAINTS AND PARASITICS
 # The functional mode as sign-off reads it, with the SDC's case analysis.
 set ::clock_tree_built 1
-read_sdc constraints/apc_top_func.sdc
+read_sdc $grade_sdc
 source $::env(SET_RC_TCL)
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -100,7 +113,8 @@ proc worst {pins delay} {
 }
 
 set failures 0
-set results [open $out_dir/timing_${label}_${corner}.txt w]
+set results [open $out_dir/timing_${label}_${corner}${grade_suffix}.txt w]
+puts $results "GRADE $grade MHz"
 proc result {line} {
   global results
   puts $line
@@ -155,7 +169,7 @@ if {$changed} {
     result [format "SLACK %-4s %-4s %-8s %s from %.1f to %.1f %s" $label $corner halt $delay $from $to \
       [expr {$from < 0 || $to < 0 ? "FAIL" : "PASS"}]]
   }
-  report_checks -from $cell -path_delay max -fields {slew cap fanout} -digits 1 > $out_dir/timing_${label}_${corner}_halt_path.rpt
+  report_checks -from $cell -path_delay max -fields {slew cap fanout} -digits 1 > $out_dir/timing_${label}_${corner}${grade_suffix}_halt_path.rpt
   if {$corner eq "slow"} {
     for {set port 0} {$port < 8} {incr port} {
       set paths [find_timing_paths -from $cell -through [get_nets eco_port${port}_halted] -path_delay max \
@@ -181,7 +195,7 @@ if {$changed} {
 result [format "WHOLE %-4s %-4s setup %.1f hold %.1f" $label $corner \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_tns -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/timing_${label}_${corner}_checks.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/timing_${label}_${corner}${grade_suffix}_checks.rpt
 if {!$changed} {
   result "TIMING NOT JUDGED: the base, for comparison"
 } elseif {$failures} {
