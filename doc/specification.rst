@@ -984,6 +984,9 @@ Clock tree
   placement estimate gets a BUFx4 leaf of its own beside it, fed from the net
   that feeds its leaf buffer, so that it keeps its clock gate and its depth
   in the tree; a nearby slow pin of the same feed shares it.
+* The SRAM and bank clock pins are held to the same 60 ps at TT as the
+  register pins. The sign-off's slew check leaves them out, so our own check
+  reads them on the extracted top.
 * Each bank's clock pin gets a buffer chain of its own from the clk_core pin.
   Its length is fitted so that the pin's arrival plus the bank's insertion
   delay (the middle of the clock tree paths in the bank's slow view) meets
@@ -1319,7 +1322,10 @@ Our own scripts cover what the command does not measure:
 * floorplan checks for utilization, keep-out, channels, pin sides and order,
   macro orientation, chains, SLVT share (at most 32% of cells), spare
   coverage and layer use,
-* the check of the B stepping's 80 ps reserves.
+* the check of the B stepping's 80 ps reserves at both speed grades,
+* the clock pin slew of the top's map SRAMs and banks at TT after
+  extraction, at most 60 ps, which the command's slew check leaves out
+  (release 1.1's routed top: 42.7 ps at the SRAMs and 35.4 ps at the banks).
 
 CI runs the lock, design and bench checks, the early sign-off of every level
 and the floorplan checks on the placed bank. ``make signoff`` rebuilds every

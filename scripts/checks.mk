@@ -216,3 +216,27 @@ hold-report: hold-census
 	  --power $(SPLIT_SIGNOFF)/apc_top_900-base/power/instances.tsv --report $(SPLIT_SIGNOFF)/apc_top_900-base/report.json \
 	  --limits signoff/apc_top_900.limits.toml --expand apc_bank=$(CENSUS_OUT)/apc_bank/power_split_900.tsv \
 	  --out $(CENSUS_OUT)/apc_top/power_split_900.tsv
+
+# MACRO CLOCK PIN SLEW
+# The map SRAMs' and banks' clock pins at TT on the extracted top, at most
+# 60 ps, which the sign-off's slew check leaves out. The check must fail once
+# port 3's SRAM is fed by a BUFx2 in place of its BUFx4.
+MACRO_SLEW_DB ?= build/flow/apc_top/6_final.odb
+MACRO_SLEW_SPEF ?= build/flow/apc_top/6_final.spef
+MACRO_SLEW_BANK_LIB ?= build/flow/apc_bank/views/apc_bank_typical.lib
+MACRO_SLEW = MACRO_SLEW_DB=$(MACRO_SLEW_DB) MACRO_SLEW_SPEF=$(MACRO_SLEW_SPEF) MACRO_SLEW_VARS=$(TOP_VARS) \
+  MACRO_SLEW_BANK_LIB=$(MACRO_SLEW_BANK_LIB) openroad -exit -no_init -threads 2 scripts/macro_clock_slew.tcl
+
+.PHONY: check-macro-clock-slew check-macro-clock-slew-selftest
+check-macro-clock-slew:
+	mkdir -p $(CHECKS_DIR)
+	MACRO_SLEW_CHANGE= $(MACRO_SLEW) | tee $(CHECKS_DIR)/macro_clock_slew$(MACRO_SLEW_LABEL).log
+
+check-macro-clock-slew-selftest:
+	mkdir -p $(CHECKS_DIR)
+	! MACRO_SLEW_CHANGE=tests/cases/macro_clock_slew_weak_feed.tcl $(MACRO_SLEW) \
+	  | tee $(CHECKS_DIR)/macro_clock_slew_selftest.log
+	grep -q "^macro_clock_slew: g_port\[3\]\.u_port\.u_map\.u_macro/clk [0-9.]* ps FAIL$$" \
+	  $(CHECKS_DIR)/macro_clock_slew_selftest.log
+	test $$(grep -c " ps PASS$$" $(CHECKS_DIR)/macro_clock_slew_selftest.log) -eq 11
+	grep -q "^MACRO CLOCK SLEW FAIL 1$$" $(CHECKS_DIR)/macro_clock_slew_selftest.log

@@ -163,6 +163,8 @@ base_checks() {
   step reset_xcheck_netlist make check-reset-xcheck-netlist
   step reserves make check-reserves
   step reserves_selftest make check-reserves-selftest
+  step macro_clock_slew make check-macro-clock-slew
+  step macro_clock_slew_selftest make check-macro-clock-slew-selftest
   step layer_compare_selftest make layer-compare-selftest
 }
 
@@ -179,6 +181,9 @@ b_checks() {
     FLAT_JOBS=3 FLAT_OUT=build/checks/flat_timing_b bash scripts/flat_timing.sh
   step b_reset_xcheck_netlist env XCHECK_DIR=build/xcheck/b XCHECK_BANK_DB=build/eco/apc_bank/6_final.odb \
     XCHECK_TOP_DB=build/eco/apc_top/6_final.odb bash scripts/reset_xcheck.sh netlist
+  step b_macro_clock_slew make check-macro-clock-slew MACRO_SLEW_DB=build/eco/apc_top/6_final.odb \
+    MACRO_SLEW_SPEF=build/eco/apc_top/6_final.spef MACRO_SLEW_BANK_LIB=build/eco/apc_bank/views/apc_bank_typical.lib \
+    MACRO_SLEW_LABEL=_b
   step eco_selftests make bank-eco-count-selftest bank-eco-timing-selftest top-eco-count-selftest \
     top-eco-timing-selftest top-eco-layer-selftest
   step layer_compare_apc_top make layer-compare LAYER_TOP=apc_top LAYER_BASE_GDS=build/flow/apc_top/6_final.gds \
@@ -205,7 +210,7 @@ top_b_track() {
     b_checks
   else
     for name in b_check_floorplan b_check_book_selects b_scan_shift b_flat_timing b_reset_xcheck_netlist \
-      eco_selftests layer_compare_apc_top b_reserves_reading; do
+      b_macro_clock_slew eco_selftests layer_compare_apc_top b_reserves_reading; do
       skip $name top_eco
     done
   fi
@@ -282,7 +287,8 @@ counted=(bank_flow signoff_apc_bank release_apc_bank signoff_apc_bank_900 releas
   top_flow signoff_apc_top release_apc_top signoff_apc_top_900 release_apc_top_900 top_eco
   signoff_apc_top_b release_apc_top_b signoff_apc_top_900_b release_apc_top_900_b check_floorplan check_book_selects scan_shift flat_timing reset_xcheck_netlist reserves
   reserves_selftest layer_compare_selftest b_check_floorplan b_check_book_selects b_scan_shift b_flat_timing
-  b_reset_xcheck_netlist eco_selftests layer_compare_apc_top handoff_base handoff_b hold_report)
+  b_reset_xcheck_netlist b_macro_clock_slew eco_selftests layer_compare_apc_top handoff_base handoff_b hold_report
+  macro_clock_slew macro_clock_slew_selftest)
 failed=0
 for name in "${counted[@]}"; do
   result=$(cat "$steps/$name.result" 2>/dev/null || echo "FAIL (no result)")
