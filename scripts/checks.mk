@@ -240,3 +240,20 @@ check-macro-clock-slew-selftest:
 	  $(CHECKS_DIR)/macro_clock_slew_selftest.log
 	test $$(grep -c " ps PASS$$" $(CHECKS_DIR)/macro_clock_slew_selftest.log) -eq 11
 	grep -q "^MACRO CLOCK SLEW FAIL 1$$" $(CHECKS_DIR)/macro_clock_slew_selftest.log
+
+# PATH CLASSES
+# The worst setup path at SS of each path class of a level, written to its
+# reports folder (a report, not a check). CLASS_DB and CLASS_SPEF choose the
+# stage; "placement" takes the placement estimate.
+BANK_CLASS_DB ?= $(BANK_DIR)/6_final.odb
+BANK_CLASS_SPEF ?= $(BANK_DIR)/6_final.spef
+TOP_CLASS_DB ?= $(TOP_DIR)/5_route_global.odb
+TOP_CLASS_SPEF ?= placement
+.PHONY: bank-path-classes top-path-classes
+bank-path-classes:
+	CLASS_LEVEL=apc_bank CLASS_DB=$(BANK_CLASS_DB) CLASS_SPEF=$(BANK_CLASS_SPEF) \
+	  openroad -exit -no_init -threads 2 scripts/path_classes.tcl
+
+top-path-classes:
+	CLASS_LEVEL=apc_top CLASS_DB=$(TOP_CLASS_DB) CLASS_SPEF=$(TOP_CLASS_SPEF) \
+	  openroad -exit -no_init -threads 2 scripts/path_classes.tcl
