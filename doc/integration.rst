@@ -57,18 +57,25 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - ``func``
+     - ``func``, 850 MHz grade
+     - ``func``, 900 MHz grade
      - ``shift``
      - Delivery
    * - ``clk_core``
      - 1176 ps (850 MHz)
+     - 1111 ps (900 MHz)
      - 10 ns
      - from the chip's clock controller
    * - ``clk_cfg``
      - 2352 ps (425 MHz)
+     - 2222 ps (450 MHz)
      - 10 ns
      - ``clk_core`` divided by two, rising edges aligned with ``clk_core``
 
+* One layout serves both speed grades. The hand-off views carry a
+  stand-alone SDC of each grade's functional mode (``func`` at 850 MHz,
+  ``func_900`` at 900 MHz) and one of ``shift``. The Liberty views do not
+  depend on the grade.
 * Our constraints create both clocks on their own ports with aligned
   waveforms and time every path between them as synchronous. There is no
   synchronizer between the domains.

@@ -17,10 +17,11 @@ Clocks and resets
      - Description
    * - ``clk_core``
      - in
-     - 850 MHz (1176 ps). Venue ports, crossbars, banks, control registers.
+     - 850 MHz (1176 ps), or 900 MHz (1111 ps) in the 900 MHz grade. Venue
+       ports, crossbars, banks, control registers.
    * - ``clk_cfg``
      - in
-     - ``clk_core`` divided by two (2352 ps), rising edges aligned with
+     - ``clk_core`` divided by two (2352 ps, or 2222 ps), rising edges aligned with
        ``clk_core``. AXI4-Lite slave only.
    * - ``rst_core_n``
      - in
