@@ -7,7 +7,10 @@ four banks against the account's long and short limits, and an accepted
 event is booked in the same step. The top level, `apc_top`, holds the eight
 venue ports, the request and response crossbars, the AXI4-Lite configuration
 slave and four instances of the hardened partition `apc_bank`. The target is
-ASAP7 at 850 MHz.
+ASAP7 at 850 MHz and, from release 1.2, a 900 MHz speed grade signed off on
+the same layout: the flow closes at 1111 ps, and the sign-off configurations
+`apc_bank` and `apc_top` (850 MHz) and `apc_bank_900` and `apc_top_900`
+(900 MHz) judge the same databases.
 
 ![Routed apc_top](runs/apc_top_routed.png)
 
@@ -76,9 +79,11 @@ named.
   signoff`.
 - The flow holds register clock pins at the top to 50 ps of slew at SS on
   the placement estimate, which clean-16 turned into 44.5 ps at TT after
-  extraction. The map SRAMs' clock pins, fed by their own BUFx4, read about
-  64 ps at SS (clean-15's routed top); the sign-off's slew check does not
-  count them, and the flow does not hold them to 60 ps.
+  extraction. The sign-off's slew check does not count the clock pins of
+  the map SRAMs and banks, so `make check-macro-clock-slew` reads them at
+  TT on the extracted top against 60 ps (release 1.1's top: 42.7 ps at the
+  SRAMs, about 64 ps at SS, and 35.4 ps at the banks). The flow itself sizes
+  their feeds by rule (a BUFx4 beside each SRAM pin), not by a slew target.
 - The route check of an incremental route routes again only the held nets
   that meet a routed net in a marker. Markers on one routed net alone are
   left to the sign-off's routing check: revision B's bank reroute leaves
@@ -153,8 +158,9 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both
-levels, the bank flow through global placement, an early sign-off run
-(`--early`) on the placed bank and on the top's synthesized netlist, and the
+levels and `--only lock,design,bench` on their 900 MHz configurations, the
+bank flow through global placement, an early sign-off run (`--early`) of
+both grades on the placed bank and on the top's synthesized netlist, and the
 project's own checks with their self-tests: the floorplan and scan targets, the spare map,
 the separation of the booking selects, the four-state reset simulation, the
 hold cell census, the power split and the bank view's scan input slew limit.
@@ -162,7 +168,7 @@ It ends with a count of passed and failed steps. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from the committed files to GDS with the B stepping's ECOs, the sign-off command on the base and on revision B of each level, the own checks on all four databases and the hand-off; `build/signoff_steps/times.txt` lists each step's start, end and result |
+| `make signoff` | both levels from the committed files to GDS with the B stepping's ECOs, the sign-off command (record and release runs) on the base and on revision B of each level at both speed grades, the own checks on all four databases and the hand-off; `build/signoff_steps/times.txt` lists each step's start, end and result |
 | `make bank-place`, `bank-route`, `bank-repair`, `bank-final`, `bank-views` | `apc_bank` from ORFS synthesis through our own stages and its post-route repair to GDS and its views for the top |
 | `make top-place`, `top-route-global`, `top-route`, `top-repair`, `top-final` | `apc_top` with the bank as a macro, through the post-route repair stage to GDS |
 | `make function` | the function checks of both levels |
@@ -173,7 +179,9 @@ It ends with a count of passed and failed steps. Other targets:
 | `make -f Makefile -f eco/tb/b.mk function-b mutants-b` | the bench and the mutants of the changed lines on variant b |
 | `make check-floorplan`, `check-book-selects`, `check-reset-xcheck` | own checks on the placed bank and the RTL |
 | `make check-floorplan-final`, `check-reset-xcheck-netlist` | the floorplan and target checks on both routed levels, and the four-state reset check on their netlists |
-| `make check-scan-shift`, `check-flat-timing` | scan shift through every chain and flat timing, on the levels' databases |
+| `make check-scan-shift`, `check-flat-timing` | scan shift through every chain and flat timing (modes `func`, `900_func` and `shift`), on the levels' databases |
+| `make check-reserves`, `check-macro-clock-slew` | the B stepping's reserves at both grades, and the clock pin slew of the top's SRAMs and banks at TT, on the routed databases |
+| `make bank-path-classes`, `top-path-classes` | the worst setup path of each path class of a level, with its clock, cell, wire and macro delays (a report) |
 | `make model` | the protocol models, outside CI |
 
 Revision B's sign-off runs from `build/variant_b`, a copy of the tree with
