@@ -12,7 +12,8 @@ B_COPIED := rtl tb models designs signoff doc constraints flow
 
 .PHONY: variant-b-tree variant-b-base-tree function-b function-b-base mutants-b
 
-# Each tree is rebuilt from the committed files, so a stale copy never passes.
+# Each tree is rebuilt from the committed files, so a stale copy never passes. Every design
+# file of the tree, of both speed grades, gets revision B's bench runs.
 variant-b-tree:
 	rm -rf $(B_TREE)
 	mkdir -p $(B_TREE)
@@ -20,8 +21,8 @@ variant-b-tree:
 	for change in $(B_PATCHES) eco/tb/tb.patch; do \
 	  patch -d $(B_TREE) -p1 --forward --no-backup-if-mismatch < $$change || { echo "FAIL $$change does not apply"; exit 1; }; \
 	done
-	for level in apc_bank apc_top; do \
-	  python3 eco/tb/design_b.py designs/$$level.json $(B_TREE)/designs/$$level.json || exit 1; \
+	for design in designs/*.json; do \
+	  python3 eco/tb/design_b.py $$design $(B_TREE)/$$design || exit 1; \
 	done
 
 variant-b-base-tree:
