@@ -88,7 +88,9 @@ check-reserves:
 # top whose port 3 reason nets have 500 ps more and whose port 5 local-reject
 # register is not found, and on a top whose port 2 credit request reads the
 # disabled reject with 400 ps more, so that the stall path into a clock gate
-# fails. The groups left as they are must still pass. A grade other than 850
+# fails. The gate moved onto the disabled reject may also carry port 2's
+# bank-valid path (clean-17), so only port 2 may fail there. The groups left
+# as they are must still pass. A grade other than 850
 # or 900 MHz stops the check.
 check-reserves-selftest:
 	mkdir -p $(CHECKS_DIR)
@@ -114,9 +116,11 @@ check-reserves-selftest:
 	  | tee $(CHECKS_DIR)/reserves_selftest_stall_apc_top.log
 	grep -Eq "^reserve: apc_top port2/disabled-net -?[0-9.]+ ps FAIL from .* to g_port\[2\]\.u_port\.[^ ]+$$" \
 	  $(CHECKS_DIR)/reserves_selftest_stall_apc_top.log
-	test $$(grep -Ec "^reserve: apc_top (port[0-7]|bridge)/[a-z0-9-]+ [0-9.]+ ps PASS " \
-	  $(CHECKS_DIR)/reserves_selftest_stall_apc_top.log) -eq 41
-	grep -q "^RESERVES FAIL 1$$" $(CHECKS_DIR)/reserves_selftest_stall_apc_top.log
+	test $$(grep -Ec "^reserve: apc_top (port[013-7]|bridge)/[a-z0-9-]+ [0-9.]+ ps PASS " \
+	  $(CHECKS_DIR)/reserves_selftest_stall_apc_top.log) -eq 37
+	test $$(grep -c "^reserve: .* FAIL" $(CHECKS_DIR)/reserves_selftest_stall_apc_top.log) -eq \
+	  $$(grep -c "^reserve: apc_top port2/.* FAIL" $(CHECKS_DIR)/reserves_selftest_stall_apc_top.log)
+	grep -q "^RESERVES FAIL [12]$$" $(CHECKS_DIR)/reserves_selftest_stall_apc_top.log
 	! CHECK_CHANGE= $(call RESERVES,apc_bank,$(RESERVES_BANK_DB),$(RESERVES_BANK_SPEF),$(BANK_VARS),800) \
 	  | tee $(CHECKS_DIR)/reserves_selftest_grade.log
 	grep -q "^reserves: FAIL CHECK_GRADE must be 850 or 900, not 800$$" $(CHECKS_DIR)/reserves_selftest_grade.log
