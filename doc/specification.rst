@@ -783,6 +783,18 @@ Flat timing charges the derate on the top's whole insertion and the bank
 balance leaves up to 15 ps, so each crossing has about 40 ps less than the
 split suggests.
 
+The top's own timing reads a path into a bank through the bank's view, so
+it does not see those 40 ps. Clean-17's flat timing at 900 MHz found two
+such paths under 0 (``scan_in[5]`` into bank 0's first scan flop at
+-29.1 ps, and the bridge's address register into bank 0's configuration
+registers at -4.4 ps), while the top's own repair had closed them. From
+then on the top's repairs (clock tree, global route and post-route) see
+40 ps more setup uncertainty at the banks' clock pins, so every path into a
+bank keeps that much for flat timing. Sign-off's constraints do not carry
+it. At global route (trial-900-2) the paths into the banks then kept
++10.6 ps and +12.8 ps over the 40 ps, and the top's worst setup stayed at
++10.3 ps on the estimate.
+
 Configuration path. The AXI4-Lite paths keep 1037 ps on ``clk_cfg``, and
 the bridge's crossings into ``clk_core`` keep 1076 ps. The worst of them in
 clean-16, ``core_busy`` to the AXI ready registers, kept 622 ps at 850 MHz

@@ -123,3 +123,26 @@ on ``ev_data[301]`` into port 4's ``main_order[39]``, and -38.0 ps from
 the top's reset synchronizer into bank 0's counter clock gates (design
 review G1); hold passed (+6.8 ps at FF). Release 1.1's layout therefore
 does not serve the 900 MHz grade, as expected.
+
+Trial-900-2: margin on paths into the banks
+-------------------------------------------
+
+Clean-17's flat timing at 1111 ps failed on two paths into bank 0 that the
+top's own sign-off passes through the bank's view (design review G1):
+
+.. code-block:: text
+
+   scan_in[5] -> u_bank0/u_config.staging[28]/SI        -29.1 ps  (port buffer, three wire buffers, 212 ps; the bank's HB4 at the pin 116 ps)
+   u_bridge.address[10] -> u_bank0/u_config.command_account[3]/D   -4.4 ps
+
+The top's clock tree, global route and post-route repair stages now add
+40 ps of setup uncertainty at the banks' clock pins
+(``flow/apc_top/bank_margin.tcl``). Trial-900-2 ran the top's clock tree and
+global route stages again on trial-900-1's placement in the working build
+folder. The clock tree stage read -153.4 ps before its repair (against
+-113.4 ps), and at global route the worst setup was +10.3 ps on the estimate
+(``scan_out[4]``), with no overflow. The paths into the banks kept their
+40 ps and more: ``u_bank3/cf_addr[9]`` +10.6 ps and ``u_bank0/scan_in[1]``
++12.8 ps over it. The hold repair at the clock tree stage inserted 13 delay
+cells against 11. Detailed routing and flat timing of this change were not
+run in this session.

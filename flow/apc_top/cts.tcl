@@ -218,6 +218,7 @@ write_db $stage_dir/4_1_feeds.odb
 # The port delays count from the mean clock arrival at the registers, so the
 # constraints are read again on the finished tree.
 read_constraints
+source flow/apc_top/bank_margin.tcl
 source flow/apc_top/clock_report.tcl
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -227,10 +228,11 @@ report_worst_slack -min -digits 1
 # 14 ps, both derived in the specification's timing budgets from the spread of
 # the placement estimate against extraction. The port reject
 # paths keep far more than the B stepping's 80 ps, so they need no margin of
-# their own. Paths into the banks take the same margin as any other: the
+# their own. Paths into the banks take the same hold margin as any other: the
 # routed top's clock feeds are balanced on the extracted wires before the
 # post-route repair (flow/apc_top/clock_balance.tcl), which restores the
-# balance that this stage fits. Hold is repaired with the delay cells of the
+# balance that this stage fits. Their setup keeps 40 ps more for flat timing
+# (flow/apc_top/bank_margin.tcl). Hold is repaired with the delay cells of the
 # specification's repair margins, HB1 to HB4 in RVT, which the other repairs
 # may not use; the hold repair keeps setup at its margin.
 repair_timing -setup -setup_margin 10 -repair_tns 100

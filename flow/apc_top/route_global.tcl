@@ -1,6 +1,7 @@
 set input_db 4_cts.odb
 set clock_tree_built 1
 source flow/apc_top/load.tcl
+source flow/apc_top/bank_margin.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
