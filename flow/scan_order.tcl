@@ -247,9 +247,12 @@ proc scan_order::reorder {block chain reset_nets} {
     [$flop findITerm SI] connect $net
     set net [[$flop findITerm QN] getNet]
   }
-  if {$tail_type eq "port"} {
+  if {$tail_type in {port bterm}} {
     # Repair hung other loads on the buffers between the old last flop and
-    # the port, so the port gets a buffer of its own from the new last flop.
+    # the port, or the port hung on the last flop's own net beside its
+    # functional loads (clean-17's scan_out[0], which the sign-off's port
+    # buffer check failed), so the port gets a buffer of its own from the new
+    # last flop.
     # The old net keeps its loads but gives the port's name up, or the
     # written netlist would join the two nets under that name.
     set name [regsub -all {[][]} [$tail_term getName] _]reorder
