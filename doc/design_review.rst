@@ -373,8 +373,13 @@ the worst) and the SLVT headroom. Its findings follow.
        which covers the 40 ps on every bank port path. Flat timing of
        release 1.1's layout at 1111 ps showed the case at -38.0 ps (from
        the top's reset synchronizer into bank 0's counter gates).
-     - flat timing at 1111 ps (``900_func``) in ``make signoff``
-       (planned); trial flat run on clean-16's databases: -38.0 ps
+     - flat timing at 1111 ps (``900_func``) in ``make signoff``: clean-17
+       read -29.1 ps (``scan_in[5]`` into bank 0) and -4.4 ps (bridge
+       address into bank 0), paths that the top's own timing passed. The
+       bank's 80 ps covered the bank's side, not the top's, so the top's
+       repairs now keep 40 ps more on every path into a bank (d4d3413;
+       trial-900-2 at global route, not yet routed). Trial flat run on
+       clean-16's databases: -38.0 ps
    * - G2
      - The venue input fix is not shown to close. With the register
        within 30 ps of the mean, the budget formula leaves -23.6 ps on
@@ -384,8 +389,10 @@ the worst) and the SLVT headroom. Its findings follow.
      - serious
      - The trials at 1111 ps read that path class, its register offset
        and its hold cells, and the fix follows what the paths show.
-     - trials at 1111 ps (planned); flat timing of clean-16 at 1111 ps:
-       -53.1 ps on that path
+     - trial-900-1 (venue inputs +23.3 ps on the placement estimate, two
+       HB4 cells 216 ps of the path) and clean-17, whose top sign-off and
+       flat timing at 900 MHz found no venue input path under 0; flat
+       timing of clean-16 at 1111 ps: -53.1 ps on that path
    * - G3
      - The port skew window at 900 MHz is 5% of 1111 ps, 55.6 ps, not
        58.8 ps, and a register allowed 30 ps either side of the mean
@@ -393,7 +400,8 @@ the worst) and the SLVT headroom. Its findings follow.
      - minor
      - The target is the sign-off's window at each grade. Release 1.1's
        port skew was 28.1 ps at the top and 38.6 ps in the bank.
-     - ``apc_top_900`` and ``apc_bank_900`` sign-off (planned)
+     - ``apc_top_900`` and ``apc_bank_900`` sign-off in clean-17: port
+       skew 25.7 ps at the top and 29.8 ps in the bank
    * - G4
      - The top's 80 ps reserve is below the halt gates' measured cost of
        up to 113 ps, so a reserved path with 80 to 112 ps in the base
@@ -402,8 +410,10 @@ the worst) and the SLVT headroom. Its findings follow.
      - The top's ECO stage times every changed path at both grades and
        fails a negative slack, whatever the reserve. On clean-16's top at
        1111 ps the least reserve was 131.8 ps (port 7, bank-valid).
-     - ``make top-eco`` timing at both grades and ``make check-reserves``
-       at 900 MHz (planned); trial reserve check on clean-16 at 1111 ps
+     - ``make check-reserves`` at 900 MHz in clean-17 (top 95.5 ps least);
+       ``make top-eco`` timing at both grades not yet run (clean-17's top
+       ECO stopped in its reroute); trial reserve check on clean-16 at
+       1111 ps
    * - G5
      - The loop's figures leave the register's setup time out.
      - not adopted

@@ -334,3 +334,33 @@ Runs
      - 0 router violations
      - 1,186 and 2,110 hold cells (bank, top), 6,854 at all levels; 212.505 mW at all levels; top clock slew 44.5 ps
      - clean_16
+   * - trial-900-1
+     - both
+     - the flow at 1111 ps (54030f0) in the working build folder: the bank to its final database and views, the top to global route on them; sign-off of the bank without --record at both grades: 28 checks passed, record not compared
+     - +91.0 ps (bank, extracted, 900 MHz), +4.0 ps (top, global route estimate)
+     - 0
+     - +10.4 ps (bank), +11.7 ps (top, estimate), FF
+     - 0
+     - 0 router violations (bank)
+     - bank SLVT 1.6%; bank 44.179 mW at 900 MHz
+     - grade900_trials
+   * - trial-900-2
+     - top
+     - trial-900-1's top from its clock tree stage with 40 ps more setup on paths into the banks (d4d3413), to global route
+     - +10.3 ps (estimate), bank paths +10.6 ps over the 40 ps
+     - 0
+     - +13.1 ps (estimate), FF
+     - 0
+     - no overflow
+     - not measured
+     - grade900_trials
+   * - clean-17
+     - both
+     - make signoff from a clean clone of 767a368, the first at both grades: the bank's base signs off at 850 and 900 MHz and revision B at 850 MHz; the top fails electrical (scan_out[0] without a port buffer) at both grades and setup at 900 MHz (-1.2 ps, scan_in[5] into bank 0); flat timing at 900 MHz -29.1 ps; revision B's top not run (reroute killed for memory); 19 of 42 steps passed
+     - bank +156.0 / +91.0 ps, top +63.8 / -1.2 ps (850 / 900 MHz, sign-off); flat +35.9 / -29.1 ps
+     - -1.2 ps (top at 900 MHz)
+     - +10.4 ps (bank), +5.2 ps (top), sign-off, FF
+     - 0
+     - 0 router violations
+     - 1,127 and 2,471 hold cells (bank, top), 6,979 at all levels; 220.028 mW at all levels at 900 MHz; top SLVT 9.0%
+     - clean_17

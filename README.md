@@ -34,6 +34,31 @@ The runs that led to it are recorded in `runs/clean_13.rst` (the resume of
 and `runs/clean_15.rst` (the top's clock pin slew and revision B's router
 markers failed), with the fixes named there and in clean-16's record.
 
+Release 1.1 is rebuilt from its commit the same way: a fresh clone, `git
+checkout 545f239`, an empty `build/` and `make signoff` (about three hours;
+its flow closes at 1176 ps and signs off the 850 MHz configurations only).
+
+### Release 1.2, the 900 MHz grade: in progress
+
+Release 1.2 is not signed off. Its first `make signoff`, clean-17 of commit
+767a368 (`runs/clean_17.rst`), gave the following; the misses stand in
+`signoff/pending` with their figures, and the fixes made after it (fde4a03,
+827c9ad, d4d3413, bf266cd) have not yet been through a full run. Release 1.1
+(545f239) remains the signed-off release at 850 MHz.
+
+| Configuration | Base | Revision B |
+|---|---|---|
+| `apc_bank` (850 MHz) | SIGNOFF PASS, record and release (clean-17, 767a368); setup +156.0 ps | SIGNOFF PASS, record and release (clean-17); setup +119.0 ps |
+| `apc_bank_900` | SIGNOFF PASS, record and release (clean-17); setup +91.0 ps, 44.179 mW | failed in clean-17 (revision B's tree gave it the base's bench, fixed in fde4a03); in a fixed tree on clean-17's databases every check passed but `lock` (setup +54.0 ps) |
+| `apc_top` (850 MHz) | SIGNOFF FAIL on `electrical` alone (`scan_out[0]` without a port buffer, fixed in bf266cd); setup +63.8 ps | not run (reroute killed for memory) |
+| `apc_top_900` | SIGNOFF FAIL on `electrical` (the same) and setup -1.2 ps on `scan_in[5]` into bank 0 (d4d3413) | not run |
+
+Flat timing of clean-17 passes at 850 MHz (+35.9 ps) and fails at 900 MHz
+(-29.1 ps, paths into bank 0 that the top's own timing passes through the
+bank's view). The budgets of the grade are in the specification (timing
+budgets, "900 MHz grade"), reviewed in `doc/design_review.rst` (G1 to G5),
+and the trials in `runs/grade900_trials.rst`.
+
 Release 1.0 is rebuilt from its commit by a fresh clone, `git checkout
 bc32270`, an empty `build/` and `make signoff` (about two hours on a
 machine of 15 cores). Its flow differs from 1.1's in the clock tree stage
@@ -65,7 +90,7 @@ named.
 | Bank utilization | 54% at start | 53.2% at floorplan (bank-route-3), 62.7% routed | floorplan unchanged |
 | Top size | about 18,000 cells of its own (estimate) | 22,626 at synthesis, 21,450 routed without buffers and ties; 79,946 at all levels | the same counts; 5,035.2 um2 of cells (sign-off) against 5,455.1 |
 | Top outline | 1.6 tall to 1 wide, 52% | 224.6 x 360.7 um (1.61), 53.7% routed (top-route-4) | outline unchanged |
-| SLVT share | at most 32% of cells | bank 0.9%, top 5.2% (bank-route-3, top-route-4) | not measured again |
+| SLVT share | at most 32% of cells | bank 0.9%, top 5.2% (bank-route-3, top-route-4) | not measured again; the 900 MHz layout of clean-17: bank 1.6%, top 9.0% (`make check-floorplan-final`) |
 | Spares | at least 2% of cell area, every cell within 25 um | bank 2.35%, top 2.18%, every cell within reach (bank-route-3, top-route-4) | placed by the same scripts; `make check-floorplan-final` passed at both levels |
 | Keep-out | 30 x 30 um northeast, no cells, no routing below M5 | no rows or cells, M1 to M4 obstructed (top-route-4) | floorplan unchanged |
 | Bank channels | at most 10 um | 5.04 um (top-route-4) | floorplan unchanged |
