@@ -1320,9 +1320,11 @@ Sign-off is the ``signoff`` command, run on two levels:
   of the workload run on one instance,
 * ``apc_top``, with the bank as a hardened macro.
 
-Each level has a configuration that includes its locked limits file and adds
-modes, files, macros, the related clocks ``clk_core`` and ``clk_cfg``, the
-inserted scan ports and its variant file. Variant b of each level adds a
+Each level has a configuration for each speed grade (``apc_bank`` and
+``apc_top`` at 850 MHz, ``apc_bank_900`` and ``apc_top_900`` at 900 MHz)
+that includes the grade's locked limits file and adds the grade's modes, and
+a common file with the files, macros, the related clocks ``clk_core`` and
+``clk_cfg``, the inserted scan ports and its variant file. Variant b of each level adds a
 frozen table for the B stepping. The outline joins the limits at RTL freeze.
 
 Our own scripts cover what the command does not measure:
@@ -1330,7 +1332,7 @@ Our own scripts cover what the command does not measure:
 * a scan shift simulation through every chain,
 * a short four-state reset simulation in Icarus, in which no control output
   is unknown after reset,
-* flat timing across both levels,
+* flat timing across both levels at both grades,
 * floorplan checks for utilization, keep-out, channels, pin sides and order,
   macro orientation, chains, SLVT share (at most 32% of cells), spare
   coverage and layer use,
