@@ -164,6 +164,9 @@ Fixes after the run
   (trial-900-2 at global route: +10.3 ps worst, bank paths +10.6 and
   +12.8 ps over the 40 ps).
 * bf266cd: a port buffer for a scan chain whose port hangs on its last
-  flop's net.
+  flop's net. The bank's clock tree stage uses the same scan order, and on
+  trial-900-1's placed bank all four of its chains took that case, so the
+  bank now gets its scan output buffers at that stage (in clean-17 its
+  later repair had buffered them, and its sign-off passed the check).
 
 None of them has been through a full ``make signoff``.
