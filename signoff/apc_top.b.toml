@@ -8,6 +8,7 @@ gds = "build/eco/apc_top/6_final.gds"
 
 [[macro]]
 name = "apc_bank"
+report = "build/signoff/$bank_run-b/report.json"
 lef = "$bank_b/views/apc_bank.lef"
 gds = "$bank_b/6_final.gds"
 lib = { slow = "$bank_b/views/apc_bank_slow.lib", fast = "$bank_b/views/apc_bank_fast.lib", typical = "$bank_b/views/apc_bank_typical.lib" }

@@ -7,6 +7,8 @@ patience = 2
 [vars]
 variant = "base"
 bank_views = "build/flow/apc_bank/views"
+# The bank's sign-off run of the same grade, whose power each copy counts.
+bank_run = "apc_bank_900"
 
 [[mode]]
 name = "func"
