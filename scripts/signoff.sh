@@ -146,14 +146,18 @@ top_track() {
   fi
 }
 
-bank_track &
-top_track &
-wait
+# The top's phase starts when the top's flow ends: the bank's track goes on
+# beside it, and leaves bank_track.done for the top's B stepping, which needs
+# the bank's ECO and revision B's tree.
+rm -f "$steps/bank_track.done"
+(bank_track; touch "$steps/bank_track.done") &
+top_track
 
 # TOP SIGN-OFF AND B STEPPING
-# The base's sign-off runs on eight threads beside the top's ECO and the own
-# checks of the base on four, then revision B's sign-off on eight beside the
-# own checks of revision B.
+# The base's sign-off runs on eight threads beside the end of the bank's
+# track and the own checks of the base on three; the top's ECO and revision
+# B's own checks follow the bank's track. Revision B's sign-off then runs on
+# seven threads beside the base's release runs.
 base_checks() {
   local final=(CHECK_BANK_DB=build/flow/apc_bank/6_final.odb CHECK_TOP_DB=build/flow/apc_top/6_final.odb)
   step check_floorplan make check-floorplan-final
@@ -201,6 +205,9 @@ b_checks() {
 # takes twelve threads beside revision B's hand-off on three: the sign-off's
 # DRC runs in windows, one a thread, and is most of a top run.
 top_b_track() {
+  while [[ ! -f $steps/bank_track.done ]]; do
+    sleep 20
+  done
   if passed bank_eco; then
     step top_eco make top-eco
   else
@@ -257,6 +264,7 @@ else
     skip $name top_flow
   done
 fi
+wait
 
 # HOLD CELLS AND POWER
 # The census and power split of the base, from its sign-off runs at both
