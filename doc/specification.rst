@@ -924,12 +924,30 @@ that they route (run record of release 1.1).
 Both levels end their flow with the same post-route repair. It reads the
 extracted wires of the routed database at SS and FF and repairs only what
 they still show: setup below the level's floor (80 ps in the bank, the B
-stepping's reserve; 0 at the top), hold below 6 ps (the gap to flat timing
-across the levels), and slew over the limit. Slew and setup are repaired
+stepping's reserve; 10 ps at the top), hold below 6 ps (the gap to flat
+timing across the levels), and slew over the limit. Slew and setup are repaired
 first by threshold-voltage swaps, which keep each cell's footprint and pins
 and so need no new wiring; only what the swaps leave is resized or buffered.
 The nets of such cells alone are routed again, with every other net's wiring
 held, and the router's DRC is then run around them in a session of its own.
+
+The post-route repair, the reserve check and the ECO timing read the
+extracted wires before the constraints, as sign-off does. The port budgets
+count from the register nearest the mean clock arrival, chosen when the
+constraints are read; chosen without wires, that register sat 13.4 ps
+earlier than sign-off's on the routed top of clean-18, and the repair read
+every venue input 13 ps better than sign-off (``ev_data[494]`` into port
+7's skid register at +1.9 ps, against -11.5 ps in sign-off at 900 MHz). The
+top's floor of 10 ps covers flat timing's reference: flat timing reads the
+top's constraints over both levels, whose registers' mean clock arrival is
+set mostly by the banks' 16,504 registers, 6.6 ps later at SS than the
+top's own 5,276 in clean-18 (bank 0 8.1 ps earlier, banks 1 to 3 9.6 to
+17.7 ps later). A venue input therefore keeps about 4 to 7 ps less in flat
+timing than in the top's sign-off (clean-18: -15.8 ps flat, -11.5 ps
+sign-off). The bank clock balance measures a bank's insertion as the middle
+of its view's clock tree paths, which sat 9 to 17 ps earlier than the
+mean of the bank's registers in flat timing; the balance was not changed
+for that in release 1.2.
 
 Power
 -----

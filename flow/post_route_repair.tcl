@@ -21,7 +21,10 @@ file mkdir $stage_dir/reports
 # nets in a session of its own.
 #
 # The repair reads the extracted wires of the extraction stage, through a SPEF
-# for each corner. An extraction in this session would drop the router's
+# for each corner: once before the constraints (the level's load.tcl, from
+# input_spef), so that the port budgets' reference register is chosen on
+# them as in sign-off, and again here, after the loads that the constraints
+# set. An extraction in this session would drop the router's
 # patches, and an incremental route then found 411,568 violations in its first
 # pass (top-route-4).
 foreach corner {slow fast} {

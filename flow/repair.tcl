@@ -1,4 +1,5 @@
 set input_db 5_route.odb
+set input_spef $::env(BANK_DIR)/5_route.spef
 set clock_tree_built 1
 source flow/load.tcl
 

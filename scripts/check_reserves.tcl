@@ -117,6 +117,26 @@ if {[llength $unlinked]} {
 }
 puts "reserves: $level, [dict size $masters] cell masters, each with a slow timing view"
 
+# PARASITICS
+# The routed database's extracted parasitics, read before the constraints as
+# sign-off reads them, so that the port budgets' reference register (the one
+# nearest the mean clock arrival) is chosen on the extracted wires. A SPEF
+# that names a net or pin that the database lacks belongs to another build
+# and stops the check. The
+# drivers left without parasitics (clock tree dummy loads, spare gates and tie
+# cells, whose outputs drive no wire) are listed, and a judged path that runs
+# through one of them fails.
+sta::redirect_string_begin
+set spef_failed [catch {read_spef $::env(CHECK_SPEF)} spef_error]
+set spef_log [sta::redirect_string_end]
+puts -nonewline $spef_log
+if {$spef_failed} {
+  stop "reading $::env(CHECK_SPEF) failed: $spef_error"
+}
+if {[regexp -line {^.*not found.*$} $spef_log message]} {
+  stop "$::env(CHECK_SPEF) does not match $::env(CHECK_DB): $message"
+}
+
 # CONSTRAINTS
 # The level's functional constraints, read as its flow reads them after the
 # clock tree is built: with ::clock_tree_built set, the constraints propagate
@@ -170,22 +190,8 @@ if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
   stop "the time unit is [sta::unit_scale time] s, not 1 ps"
 }
 
-# PARASITICS
-# The routed database's extracted parasitics. A SPEF that names a net or pin
-# that the database lacks belongs to another build and stops the check. The
-# drivers left without parasitics (clock tree dummy loads, spare gates and tie
-# cells, whose outputs drive no wire) are listed, and a judged path that runs
-# through one of them fails.
-sta::redirect_string_begin
-set spef_failed [catch {read_spef $::env(CHECK_SPEF)} spef_error]
-set spef_log [sta::redirect_string_end]
-puts -nonewline $spef_log
-if {$spef_failed} {
-  stop "reading $::env(CHECK_SPEF) failed: $spef_error"
-}
-if {[regexp -line {^.*not found.*$} $spef_log message]} {
-  stop "$::env(CHECK_SPEF) does not match $::env(CHECK_DB): $message"
-}
+# The wires are read again after the constraints, for the loads that they set.
+read_spef $::env(CHECK_SPEF)
 sta::redirect_string_begin
 set annotation_failed [catch {report_parasitic_annotation -report_unannotated} annotation_error]
 set annotation [sta::redirect_string_end]

@@ -7,6 +7,11 @@
 
 set level $::env(CLASS_LEVEL)
 set input_db [file tail $::env(CLASS_DB)]
+# Extracted wires are read before the constraints too, as sign-off reads them
+# (flow/apc_top/load.tcl, input_spef).
+if {$::env(CLASS_SPEF) ne "placement"} {
+  set input_spef $::env(CLASS_SPEF)
+}
 if {$level eq "apc_top"} {
   set clock_tree_built 1
   source flow/apc_top/load.tcl

@@ -34,6 +34,9 @@ foreach lib [dict get $libraries $corner] {
 read_db $::env(ECO_DB)
 set ::clock_tree_built 1
 sta::redirect_string_begin
+# The extracted wires are read before the constraints as well, so that the
+# port budgets' reference register is chosen on them, as in sign-off.
+read_spef $::env(ECO_SPEF)
 read_sdc $grade_sdc
 read_spef $::env(ECO_SPEF)
 set read_log [sta::redirect_string_end]

@@ -36,6 +36,9 @@ set block [ord::get_db_block]
 # CONSTRAINTS AND PARASITICS
 # The functional mode as sign-off reads it, with the SDC's case analysis.
 set ::clock_tree_built 1
+# The extracted wires are read before the constraints as well, so that the
+# port budgets' reference register is chosen on them, as in sign-off.
+read_spef $::env(ECO_SPEF)
 read_sdc $grade_sdc
 source $::env(SET_RC_TCL)
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -56,6 +56,22 @@ proc read_constraints {} {
     set_max_delay 5000 -from [get_ports $control]
   }
 }
+# EXTRACTED WIRES BEFORE THE CONSTRAINTS
+# The port budgets take as their reference the register nearest the mean
+# clock arrival at the moment the constraints are read (the sign-off's
+# at_mean_arrival), and sign-off reads the extracted wires first. A routed
+# stage that names its SPEF in input_spef therefore reads it here, before the
+# constraints, and once more after them for the loads that they set. Read
+# after the constraints alone, the reference was chosen without wires: on
+# clean-18's routed top that register sat 13.4 ps earlier than sign-off's,
+# and the repair saw every venue input 13 ps better than sign-off did
+# (ev_data[494] into port 7's skid register: +1.9 ps against -11.2 ps at
+# 1111 ps).
+if {[info exists input_spef] && $input_spef ne ""} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $input_spef
+  }
+}
 read_constraints
 
 # PARASITICS
