@@ -378,8 +378,9 @@ the worst) and the SLVT headroom. Its findings follow.
        address into bank 0), paths that the top's own timing passed. The
        bank's 80 ps covered the bank's side, not the top's, so the top's
        repairs now keep 40 ps more on every path into a bank (d4d3413;
-       trial-900-2 at global route, not yet routed). Trial flat run on
-       clean-16's databases: -38.0 ps
+       trial-900-2 at global route). clean-18 (1712794): every path into
+       a bank passes in flat timing at 900 MHz (the worst path is a venue
+       input, G2). Trial flat run on clean-16's databases: -38.0 ps
    * - G2
      - The venue input fix is not shown to close. With the register
        within 30 ps of the mean, the budget formula leaves -23.6 ps on
@@ -392,7 +393,13 @@ the worst) and the SLVT headroom. Its findings follow.
      - trial-900-1 (venue inputs +23.3 ps on the placement estimate, two
        HB4 cells 216 ps of the path) and clean-17, whose top sign-off and
        flat timing at 900 MHz found no venue input path under 0; flat
-       timing of clean-16 at 1111 ps: -53.1 ps on that path
+       timing of clean-16 at 1111 ps: -53.1 ps on that path. clean-18
+       found the case: ``ev_data[494]`` into port 7's ``skid_order[39]``
+       at -11.5 ps in sign-off and -15.8 ps flat, three hold cells 275 ps
+       of the path, which the post-route repair read at +1.9 ps because it
+       chose the port budgets' reference register before reading the
+       extracted wires (fixed in 6f66f4a; trial t-ref: flat +29.8 ps,
+       runs/clean_18.rst)
    * - G3
      - The port skew window at 900 MHz is 5% of 1111 ps, 55.6 ps, not
        58.8 ps, and a register allowed 30 ps either side of the mean

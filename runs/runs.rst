@@ -364,3 +364,23 @@ Runs
      - 0 router violations
      - 1,127 and 2,471 hold cells (bank, top), 6,979 at all levels; 220.028 mW at all levels at 900 MHz; top SLVT 9.0%
      - clean_17
+   * - clean-18
+     - both
+     - make signoff from a clean clone of 1712794: every configuration signs off (record and release) but apc_top_900, base and b, which miss setup by 11.5 and 11.4 ps on one venue input (ev_data[494] into port 7's skid register); flat timing at 900 MHz -15.8 ps on the same path; 35 of 42 steps passed in 229.6 minutes
+     - bank +156.0 / +91.0 ps, top +53.5 / -11.5 ps (850 / 900 MHz, sign-off); flat +49.2 / -15.8 ps
+     - -11.5 ps (top at 900 MHz)
+     - +10.4 ps (bank), +5.9 ps (top), sign-off, FF
+     - 0
+     - 0 router violations
+     - 1,127 and 2,425 hold cells (bank, top), 6,933 at all levels; 212.634 mW (850 MHz) and 220.021 mW (900 MHz) at all levels; SLVT 1.6% and 9.0%
+     - clean_18
+   * - t-ref
+     - top
+     - clean-18's routed top from its post-route repair with 6f66f4a (extracted wires read before the constraints, top repair floor 10 ps), incremental route and final stage
+     - flat +94.8 / +29.8 ps (850 / 900 MHz); sign-off at 900 MHz +36.8 ps, every check but levels (the copied bank run names another folder's GDS)
+     - 0
+     - +6.7 ps (sign-off and flat), FF
+     - 0
+     - 65 nets routed again
+     - 22 hold cells added by the repair
+     - clean_18

@@ -272,7 +272,9 @@ wait
 if passed signoff_apc_bank signoff_apc_top signoff_apc_bank_900 signoff_apc_top_900; then
   step hold_report make hold-report
 else
-  skip hold_report signoff_apc_top
+  for name in signoff_apc_bank signoff_apc_top signoff_apc_bank_900 signoff_apc_top_900; do
+    passed $name || { skip hold_report $name; break; }
+  done
 fi
 
 # RECORD

@@ -40,24 +40,32 @@ its flow closes at 1176 ps and signs off the 850 MHz configurations only).
 
 ### Release 1.2, the 900 MHz grade: in progress
 
-Release 1.2 is not signed off. Its first `make signoff`, clean-17 of commit
-767a368 (`runs/clean_17.rst`), gave the following; the misses stand in
-`signoff/pending` with their figures, and the fixes made after it (fde4a03,
-827c9ad, d4d3413, bf266cd) have not yet been through a full run. Release 1.1
-(545f239) remains the signed-off release at 850 MHz.
+Release 1.2 is not signed off. Release 1.1 (545f239) remains the signed-off
+release at 850 MHz. The latest `make signoff`, clean-18 of commit 1712794
+(`runs/clean_18.rst`, 229.6 minutes, 35 of 42 steps passed), gave the
+following on one layout closed at 1111 ps; the misses stand in
+`signoff/pending` with their figures.
 
 | Configuration | Base | Revision B |
 |---|---|---|
-| `apc_bank` (850 MHz) | SIGNOFF PASS, record and release (clean-17, 767a368); setup +156.0 ps | SIGNOFF PASS, record and release (clean-17); setup +119.0 ps |
-| `apc_bank_900` | SIGNOFF PASS, record and release (clean-17); setup +91.0 ps, 44.179 mW | failed in clean-17 (revision B's tree gave it the base's bench, fixed in fde4a03); in a fixed tree on clean-17's databases every check passed but `lock` (setup +54.0 ps) |
-| `apc_top` (850 MHz) | SIGNOFF FAIL on `electrical` alone (`scan_out[0]` without a port buffer, fixed in bf266cd); setup +63.8 ps | not run (reroute killed for memory) |
-| `apc_top_900` | SIGNOFF FAIL on `electrical` (the same) and setup -1.2 ps on `scan_in[5]` into bank 0 (d4d3413) | not run |
+| `apc_bank` (850 MHz) | SIGNOFF PASS, record and release (clean-18, 1712794); setup +156.0 ps, 42.689 mW | SIGNOFF PASS, record and release (clean-18); setup +119.0 ps |
+| `apc_bank_900` | SIGNOFF PASS, record and release (clean-18); setup +91.0 ps, 44.179 mW | SIGNOFF PASS, record and release (clean-18); setup +54.0 ps |
+| `apc_top` (850 MHz) | SIGNOFF PASS, record and release (clean-18); setup +53.5 ps, hold +5.9 ps, 212.634 mW at all levels | SIGNOFF PASS, record and release (clean-18); setup +53.6 ps |
+| `apc_top_900` | SIGNOFF FAIL on setup alone, -11.5 ps on one venue input path (clean-18) | SIGNOFF FAIL, -11.4 ps on the same path (clean-18) |
 
-Flat timing of clean-17 passes at 850 MHz (+35.9 ps) and fails at 900 MHz
-(-29.1 ps, paths into bank 0 that the top's own timing passes through the
-bank's view). The budgets of the grade are in the specification (timing
-budgets, "900 MHz grade"), reviewed in `doc/design_review.rst` (G1 to G5),
-and the trials in `runs/grade900_trials.rst`.
+So at commit 1712794 both grades of the bank and the 850 MHz grade of the
+top sign off in both revisions, and the top's 900 MHz grade does not. Flat
+timing of clean-18 passes at 850 MHz (+49.2 ps) and fails at 900 MHz
+(-15.8 ps) on the same path. The cause, a port budget reference chosen
+before the post-route repair read its extracted wires, is fixed in 6f66f4a;
+trial t-ref, which ran that repair on clean-18's routed top, gave flat
+timing +29.8 ps at 900 MHz and setup +36.8 ps in the top's 900 MHz
+sign-off run, where every check passed but `levels`, which the trial's
+copied bank run failed (`runs/clean_18.rst`). That commit has not been
+through a full `make signoff`. The budgets of the grade are in the
+specification (timing budgets, "900 MHz grade"), reviewed in
+`doc/design_review.rst` (G1 to G5), and the trials in
+`runs/grade900_trials.rst`.
 
 Release 1.0 is rebuilt from its commit by a fresh clone, `git checkout
 bc32270`, an empty `build/` and `make signoff` (about two hours on a
@@ -90,7 +98,7 @@ named.
 | Bank utilization | 54% at start | 53.2% at floorplan (bank-route-3), 62.7% routed | floorplan unchanged |
 | Top size | about 18,000 cells of its own (estimate) | 22,626 at synthesis, 21,450 routed without buffers and ties; 79,946 at all levels | the same counts; 5,035.2 um2 of cells (sign-off) against 5,455.1 |
 | Top outline | 1.6 tall to 1 wide, 52% | 224.6 x 360.7 um (1.61), 53.7% routed (top-route-4) | outline unchanged |
-| SLVT share | at most 32% of cells | bank 0.9%, top 5.2% (bank-route-3, top-route-4) | not measured again; the 900 MHz layout of clean-17: bank 1.6%, top 9.0% (`make check-floorplan-final`) |
+| SLVT share | at most 32% of cells | bank 0.9%, top 5.2% (bank-route-3, top-route-4) | not measured again; the 900 MHz layout of clean-18: bank 1.6% (306 of 18,864 cells), top 9.0% (2,757 of 30,554) (`make check-floorplan-final`) |
 | Spares | at least 2% of cell area, every cell within 25 um | bank 2.35%, top 2.18%, every cell within reach (bank-route-3, top-route-4) | placed by the same scripts; `make check-floorplan-final` passed at both levels |
 | Keep-out | 30 x 30 um northeast, no cells, no routing below M5 | no rows or cells, M1 to M4 obstructed (top-route-4) | floorplan unchanged |
 | Bank channels | at most 10 um | 5.04 um (top-route-4) | floorplan unchanged |
@@ -160,6 +168,21 @@ named.
   `+test=counter_range`. On variant b, 17 of 18 mutants of the changed
   lines are killed; the survivor, a halted order that skips the bank credit
   wait, is equivalent under the same sentence.
+
+- The post-route repair's threshold-voltage loop reads the worst slack
+  from a figure that did not change across its rounds (clean-18: -42.4 ps
+  before and after 20 rounds, while the paths that it swapped improved), so
+  it always runs its 20 rounds and swaps cells on paths above its margin.
+  The clock tree and global route stages choose the port budgets' reference
+  register before their wires exist, and the finish stage's slack report
+  reads the constraints before its extraction (`runs/clean_18.rst`).
+- Flat timing's port budget reference is the mean clock arrival over both
+  levels' registers, 6.6 ps later at SS than the top's own mean in
+  clean-18, because the bank clock balance measures each bank as the middle
+  of its view's clock tree paths, 9 to 17 ps earlier than the mean of the
+  bank's registers. The top's repair keeps 10 ps for it.
+- A top sign-off run takes about 11 GB. A third top run beside two of
+  clean-18's was killed for memory (trial t-ref's first sign-off).
 
 ## RTL freeze
 
