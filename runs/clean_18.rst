@@ -213,12 +213,16 @@ signoff`` builds both levels and both revisions with the fix.
 Weaknesses found
 ----------------
 
-* The post-route repair's threshold-voltage loop reads the worst slack from
-  ``sta::worst_slack_cmd``, which did not change across its rounds (-42.4 ps
-  before and after 20 rounds in clean-18, -29.3 ps in t-ref) while the
-  paths that it found and swapped did improve. The loop therefore always
-  runs its 20 rounds and swaps cells on paths above its margin, which adds
-  SLVT cells and leakage. Not changed in this run.
+* The post-route repair's threshold-voltage loop stops on OpenSTA's worst
+  slack (``sta::worst_slack_cmd``), which in the repair's session is a
+  check at ``u_bank0/clk_core``, the bank's clock pin: -42.6 ps on
+  clean-18's routed database (5_route.odb) with the 40 ps bank margin, found by
+  reading every input pin's slack. ``find_timing_paths`` does not list it,
+  and no swap changes it; the figure does follow a swap elsewhere (a probe
+  on clean-18's final top moved it from +1.9 to +32.7 ps with one swap when
+  read in the old order). The loop therefore always runs its 20 rounds and
+  swaps the listed worst path each round, even above its margin, which
+  adds SLVT cells and leakage. Not changed in this run.
 * The clock tree and global route stages also read the constraints before
   their wires exist, so their port budgets count from a register chosen
   without wires. Not changed; the post-route repair reads them right.

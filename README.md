@@ -169,10 +169,12 @@ named.
   lines are killed; the survivor, a halted order that skips the bank credit
   wait, is equivalent under the same sentence.
 
-- The post-route repair's threshold-voltage loop reads the worst slack
-  from a figure that did not change across its rounds (clean-18: -42.4 ps
-  before and after 20 rounds, while the paths that it swapped improved), so
-  it always runs its 20 rounds and swaps cells on paths above its margin.
+- The post-route repair's threshold-voltage loop stops on OpenSTA's worst
+  slack, which in the repair's session is a check at a bank's clock pin
+  (`u_bank0/clk_core`, -42.6 ps on clean-18's routed top with the 40 ps
+  bank margin) that `find_timing_paths` does not list and no swap changes.
+  The loop therefore always runs its 20 rounds, swapping the listed worst
+  path each round even above its margin.
   The clock tree and global route stages choose the port budgets' reference
   register before their wires exist, and the finish stage's slack report
   reads the constraints before its extraction (`runs/clean_18.rst`).
