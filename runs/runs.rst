@@ -384,3 +384,13 @@ Runs
      - 65 nets routed again
      - 22 hold cells added by the repair
      - clean_18
+   * - clean-19
+     - both
+     - make signoff from a clean clone of cd8cbb6 (with 6f66f4a), started 02:23 and cut when the session ended: by 03:44 the bank flow (28.0 min), the bank's record runs and release runs at both grades had passed, and the top was in detailed routing
+     - bank +156.0 / +91.0 ps (850 / 900 MHz, sign-off), as in clean-18
+     - 0 (bank)
+     - +10.4 ps (bank), FF
+     - 0
+     - not reached at the top
+     - bank repair: 15 swaps and 1 cell on the extracted wires
+     - clean_18
