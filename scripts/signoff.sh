@@ -39,6 +39,33 @@ skip() {
   printf '%-26s not run, %s failed\n' "$1" "$2" | tee -a "$steps/times.txt"
 }
 
+# TOP RUN SLOTS
+# A top sign-off run takes about 11 GB. In clean-20 the base's two top
+# release runs, a record run of revision B and revision B's hand-off ran side
+# by side, and the kernel killed revision B's record runs for memory, one after
+# the other, at 46 GB of 48. At most two top runs therefore run at once: each
+# holds one of two lock files while it runs, and a third waits for one of them. The wait counts in its step's time,
+# and its log names the slot and when it was taken.
+top_slot_take() {
+  local slot
+  while true; do
+    for slot in 1 2; do
+      exec {top_slot_fd}>"$steps/top_slot_$slot.lock"
+      if flock -n "$top_slot_fd"; then
+        echo "top run slot $slot taken at $(date -u +%H:%M:%S)"
+        return 0
+      fi
+      exec {top_slot_fd}>&-
+    done
+    sleep 20
+  done
+}
+
+top_slot_give() {
+  flock -u "$top_slot_fd"
+  exec {top_slot_fd}>&-
+}
+
 # SIGN-OFF RUNS
 # Only SIGNOFF PASS passes. A run that passed for this commit on the same
 # databases is kept when a stopped make signoff is started again.
@@ -62,7 +89,9 @@ run_signoff() {
     return 0
   fi
   rm -f "$steps/$name.key"
+  [[ $config == *apc_top* ]] && top_slot_take
   (cd "$root" && signoff run "$config" -D variant="${variant##*_}" -j "$jobs" "${options[@]}") | tee "$steps/$name.out"
+  [[ $config == *apc_top* ]] && top_slot_give
   if tail -n 1 "$steps/$name.out" | grep -q "^SIGNOFF PASS "; then
     echo "$key" >"$steps/$name.key"
     return 0
@@ -157,7 +186,8 @@ top_track
 # The base's sign-off runs on eight threads beside the end of the bank's
 # track and the own checks of the base on three; the top's ECO and revision
 # B's own checks follow the bank's track. Revision B's sign-off then runs on
-# seven threads beside the base's release runs.
+# seven threads beside the base's release runs, at most two top runs at once
+# (top run slots, above).
 base_checks() {
   local final=(CHECK_BANK_DB=build/flow/apc_bank/6_final.odb CHECK_TOP_DB=build/flow/apc_top/6_final.odb)
   step check_floorplan make check-floorplan-final
@@ -201,9 +231,9 @@ b_checks() {
 
 # The base's sign-off runs on eight threads. Beside it, the top's ECO (four
 # threads) and then the own checks of revision B, and the own checks of the
-# base and then its hand-off (three threads each). Revision B's sign-off then
-# takes twelve threads beside revision B's hand-off on three: the sign-off's
-# DRC runs in windows, one a thread, and is most of a top run.
+# base and then its hand-off (three threads each). Revision B's release runs
+# take seven threads each beside each other: the sign-off's DRC runs in
+# windows, one a thread, and is most of a top run.
 top_b_track() {
   while [[ ! -f $steps/bank_track.done ]]; do
     sleep 20
@@ -230,7 +260,8 @@ base_track() {
 
 # The base's record runs of both grades follow each other, beside the checks.
 # Revision B's record runs then follow each other beside the base's release
-# runs and revision B's hand-off, and revision B's release runs come last.
+# runs and revision B's hand-off, each waiting for a free top run slot, and
+# revision B's release runs come last.
 top_base_records() {
   step signoff_apc_top run_signoff record . signoff/apc_top.toml apc_top_base 8 "${top_base[@]}"
   step signoff_apc_top_900 run_signoff record . signoff/apc_top_900.toml apc_top_900_base 8 "${top_base[@]}"
