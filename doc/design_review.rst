@@ -380,7 +380,8 @@ the worst) and the SLVT headroom. Its findings follow.
        repairs now keep 40 ps more on every path into a bank (d4d3413;
        trial-900-2 at global route). clean-18 (1712794): every path into
        a bank passes in flat timing at 900 MHz (the worst path is a venue
-       input, G2). Trial flat run on clean-16's databases: -38.0 ps
+       input, G2), and again in clean-20 (9bb043b). Trial flat run on
+       clean-16's databases: -38.0 ps
    * - G2
      - The venue input fix is not shown to close. With the register
        within 30 ps of the mean, the budget formula leaves -23.6 ps on
@@ -399,7 +400,10 @@ the worst) and the SLVT headroom. Its findings follow.
        of the path, which the post-route repair read at +1.9 ps because it
        chose the port budgets' reference register before reading the
        extracted wires (fixed in 6f66f4a; trial t-ref: flat +29.8 ps,
-       runs/clean_18.rst)
+       runs/clean_18.rst). clean-20 (9bb043b, with the fix): the class is
+       still the worst at 900 MHz, ``ev_data[430]`` into port 6's
+       ``skid_order[39]``, +12.4 ps in the top's sign-off and +4.4 ps
+       flat, two hold cells 214 ps of the path (runs/clean_20.rst)
    * - G3
      - The port skew window at 900 MHz is 5% of 1111 ps, 55.6 ps, not
        58.8 ps, and a register allowed 30 ps either side of the mean

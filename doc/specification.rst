@@ -947,7 +947,9 @@ timing than in the top's sign-off (clean-18: -15.8 ps flat, -11.5 ps
 sign-off). The bank clock balance measures a bank's insertion as the middle
 of its view's clock tree paths, which sat 9 to 17 ps earlier than the
 mean of the bank's registers in flat timing; the balance was not changed
-for that in release 1.2.
+for that in release 1.2. In clean-20 the top's repair ended at +11.2 ps,
+the top's sign-off at 900 MHz read +12.4 ps and flat timing +4.4 ps on the
+same venue input, with flat timing's reference launch 7.9 ps later.
 
 Power
 -----

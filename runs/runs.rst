@@ -394,3 +394,13 @@ Runs
      - not reached at the top
      - bank repair: 15 swaps and 1 cell on the extracted wires
      - clean_18
+   * - clean-20
+     - both
+     - make signoff from a clean clone of 9bb043b (with 6f66f4a): 38 of 42 steps passed in 227.4 minutes; every configuration signs off (record and release) but revision B's top, whose two record runs the kernel killed for memory beside the base's top release runs and revision B's hand-off; those runs then made by hand in the same tree: apc_top-b +77.3 ps and apc_top_900-b +12.3 ps, SIGNOFF PASS in record and release
+     - bank +156.0 / +91.0 ps, top +77.4 / +12.4 ps (850 / 900 MHz, sign-off); flat +69.4 / +4.4 ps
+     - 0
+     - +10.4 ps (bank), +6.6 ps (top and flat), sign-off, FF
+     - 0
+     - 0 router violations
+     - 1,127 and 2,433 hold cells (bank, top), 6,941 at all levels; 212.637 mW (850 MHz) and 220.024 mW (900 MHz) at all levels; SLVT 1.6% and 9.0%
+     - clean_20

@@ -38,34 +38,64 @@ Release 1.1 is rebuilt from its commit the same way: a fresh clone, `git
 checkout 545f239`, an empty `build/` and `make signoff` (about three hours;
 its flow closes at 1176 ps and signs off the 850 MHz configurations only).
 
-### Release 1.2, the 900 MHz grade: in progress
+### Release 1.2, the 900 MHz grade
 
-Release 1.2 is not signed off. Release 1.1 (545f239) remains the signed-off
-release at 850 MHz. The latest `make signoff`, clean-18 of commit 1712794
-(`runs/clean_18.rst`, 229.6 minutes, 35 of 42 steps passed), gave the
-following on one layout closed at 1111 ps; the misses stand in
-`signoff/pending` with their figures.
+Release 1.2 is not yet signed off by one `make signoff`. The run clean-20,
+`make signoff` in a fresh clone of commit 9bb043b with an empty build folder
+(`runs/clean_20.rst`), gave SIGNOFF PASS in the record and release runs of
+every configuration, both grades and both levels, but revision B's top:
+`make signoff` passed 38 of 42 steps in 227.4 minutes, and its four
+failures are revision B's top record runs at both grades, which the kernel
+killed for memory while the base's top release runs and revision B's
+hand-off ran beside them, and the two release runs that follow them. The
+same runs, made by hand afterwards in the same tree and build folder, gave
+SIGNOFF PASS in the record and release runs. Every own check passed at
+both grades on all four databases. So at commit 9bb043b both grades and
+both revisions of the bank, and the base of the top at both grades, sign
+off within `make signoff`; revision B of the top signs off at both grades
+only in the runs made by hand. `make signoff` now runs at most two top
+sign-off runs at once (beccdcf), which has not yet been through a whole
+run; the item stands in `signoff/pending`. Release 1.1 (545f239) remains
+the release signed off by one `make signoff`, at 850 MHz.
 
 | Configuration | Base | Revision B |
 |---|---|---|
-| `apc_bank` (850 MHz) | SIGNOFF PASS, record and release (clean-18, 1712794); setup +156.0 ps, 42.689 mW | SIGNOFF PASS, record and release (clean-18); setup +119.0 ps |
-| `apc_bank_900` | SIGNOFF PASS, record and release (clean-18); setup +91.0 ps, 44.179 mW | SIGNOFF PASS, record and release (clean-18); setup +54.0 ps |
-| `apc_top` (850 MHz) | SIGNOFF PASS, record and release (clean-18); setup +53.5 ps, hold +5.9 ps, 212.634 mW at all levels | SIGNOFF PASS, record and release (clean-18); setup +53.6 ps |
-| `apc_top_900` | SIGNOFF FAIL on setup alone, -11.5 ps on one venue input path (clean-18) | SIGNOFF FAIL, -11.4 ps on the same path (clean-18) |
+| `apc_bank` (850 MHz) | SIGNOFF PASS, record and release (clean-20, 9bb043b); setup +156.0 ps, 42.689 mW | SIGNOFF PASS, record and release (clean-20); setup +119.0 ps |
+| `apc_bank_900` | SIGNOFF PASS, record and release (clean-20); setup +91.0 ps, 44.179 mW | SIGNOFF PASS, record and release (clean-20); setup +54.0 ps |
+| `apc_top` (850 MHz) | SIGNOFF PASS, record and release (clean-20); setup +77.4 ps, hold +6.6 ps, 212.637 mW at all levels | SIGNOFF PASS, record and release, by hand after the memory kill (clean-20); setup +77.3 ps |
+| `apc_top_900` | SIGNOFF PASS, record and release (clean-20); setup +12.4 ps, hold +6.6 ps, 220.024 mW at all levels | SIGNOFF PASS, record and release, by hand after the memory kill (clean-20); setup +12.3 ps |
 
-So at commit 1712794 both grades of the bank and the 850 MHz grade of the
-top sign off in both revisions, and the top's 900 MHz grade does not. Flat
-timing of clean-18 passes at 850 MHz (+49.2 ps) and fails at 900 MHz
-(-15.8 ps) on the same path. The cause, a port budget reference chosen
-before the post-route repair read its extracted wires, is fixed in 6f66f4a;
-trial t-ref, which ran that repair on clean-18's routed top, gave flat
-timing +29.8 ps at 900 MHz and setup +36.8 ps in the top's 900 MHz
-sign-off run, where every check passed but `levels`, which the trial's
-copied bank run failed (`runs/clean_18.rst`). That commit has not been
-through a full `make signoff`. The budgets of the grade are in the
-specification (timing budgets, "900 MHz grade"), reviewed in
-`doc/design_review.rst` (G1 to G5), and the trials in
-`runs/grade900_trials.rst`.
+Release 1.2's candidate beside release 1.1 (clean-16, commit 545f239, 850
+MHz only). The candidate's figures are clean-20's, on one layout closed at 1111 ps and
+judged under both grades; hold is read at FF and does not depend on the
+grade.
+
+| Figure | Release 1.1 (850 MHz) | Release 1.2 candidate (clean-20), 850 MHz | Release 1.2 candidate (clean-20), 900 MHz |
+|---|---|---|---|
+| clk_core setup at SS, bank | +81.6 ps; revision B +60.2 ps | +156.0 ps; revision B +119.0 ps | +91.0 ps; revision B +54.0 ps |
+| clk_core setup at SS, top | +19.0 ps; revision B +21.7 ps | +77.4 ps; revision B +77.3 ps | +12.4 ps; revision B +12.3 ps |
+| Flat timing across levels, setup | +11.9 ps | +69.4 ps; revision B +69.8 ps | +4.4 ps; revision B +4.8 ps |
+| Hold at FF | bank +10.5 ps, top +6.8 ps, flat +6.8 ps | bank +10.4 ps, top +6.6 ps, flat +6.6 ps | the same |
+| Hold cells | bank 1,186, top 2,110, 6,854 at all levels | bank 1,127, top 2,433, 6,941 at all levels (increase at the top: port inputs, cause not established) | the same layout |
+| Sign-off power | bank 42.646 mW; 212.505 mW at all levels | bank 42.689 mW; 212.637 mW at all levels | bank 44.179 mW; 220.024 mW at all levels |
+| Static IR drop | bank 0.62%, top 1.42% | bank 0.62%, top 1.42% | bank 0.65%, top 1.47% |
+| Top clock skew, port registers | 76.0 ps; port skew top 28.1 ps, bank 38.6 ps | 65.9 ps; port skew top 23.3 ps, bank 29.8 ps | the same |
+| Macro clock pins at TT (own check) | SRAMs 42.7 ps, banks 35.4 ps | SRAMs up to 43.5 ps, banks 16.8 to 37.8 ps | the same |
+| SLVT share | bank 0.9%, top 5.2% (bank-route-3, top-route-4) | bank 1.6% (306 of 18,864 cells), top 9.0% (2,752 of 30,567) | the same layout |
+| Reserves (least) | bank 89.4 ps | bank 156.3 ps, top 179.5 ps | bank 91.3 ps, top 114.5 ps |
+| Bank clocks at the top (post-route balance) | banks -14.2 to +0.3 ps at SS, -3.2 to +13.7 ps at FF | banks -12.8 to +2.3 ps at SS, -1.4 to +15.1 ps at FF (u_bank0 0.1 ps over 15 ps) | the same |
+
+The budgets of the grade are in the specification (timing budgets, "900
+MHz grade"), reviewed in `doc/design_review.rst` (G1 to G5); the trials are
+in `runs/grade900_trials.rst`, and the runs that led to clean-20 in
+`runs/clean_17.rst` and `runs/clean_18.rst`.
+
+The candidate is rebuilt the same way: a fresh clone, `git checkout
+9bb043b` (or beccdcf or later, whose `make signoff` holds at most two top
+runs at once and whose flow files are the same), an empty `build/` and `make
+signoff`. Clean-20's `make signoff` took 227.4 minutes on a machine of 15
+cores and 48 GB, and its four runs of revision B's top made by hand
+afterwards another 79 minutes (07:26 to 08:45).
 
 Release 1.0 is rebuilt from its commit by a fresh clone, `git checkout
 bc32270`, an empty `build/` and `make signoff` (about two hours on a
@@ -170,11 +200,13 @@ named.
   wait, is equivalent under the same sentence.
 
 - The post-route repair's threshold-voltage loop stops on OpenSTA's worst
-  slack, which in the repair's session is a check at a bank's clock pin
-  (`u_bank0/clk_core`, -42.6 ps on clean-18's routed top with the 40 ps
-  bank margin) that `find_timing_paths` does not list and no swap changes.
-  The loop therefore always runs its 20 rounds, swapping the listed worst
-  path each round even above its margin.
+  slack, which can be a check that `find_timing_paths` does not list and no
+  swap changes: in clean-18's repair session, a check at a bank's clock pin
+  (`u_bank0/clk_core`, -42.6 ps with the 40 ps bank margin), so that the
+  loop ran all 20 rounds, swapping the listed worst path each round even
+  above its margin. In clean-20 (extracted wires read before the
+  constraints) the loop stopped after 3 rounds at +11.2 ps; whether the
+  hidden check can recur there was not examined.
   The clock tree and global route stages choose the port budgets' reference
   register before their wires exist, and the finish stage's slack report
   reads the constraints before its extraction (`runs/clean_18.rst`).
@@ -182,9 +214,23 @@ named.
   levels' registers, 6.6 ps later at SS than the top's own mean in
   clean-18, because the bank clock balance measures each bank as the middle
   of its view's clock tree paths, 9 to 17 ps earlier than the mean of the
-  bank's registers. The top's repair keeps 10 ps for it.
+  bank's registers. The top's repair keeps 10 ps for it; in clean-20 it
+  ended at +11.2 ps, and flat timing at 900 MHz read +4.4 ps on a venue
+  input (the top's sign-off +12.4 ps), so little is left there.
 - A top sign-off run takes about 11 GB. A third top run beside two of
-  clean-18's was killed for memory (trial t-ref's first sign-off).
+  clean-18's was killed for memory (trial t-ref's first sign-off), and in
+  clean-20 `make signoff` itself ran three top runs and a hand-off side by
+  side, and the kernel killed revision B's two top record runs (46 GB of
+  48). `make signoff` now runs at most two top sign-off runs at once
+  (beccdcf); that schedule has not yet been through a whole `make signoff`.
+- The bank clock balance target (each bank within 15 ps of the top's
+  register mean at SS and FF after extraction) is read by the balance
+  script itself in the post-route repair, with its inserted cells
+  estimated: clean-20's `u_bank0` reads +15.1 ps at FF (-12.8 ps at SS),
+  0.1 ps over; clean-18's read -17.3 ps at SS, 2.3 ps over, which its
+  record did not list. No check of the project's own fails on it, and flat
+  timing, which reads the banks' registers directly, passes hold at FF
+  (+6.6 ps in clean-20).
 
 ## RTL freeze
 
