@@ -9,8 +9,8 @@ only by 6f66f4a: the post-route repair of both levels, the reserve check and
 the ECO timing read the extracted wires before the constraints, and the top
 repairs setup below 10 ps to 10 ps (specification, repair margins). The
 commits between 6f66f4a and 9bb043b change documents only. The clean-19
-run of cd8cbb6 was cut by the end of a session in the top's detailed
-route; clean-20 is the first whole ``make signoff`` with the fix.
+run of cd8cbb6 was stopped in the top's detailed route; clean-20 is the
+first whole ``make signoff`` with the fix.
 
 ``make signoff`` ended at 07:40:05 (227.4 minutes) with 38 steps passed
 and 4 failed. The four failures are revision B's top sign-off runs: the
