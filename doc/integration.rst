@@ -317,10 +317,11 @@ What changes at the ports and registers:
        disabled included, and cancels and fills pass as before
 
 Code 13 is the disabled code 12 with bit 0 set, and like every port reject
-it reports bank 0 and is counted by no bank. A halted order waits for a bank
-credit like an accepted one, so its verdict takes the same time as a port
-reject behind a held bank, within the latency bounds of the Aldan-APC
-interface.
+it reports bank 0 and is counted by no bank. A halted new order waits for a
+bank credit like an accepted one when checking is enabled and the order is
+well formed and mapped, and for no bank otherwise, so its verdict takes the
+same time as a port reject behind a held bank, within the latency bounds of
+the Aldan-APC interface.
 
 For the chip, revision B differs only in these points:
 

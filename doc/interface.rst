@@ -268,8 +268,10 @@ Ordering
 * Events of different venues on one record are checked one at a time in an
   order that the block chooses, and each sees the result of every event
   checked before it. Their verdicts may come back in any order.
-* Verdicts of one venue for different banks, and port rejects, may overtake
-  each other. The tag identifies the event.
+* Verdicts of one venue for different banks may overtake each other, and a
+  port reject and a bank's verdict may overtake each other. Port rejects of
+  one venue leave in the order of their events. The tag identifies the
+  event.
 * Events of one venue leave its port's front stages in order. An event that
   waits for room in its bank holds back the later events of its venue, port
   rejects included, until it moves on.
@@ -287,15 +289,22 @@ Throughput and latency
   event checked every ``n`` cycles on average, and no venue waits for more
   than seven events of other venues between two of its own.
 * With every venue offering an event in every cycle and the events spread
-  evenly over the banks, the block sustains at least 3.96 events per cycle.
+  evenly over the banks (each venue sends its events to the four banks in
+  turn), the block sustains at least 3.96 events per cycle.
+* A venue whose events mix port rejects with events for a bank can get less
+  than one event a cycle. A port reject reaches the verdict register in 4
+  cycles and a bank's verdict in 10, and the two then take turns there. A
+  stream of either kind alone runs at one event a cycle.
 * Latency counts from the clock edge at which the event is taken (edge 0)
   to the edge that drives ``vd_valid`` high. Without contention it is 10
   cycles for an event checked by a bank, against the specification's limit
   of 13. A port reject takes at most 10 cycles unless earlier events of its
   venue are queued in a bank or wait for room in one. An oversize event, and
   in revision B a halted new order, may wait for room in the bank that its
-  underlying names, as an event that a bank checks does. Under contention,
-  queueing adds to these figures.
+  underlying names, as an event that a bank checks does. A halted new order
+  waits for room only when checking is enabled and the order is well formed
+  and mapped. Under contention, queueing adds to these figures, and only the
+  round-robin rule above bounds the wait; no bound in cycles is given.
 
 AXI4-Lite slave
 ---------------
@@ -326,7 +335,10 @@ The slave serves one access at a time. A write needs both its address and
 its data, which may come in either order or together. While the slave is
 idle, a read address and a complete write may be taken at the same edge, and
 the write is then served first. A read address is never taken while a
-complete write waits untaken. A response stays valid until its handshake,
+complete write waits untaken. A read address may be taken while only the
+address or only the data of a write has been taken, and the read is then
+served first; AXI4-Lite allows this, since its read and write channels are
+independent. A response stays valid until its handshake,
 and no address or data is taken between the start of an access and that
 handshake.
 
@@ -404,7 +416,9 @@ bank ``n[6:5]`` as bank-local underlying ``n[4:0]``.
 
 A write to word 0 of a position record only loads a staging register of that
 bank. A write to word 1 writes the whole record, with word 0 taken from the
-staging register, which holds zero after a core reset. A read returns the
+staging register, which holds zero after a core reset. The staging register
+keeps its value until the next word-0 write or a core reset; a word-1 write
+and a position clear leave it as it is. A read returns the
 current record, with every event checked before it included. The two words
 are read by two accesses, so an event checked between them can change the
 record. Software that needs a consistent record reads it while no event of
@@ -418,11 +432,19 @@ run a position clear, before it enables checking.
 Configuration accesses and events
 ---------------------------------
 
-* A write to a map entry, limit or position record completes (its response
-  is given) only after the stored value has changed. An event taken after
-  that response uses the new value. An event whose verdict was seen before
-  the access was presented used the old value. For events in between, the
-  order is free.
+An access is presented at the first ``clk_cfg`` edge at which its valid is
+high (for a write, the earlier of its address and data valids). Its response
+is given at the first edge at which ``s_axi_bvalid`` or ``s_axi_rvalid`` is
+high, and a verdict is seen at the ``clk_core`` edge that drives
+``vd_valid`` high. Only a strictly earlier edge counts as before.
+
+* A write to a map entry, limit, counter or position record completes (its
+  response is given) only after the stored value has changed. An event taken
+  after that response uses the new value. An event whose verdict was seen
+  before the access was presented used the old value. For a counter, a
+  reject whose verdict was seen before the write was presented is cleared,
+  and the rejects of events taken after the response count from zero. For
+  events in between, the order is free.
 * A read of a counter or record includes every event whose verdict was seen
   before the read was presented, and no event taken after the read response.
   For events in between, the order is free.
@@ -440,10 +462,16 @@ bank. From the write response on, status bit 0 reads 1 and ``ev_ready`` is
 low at every port. Events taken before the command are checked and booked
 first, and their verdicts are returned as usual. Then every record (position
 and both open quantities) is set to zero, which takes 128 ``clk_core`` cycles.
-Status bit 0 then falls and the ports take events again. During the clear,
-control and status accesses complete normally, and map, limit, counter and
-position accesses end with SLVERR. A second command during a clear is
-ignored.
+Status bit 0 then falls, and the ports take events again one cycle later.
+With no event queued, the ports take events again 132 ``clk_core`` cycles
+after the command's response: the 128 cycles of the sweep and the handshakes
+around it. Queued events add the time that they take to drain. During the
+clear, control and status accesses complete normally, and map, limit,
+counter and position accesses end with SLVERR. Such an access under way
+when status bit 0 falls may end with SLVERR or complete normally, since an
+access is judged when it reaches the core, some cycles after it is
+presented; one presented after status bit 0 has been read as 0 completes
+normally. A second command during a clear is ignored.
 
 Reset of one domain alone
 -------------------------
@@ -461,6 +489,9 @@ Core reset (``rst_core_n`` low, ``rst_cfg_n`` high):
   event is rejected with reason 12 until software sets bit 0. The reject
   counters and the position staging registers are zeroed. The maps, limits
   and records keep their contents.
+* A core reset ends a position clear under way. Records not yet swept keep
+  their contents and status bit 0 reads 0, so software runs the clear
+  again.
 * Every AXI access that reaches the core while it is in reset ends with
   SLVERR. An access under way when the reset is asserted may end with SLVERR
   or OKAY. After it ends with SLVERR, a write may or may not have taken

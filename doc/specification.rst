@@ -152,8 +152,9 @@ Traffic whose bank is drawn at random for each event is bursty per bank. A
 port whose map data register waits for a credit of one bank also stops its
 events to the other banks, so banks can run dry. The workload run measures
 3.84 events a cycle at depth 6 with random bank choice, against 4.0 with
-evenly spread traffic. The specification's figure of 3.96 is for evenly
-spread traffic.
+evenly spread traffic; no figure is given for other depths. The
+specification's figure of 3.96 is for evenly spread traffic, in which each
+venue sends its events to the four banks in turn.
 
 .. list-table:: Bank ports (all on the west edge)
    :header-rows: 1

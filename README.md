@@ -185,8 +185,10 @@ named.
   minutes and the top's 68.9, and `make signoff` with its release runs is
   about three hours.
 - With the bank of each event drawn at random, the block sustains 3.84
-  events a cycle at depth 6 (head-of-line blocking at the ports). The
-  specification's 3.96 is met for evenly spread traffic only.
+  events a cycle at depth 6 (head-of-line blocking at the ports); no figure
+  is given for other depths. The specification's 3.96 is met for evenly
+  spread traffic only (each venue sends its events to the four banks in
+  turn).
 - Mutants left alive by the bench on the base RTL: in the top run, a
   regfile read enable held high, which only costs power, and a malformed
   event that waits for a bank credit (bit 23 of the stage 2 order stuck at
