@@ -12,7 +12,7 @@ include eco/apc_bank/eco.mk
 
 SIGNOFF_CORES ?= 4
 
-.PHONY: all ci signoff function model check-floorplan check-floorplan-final check-floorplan-selftest check-book-selects check-book-selects-selftest check-reset-xcheck check-reset-xcheck-selftest
+.PHONY: all ci signoff function model check-floorplan check-floorplan-final check-floorplan-selftest check-floorplan-top check-floorplan-top-selftest check-book-selects check-book-selects-selftest check-reset-xcheck check-reset-xcheck-selftest
 
 all: bank-place top-place
 
@@ -60,6 +60,46 @@ check-floorplan-selftest: $(BANK_DIR)/3_place_global.odb
 	  | tee build/check_floorplan_selftest.log
 	grep -q "FAIL position regfiles in facing columns" build/check_floorplan_selftest.log
 	grep -q "FAIL 1 pins off their edge" build/check_floorplan_selftest.log
+
+# TOP FLOORPLAN CHECK
+# CI has no routed bank and no bank views, so there the top's floorplan stage
+# runs in a folder of its own on an abstract of the bank's floorplan database,
+# with the same scripts as the flow, and the check's top branch judges the
+# result: starting utilization, outline, pin sides and venue port order, map
+# SRAM and bank orientation, bank channels, the fuse keep-out (cells, rows and
+# obstructions on M1 to M4) and the routing layers of the flow's scripts.
+# Placement status, wires, scan chains, the SLVT share and spares are judged on
+# the placed bank in CI and on both levels as routed in make signoff.
+TOP_FP_CHECK_DIR := build/ci/top_floorplan
+TOP_FP_CHECK_LEF := $(TOP_FP_CHECK_DIR)/bank/apc_bank.lef
+TOP_FP_CHECK = CHECK_LEVEL=apc_top CHECK_STAGE=floorplan CHECK_DB=$(TOP_FP_CHECK_DIR)/2_floorplan.odb \
+  CHECK_FLOORPLAN_DB=$(TOP_FP_CHECK_DIR)/2_floorplan.odb openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+$(eval $(call TOP_STAMP_RULE,top_floorplan_check,$(STAMPS)/top_synth.sum $(STAMPS)/bank_floorplan.sum,flow/apc_top/floorplan.tcl flow/apc_top/pins.tcl flow/scan_swap.tcl scripts/bank_floorplan_abstract.tcl))
+
+# The ORFS settings of the top's synthesis name its own bank view, so a copy of
+# them names the abstract instead.
+$(TOP_FP_CHECK_DIR)/2_floorplan.odb: $(STAMPS)/top_floorplan_check.sum | $(BANK_DIR)/2_floorplan.odb $(TOP_SYNTH)/1_2_yosys.v
+	rm -rf $(TOP_FP_CHECK_DIR)
+	mkdir -p $(TOP_FP_CHECK_DIR)/logs
+	BANK_FLOORPLAN_DB=$(BANK_DIR)/2_floorplan.odb ABSTRACT_LEF=$(TOP_FP_CHECK_LEF) \
+	  openroad -exit -no_init -threads 1 scripts/bank_floorplan_abstract.tcl 2>&1 | tee $(TOP_FP_CHECK_DIR)/logs/abstract.log
+	sed 's|^set env(TOP_BANK_LEF) .*|set env(TOP_BANK_LEF) "$(TOP_FP_CHECK_LEF)"|' $(TOP_VARS) > $(TOP_FP_CHECK_DIR)/vars.tcl
+	test $$(grep -c '^set env(TOP_BANK_LEF) "$(TOP_FP_CHECK_LEF)"$$' $(TOP_FP_CHECK_DIR)/vars.tcl) -eq 1
+	TOP_DIR=$(TOP_FP_CHECK_DIR) TOP_VARS=$(TOP_FP_CHECK_DIR)/vars.tcl TOP_BANK_LEF=$(TOP_FP_CHECK_LEF) \
+	  openroad -exit -no_init -threads $(TOP_CORES) flow/apc_top/floorplan.tcl 2>&1 | tee $(TOP_FP_CHECK_DIR)/logs/floorplan.log
+
+check-floorplan-top: $(TOP_FP_CHECK_DIR)/2_floorplan.odb
+	$(TOP_FP_CHECK) | tee build/check_floorplan_top.log
+
+# The check must name each of four faults in a broken top on a line of its own.
+check-floorplan-top-selftest: $(TOP_FP_CHECK_DIR)/2_floorplan.odb
+	! CHECK_CHANGE=tests/cases/floorplan_bad_top.tcl $(TOP_FP_CHECK) | tee build/check_floorplan_top_selftest.log
+	grep -q "^FAIL 1 cells in the keep-out " build/check_floorplan_top_selftest.log
+	grep -q "^FAIL keep-out blocked on M2$$" build/check_floorplan_top_selftest.log
+	grep -q "^FAIL venue ports in order, out of order: {3}$$" build/check_floorplan_top_selftest.log
+	grep -q "^FAIL 1 pins off their edge .*s_axi_awaddr" build/check_floorplan_top_selftest.log
+	test $$(grep -c "^FAIL" build/check_floorplan_top_selftest.log) -eq 4
 
 # BOOKING SELECT CHECK
 # Both select nets of each booking mux must stay apart for the B stepping's clamp.

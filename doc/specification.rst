@@ -1362,8 +1362,11 @@ Our own scripts cover what the command does not measure:
   extraction, at most 60 ps, which the command's slew check leaves out
   (release 1.1's routed top: 42.7 ps at the SRAMs and 35.4 ps at the banks).
 
-CI runs the lock, design and bench checks, the early sign-off of every level
-and the floorplan checks on the placed bank. ``make signoff`` rebuilds every
+CI runs the lock, design and bench checks, the early sign-off of every level,
+the floorplan checks on the placed bank, and the top's floorplan targets
+(utilization, outline, pin sides and order, macro orientation, channels,
+keep-out and routing layers) on the top's floorplan stage, run on an abstract
+of the bank's floorplan. ``make signoff`` rebuilds every
 level from a clean checkout to GDS, the ECOs included, and runs the command
 and our scripts. The design is signed off when one such run gives SIGNOFF
 PASS at every level for both revisions, our scripts pass, and the layer

@@ -2,8 +2,27 @@
 # (apc_bank or apc_top), CHECK_DB (a placed database) and CHECK_FLOORPLAN_DB
 # (the same level's floorplan database) in the environment. CHECK_CHANGE names a
 # Tcl file that is sourced after the placed database is read, for the self-test.
+# CHECK_STAGE=floorplan judges a floorplan database given as both databases.
 
 set level $::env(CHECK_LEVEL)
+
+# STAGE
+# A floorplan database holds the outline, pins, macros, rows, keep-out and
+# scan flops, but no placed cell, wire, scan chain or spare. At that stage the
+# check judges utilization, outline, pins, port order, macro orientation,
+# channels, keep-out and the flow's routing layers, and names what it leaves
+# to the placed and routed databases.
+set stage placed
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne ""} {
+  set stage $::env(CHECK_STAGE)
+}
+if {$stage ni {placed floorplan}} {
+  error "unknown stage $stage"
+}
+set placed [expr {$stage eq "placed"}]
+proc not_judged {what} {
+  puts "not judged at the floorplan stage: $what"
+}
 set failures 0
 set checked 0
 
@@ -110,13 +129,17 @@ if {$level eq "apc_bank"} {
 }
 
 # PLACEMENT STATUS
-set unplaced 0
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} {
-    incr unplaced
+if {$placed} {
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
   }
+  judge [expr {$unplaced == 0}] "$unplaced instances unplaced"
+} else {
+  not_judged "placement status (standard cells are placed later)"
 }
-judge [expr {$unplaced == 0}] "$unplaced instances unplaced"
 
 # PINS
 proc pin_box {bterm} {
@@ -280,34 +303,38 @@ foreach script $flow_scripts {
   close $file
 }
 judge [expr {[llength $layers] > 0 && [lsort -unique $layers] eq $top_layer}] "flow routes up to $top_layer: $layers"
-set high_wires {}
-set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  # Each path of the routed wire starts on a layer, and each shape along it
-  # names the layer it reaches.
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  set high 0
-  while {!$high && [$paths getNextPath $path]} {
-    set high [expr {[[$path cget -layer] getRoutingLevel] > $top_level}]
-    while {!$high && [$paths getNextShape $shape]} {
-      set high [expr {[[$shape cget -layer] getRoutingLevel] > $top_level}]
+if {$placed} {
+  set high_wires {}
+  set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    # Each path of the routed wire starts on a layer, and each shape along it
+    # names the layer it reaches.
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set high 0
+    while {!$high && [$paths getNextPath $path]} {
+      set high [expr {[[$path cget -layer] getRoutingLevel] > $top_level}]
+      while {!$high && [$paths getNextShape $shape]} {
+        set high [expr {[[$shape cget -layer] getRoutingLevel] > $top_level}]
+      }
+    }
+    if {$high} {
+      lappend high_wires [$net getName]
     }
   }
-  if {$high} {
-    lappend high_wires [$net getName]
-  }
+  judge [expr {[llength $high_wires] == 0}] "[llength $high_wires] signal nets above $top_layer [lrange $high_wires 0 4]"
+} else {
+  not_judged "signal wires above $top_layer (nets are routed later)"
 }
-judge [expr {[llength $high_wires] == 0}] "[llength $high_wires] signal nets above $top_layer [lrange $high_wires 0 4]"
 
 # SCAN CHAINS
 # Each chain runs from scan_in[n] to scan_out[n] through SI and QN pins, and
@@ -355,40 +382,44 @@ proc reaches_port {net name {depth 0}} {
   }
   return 0
 }
-set on_chain {}
-set broken {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set length 0
-  set ended 0
-  while {$net ne "NULL" && $length < 100000} {
-    set iterm [next_stage $net]
-    if {$iterm eq {}} {
-      set ended [reaches_port $net "scan_out\[$chain\]"]
-      break
+if {$placed} {
+  set on_chain {}
+  set broken {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set ended 0
+    while {$net ne "NULL" && $length < 100000} {
+      set iterm [next_stage $net]
+      if {$iterm eq {}} {
+        set ended [reaches_port $net "scan_out\[$chain\]"]
+        break
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        lappend on_chain [$inst getName]
+        set net [[$inst findITerm QN] getNet]
+      } else {
+        set net [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]
+      }
+      incr length
     }
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SI"} {
-      lappend on_chain [$inst getName]
-      set net [[$inst findITerm QN] getNet]
-    } else {
-      set net [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]
+    if {!$ended} {
+      lappend broken $chain
     }
-    incr length
   }
-  if {!$ended} {
-    lappend broken $chain
+  judge [expr {[llength $broken] == 0}] "$chains scan chains reach their scan_out, broken: \{$broken\}"
+  set off_chain {}
+  foreach inst [$block getInsts] {
+    if {[string match {SDF*} [[$inst getMaster] getName]] && [lsearch -exact $on_chain [$inst getName]] < 0} {
+      lappend off_chain [$inst getName]
+    }
   }
+  judge [expr {[llength $off_chain] == 0}] "[llength $off_chain] scan flops on no chain [lrange $off_chain 0 4]"
+} else {
+  not_judged "scan chains and flops on no chain (chains are stitched after global placement)"
 }
-judge [expr {[llength $broken] == 0}] "$chains scan chains reach their scan_out, broken: \{$broken\}"
-set off_chain {}
-foreach inst [$block getInsts] {
-  if {[string match {SDF*} [[$inst getMaster] getName]] && [lsearch -exact $on_chain [$inst getName]] < 0} {
-    lappend off_chain [$inst getName]
-  }
-}
-judge [expr {[llength $off_chain] == 0}] "[llength $off_chain] scan flops on no chain [lrange $off_chain 0 4]"
 set plain {}
 foreach inst [$block getInsts] {
   if {[regexp {^DFF} [[$inst getMaster] getName]]} {
@@ -402,75 +433,83 @@ set unscanned [lmap name $plain {expr {$name in $allowed_plain ? [continue] : $n
 judge [expr {[llength $unscanned] == 0}] "[llength $unscanned] flops without scan [lrange $unscanned 0 4], [llength $allowed_plain] ready enables apart"
 
 # THRESHOLD VOLTAGE
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [is_filler $master]} {
-    continue
+if {$placed} {
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_filler $master]} {
+      continue
+    }
+    incr cells
+    if {[string match {*_ASAP7_75t_SL} [$master getName]]} {
+      incr slvt
+    }
   }
-  incr cells
-  if {[string match {*_ASAP7_75t_SL} [$master getName]]} {
-    incr slvt
-  }
+  set share [expr {$cells ? double($slvt) / $cells : 1.0}]
+  judge [expr {$share <= $max_slvt_share}] [format "SLVT %d of %d cells (%.1f%%), at most %.0f%%" $slvt $cells [expr {100 * $share}] [expr {100 * $max_slvt_share}]]
+} else {
+  not_judged "SLVT share (the repair stages choose threshold voltages)"
 }
-set share [expr {$cells ? double($slvt) / $cells : 1.0}]
-judge [expr {$share <= $max_slvt_share}] [format "SLVT %d of %d cells (%.1f%%), at most %.0f%%" $slvt $cells [expr {100 * $share}] [expr {100 * $max_slvt_share}]]
 
 # SPARES
 # Groups are the cells named spare_NN_*. Every other logic cell must lie within
 # reach of a group's centre.
-set spare_area 0.0
-set cell_area 0.0
-array set group_box {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [is_filler $master]} {
-    continue
-  }
-  set area [area_of $master]
-  set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
-    set spare_area [expr {$spare_area + $area}]
-    lassign [$inst getLocation] x y
-    lappend group_box($group) [microns $x] [microns $y]
-  }
-}
-set spare_share [expr {$cell_area > 0 ? $spare_area / $cell_area : 0}]
-judge [expr {$spare_share >= $min_spare_share}] [format "spares %.2f%% of standard-cell area, at least %.0f%%" [expr {100 * $spare_share}] [expr {100 * $min_spare_share}]]
-set centres {}
-foreach group [array names group_box] {
-  set xs {}
-  set ys {}
-  foreach {x y} $group_box($group) {
-    lappend xs $x
-    lappend ys $y
-  }
-  lappend centres [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-}
-set far {}
-set reach2 [expr {$spare_reach * $spare_reach}]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [is_filler $master] || [string match {spare_*} [$inst getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set near 0
-  foreach {cx cy} $centres {
-    if {($cx - $x) * ($cx - $x) + ($cy - $y) * ($cy - $y) <= $reach2} {
-      set near 1
-      break
+if {$placed} {
+  set spare_area 0.0
+  set cell_area 0.0
+  array set group_box {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_filler $master]} {
+      continue
+    }
+    set area [area_of $master]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+      set spare_area [expr {$spare_area + $area}]
+      lassign [$inst getLocation] x y
+      lappend group_box($group) [microns $x] [microns $y]
     }
   }
-  if {!$near} {
-    lappend far [$inst getName]
+  set spare_share [expr {$cell_area > 0 ? $spare_area / $cell_area : 0}]
+  judge [expr {$spare_share >= $min_spare_share}] [format "spares %.2f%% of standard-cell area, at least %.0f%%" [expr {100 * $spare_share}] [expr {100 * $min_spare_share}]]
+  set centres {}
+  foreach group [array names group_box] {
+    set xs {}
+    set ys {}
+    foreach {x y} $group_box($group) {
+      lappend xs $x
+      lappend ys $y
+    }
+    lappend centres [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   }
+  set far {}
+  set reach2 [expr {$spare_reach * $spare_reach}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_filler $master] || [string match {spare_*} [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set near 0
+    foreach {cx cy} $centres {
+      if {($cx - $x) * ($cx - $x) + ($cy - $y) * ($cy - $y) <= $reach2} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      lappend far [$inst getName]
+    }
+  }
+  judge [expr {[llength $far] == 0}] "[llength $far] logic cells beyond $spare_reach um of a spare group [lrange $far 0 4]"
+} else {
+  not_judged "spare share and reach (spares are placed with the scan chains, after global placement)"
 }
-judge [expr {[llength $far] == 0}] "[llength $far] logic cells beyond $spare_reach um of a spare group [lrange $far 0 4]"
 
 # VERDICT
 puts "$checked passed, $failures failed"

@@ -54,6 +54,8 @@ step check_book_selects make check-book-selects
 step check_book_selects_selftest make check-book-selects-selftest
 step spare_map_selftest make spare-map-selftest
 step top_synth make top-synth
+step check_floorplan_top make check-floorplan-top
+step check_floorplan_top_selftest make check-floorplan-top-selftest
 step early_apc_top signoff run signoff/apc_top.toml --early build/flow/orfs/results/asap7/apc_top/base/1_2_yosys.v --out build/signoff/ci_early_apc_top
 step early_apc_top_900 signoff run signoff/apc_top_900.toml --early build/flow/orfs/results/asap7/apc_top/base/1_2_yosys.v --out build/signoff/ci_early_apc_top_900
 wait

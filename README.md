@@ -259,7 +259,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels and `--only lock,design,bench` on their 900 MHz configurations, the
 bank flow through global placement, an early sign-off run (`--early`) of
 both grades on the placed bank and on the top's synthesized netlist, and the
-project's own checks with their self-tests: the floorplan and scan targets, the spare map,
+project's own checks with their self-tests: the floorplan and scan targets on the
+placed bank, the top's floorplan targets on its floorplan stage, the spare map,
 the separation of the booking selects, the four-state reset simulation, the
 hold cell census, the power split and the bank view's scan input slew limit.
 It ends with a count of passed and failed steps. Other targets:
@@ -276,6 +277,7 @@ It ends with a count of passed and failed steps. Other targets:
 | `make handoff-notes` | after the hand-off of both revisions: copies their pin orders and spare maps into `doc/handoff/` and writes the respin note `doc/handoff/respin.rst` |
 | `make -f Makefile -f eco/tb/b.mk function-b mutants-b` | the bench and the mutants of the changed lines on variant b |
 | `make check-floorplan`, `check-book-selects`, `check-reset-xcheck` | own checks on the placed bank and the RTL |
+| `make check-floorplan-top`, `check-floorplan-top-selftest` | the top's floorplan stage on an abstract of the bank's floorplan, in `build/ci/top_floorplan`, and the floorplan check on it: utilization, outline, pin sides and port order, macro orientation, channels, fuse keep-out and the flow's routing layers; placement status, wires, scan chains, SLVT share and spares are not judged there (they do not exist yet) and are judged by `make check-floorplan-final` inside `make signoff`. The self-test breaks four settings (`tests/cases/floorplan_bad_top.tcl`) and wants a FAIL line for each |
 | `make check-floorplan-final`, `check-reset-xcheck-netlist` | the floorplan and target checks on both routed levels, and the four-state reset check on their netlists |
 | `make check-scan-shift`, `check-flat-timing` | scan shift through every chain and flat timing (modes `func`, `900_func` and `shift`), on the levels' databases |
 | `make check-reserves`, `check-macro-clock-slew` | the B stepping's reserves at both grades, and the clock pin slew of the top's SRAMs and banks at TT, on the routed databases |
