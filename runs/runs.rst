@@ -404,3 +404,13 @@ Runs
      - 0 router violations
      - 1,127 and 2,433 hold cells (bank, top), 6,941 at all levels; 212.637 mW (850 MHz) and 220.024 mW (900 MHz) at all levels; SLVT 1.6% and 9.0%
      - clean_20
+   * - clean-21
+     - both
+     - make signoff from a clean clone of 1dfd023 (two top sign-off runs at most, beccdcf): 25 steps passed, none failed, stopped after 5 h 29 min in the top's ECO on a machine about twice as slow as clean-20's; revision B's top sign-off, the top release runs, revision B's hand-off and the hold report not reached
+     - bank +156.0 / +91.0 ps, top +77.4 / +12.4 ps (850 / 900 MHz, sign-off record runs); flat +69.4 / +4.4 ps, as in clean-20
+     - 0
+     - +10.4 ps (bank), +6.6 ps (top and flat), sign-off, FF
+     - 0
+     - 0 router violations
+     - 212.637 mW (850 MHz) and 220.024 mW (900 MHz) at all levels; 43.5 GB of memory at the peak
+     - clean_21

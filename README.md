@@ -54,8 +54,12 @@ both grades on all four databases. So at commit 9bb043b both grades and
 both revisions of the bank, and the base of the top at both grades, sign
 off within `make signoff`; revision B of the top signs off at both grades
 only in the runs made by hand. `make signoff` now runs at most two top
-sign-off runs at once (beccdcf), which has not yet been through a whole
-run; the item stands in `signoff/pending`. Release 1.1 (545f239) remains
+sign-off runs at once (beccdcf). The run clean-21 of 1dfd023, which has
+that schedule, passed its first 25 steps with clean-20's figures but, on a
+machine about twice as slow, was stopped after 5 h 29 min in the top's ECO,
+before revision B's top sign-off runs and the four top release runs
+(`runs/clean_21.rst`), so the schedule is still untried where it matters;
+the item stands in `signoff/pending`. Release 1.1 (545f239) remains
 the release signed off by one `make signoff`, at 850 MHz.
 
 | Configuration | Base | Revision B |
@@ -225,6 +229,8 @@ named.
   side, and the kernel killed revision B's two top record runs (46 GB of
   48). `make signoff` now runs at most two top sign-off runs at once
   (beccdcf); that schedule has not yet been through a whole `make signoff`.
+  It bounds the top sign-off runs only: in clean-21 the top's ECO beside
+  the record run of `apc_top_900` took the machine to 43.5 GB of 48.
 - The bank clock balance target (each bank within 15 ps of the top's
   register mean at SS and FF after extraction) is read by the balance
   script itself in the post-route repair, with its inserted cells
